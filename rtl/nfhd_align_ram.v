@@ -1,0 +1,23 @@
+// ============================================================================
+// nfhd_align_ram.v - 256x256 alignment buffer SRAM wrapper
+// ============================================================================
+
+module nfhd_align_ram (
+    input  wire         clk,
+    input  wire         ce,
+    input  wire         we,
+    input  wire [7:0]   addr,
+    input  wire [255:0] wdata,
+    output wire [255:0] rdata
+);
+
+    fakeram7_256x256 u_ram (
+        .clk     (clk),
+        .ce_in   (ce),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule

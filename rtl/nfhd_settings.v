@@ -1,0 +1,90 @@
+// ============================================================================
+// nfhd_settings.v - top settings written by the partitions
+// ============================================================================
+
+module nfhd_settings (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    // Writes from the four partitions
+    input  wire [3:0]  cfg_valid,
+    input  wire [23:0] cfg_addr,
+    input  wire [63:0] cfg_data,
+
+    // Settings
+    output reg  [15:0] align_timeout,
+    output reg  [3:0]  port_enable,
+    output reg  [11:0] last_subcarrier
+);
+
+    // ------------------------------------------------------------------------
+    // Register map
+    // ------------------------------------------------------------------------
+
+    localparam ADDR_ALIGN_TIMEOUT = 6'h00;
+    localparam ADDR_PORT_ENABLE   = 6'h01;
+    localparam ADDR_CARRIER_PRBS  = 6'h02;
+
+    localparam RESET_TIMEOUT = 16'd1024;
+    localparam RESET_ENABLE  = 4'hF;
+    localparam RESET_LAST    = 12'd3275;
+    localparam MAX_PRBS      = 9'd273;
+
+    // ------------------------------------------------------------------------
+    // Write decode for each port
+    // ------------------------------------------------------------------------
+
+    wire [3:0] hit_timeout;
+    wire [3:0] hit_enable;
+    wire [3:0] hit_prbs;
+
+    genvar port;
+    generate
+        for (port = 0; port < 4; port = port + 1) begin : g_port
+            wire [5:0] addr = cfg_addr[6*port +: 6];
+            wire [8:0] prbs = cfg_data[16*port +: 9];
+
+            assign hit_timeout[port] = cfg_valid[port] & (addr == ADDR_ALIGN_TIMEOUT);
+            assign hit_enable[port]  = cfg_valid[port] & (addr == ADDR_PORT_ENABLE);
+            assign hit_prbs[port]    = cfg_valid[port] & (addr == ADDR_CARRIER_PRBS) & (prbs != 9'd0) & (prbs <= MAX_PRBS);
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Writes in port order, so that the highest port stands
+    // ------------------------------------------------------------------------
+
+    wire [15:0] timeout_data = hit_timeout[3] ? cfg_data[63:48] :
+                               hit_timeout[2] ? cfg_data[47:32] :
+                               hit_timeout[1] ? cfg_data[31:16] :
+                                                cfg_data[15:0];
+
+    wire [3:0]  enable_data  = hit_enable[3] ? cfg_data[51:48] :
+                               hit_enable[2] ? cfg_data[35:32] :
+                               hit_enable[1] ? cfg_data[19:16] :
+                                               cfg_data[3:0];
+
+    wire [8:0]  prbs_data    = hit_prbs[3] ? cfg_data[56:48] :
+                               hit_prbs[2] ? cfg_data[40:32] :
+                               hit_prbs[1] ? cfg_data[24:16] :
+                                             cfg_data[8:0];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            align_timeout   <= RESET_TIMEOUT;
+            port_enable     <= RESET_ENABLE;
+            last_subcarrier <= RESET_LAST;
+        end else begin
+            if (|hit_timeout) begin
+                align_timeout <= timeout_data;
+            end
+            if (|hit_enable) begin
+                port_enable <= enable_data;
+            end
+            if (|hit_prbs) begin
+                last_subcarrier <= {prbs_data, 3'b000} + {1'b0, prbs_data, 2'b00} - 12'd1;
+            end
+        end
+    end
+
+endmodule

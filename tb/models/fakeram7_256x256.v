@@ -1,0 +1,26 @@
+// ============================================================================
+// fakeram7_256x256.v - 256x256 SRAM model with plain writes
+// ============================================================================
+
+module fakeram7_256x256 (
+    output reg  [255:0] rd_out,
+    input  wire [7:0]   addr_in,
+    input  wire         we_in,
+    input  wire [255:0] wd_in,
+    input  wire         clk,
+    input  wire         ce_in
+);
+
+    reg [255:0] memory [0:255];
+
+    // Read first, output held while disabled
+    always @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= memory[addr_in];
+            if (we_in) begin
+                memory[addr_in] <= wd_in;
+            end
+        end
+    end
+
+endmodule
