@@ -299,9 +299,13 @@ module nfhd_scoreboard #(
     end
 
     // Keep mask of the section
-    wire [4:0]  group_entry_tile = entry_tile[5 * group_entry +: 5];
-    wire [31:0] group_entry_keep = entry_keep[32 * group_entry +: 32];
-    wire        group_kept       = group_entry_keep[{group_prb[8:4] != group_entry_tile, group_prb[3:0]}];
+    // Keep mask looked up as the group loads, to keep the entry multiplexer
+    // out of the grp_ready path. The entry is written at its header, at least
+    // two cycles before its first group can reach this stage.
+    wire [4:0]  load_entry_tile = entry_tile[5 * grp_entry +: 5];
+    wire [31:0] load_entry_keep = entry_keep[32 * grp_entry +: 32];
+    wire        load_kept       = load_entry_keep[{grp_prb[8:4] != load_entry_tile, grp_prb[3:0]}];
+    reg         group_kept;
 
     assign wr_valid  = group_valid & (|group_hit) & group_kept;
     assign wr_slot   = group_hit[1];
@@ -338,6 +342,7 @@ module nfhd_scoreboard #(
             group_prb    <= grp_prb;
             group_index  <= grp_group;
             group_last   <= grp_section_last;
+            group_kept   <= load_kept;
         end
     end
 
