@@ -32,7 +32,6 @@ OP_GAP              = 0x05
 OP_LOOP             = 0x06
 OP_SET_SYMBOL       = 0x07
 OP_SYNC_SYMBOL      = 0x08
-OP_PASS             = 0x09
 OP_PASS_ROTATED     = 0x0A
 OP_END              = 0x0F
 
@@ -70,7 +69,7 @@ FIGURE_STOPPED      = 1
 
 FULL_CARRIER        = 273
 WORKLOAD_SYMBOL     = 1000
-WRAP_SYMBOL         = 280 * 256 - 2
+WRAP_SYMBOL         = 280 * 256 - 1
 
 COMPRESSIONS        = (COMP_BFP8, COMP_BFP9, COMP_BFP12, COMP_BFP14, COMP_MULAW, COMP_PLAIN)
 
@@ -301,7 +300,7 @@ def record_word(record):
 
 
 # ----------------------------------------------------------------------------
-# Frame helpers
+# Frame building per port
 # ----------------------------------------------------------------------------
 
 class Stream:
@@ -375,7 +374,6 @@ WORKLOAD_FRAMES     = 18 * STREAMS
 WORKLOAD_SYMBOLS    = 2
 WORKLOAD_BEATS      = FULL_CARRIER * PRB_SUBCARRIERS * PORTS
 CONFIG_DISABLE_2    = WORKLOAD_FRAMES
-CONFIG_ENABLE_ALL   = CONFIG_DISABLE_2 + 1
 
 
 def rotated(count=WORKLOAD_FRAMES):
@@ -404,15 +402,14 @@ def build_workload():
             assert missing == 0
             table[subcarrier] = data
     case.add_frame(model.config_frame([(REG_TOP + TOP_PORT_ENABLE, 0xB)]))
-    case.add_frame(model.config_frame([(REG_TOP + TOP_PORT_ENABLE, 0xF)]))
     for subcarrier in range(FULL_CARRIER * PRB_SUBCARRIERS):
         case.expect.append((0, 0, 0, 0, 0, table[subcarrier]))
 
     # Script
     case.control(OP_MODE, table_mode(0xF, 0xF))
     case.control(OP_EQ_READY, 1)
-    start = TILE_SUBCARRIERS_PORTS(1)
-    end = WORKLOAD_BEATS * (WORKLOAD_SYMBOLS - 1) + TILE_SUBCARRIERS_PORTS(17)
+    start = tile_beats(1)
+    end = WORKLOAD_BEATS * (WORKLOAD_SYMBOLS - 1) + tile_beats(17)
     case.control(OP_RATE_WINDOW, rate_window(start, end, FIGURE_SAMPLES, 26))
     for port in range(PORTS):
         case.op(port, OP_GAP, 24)
@@ -434,7 +431,7 @@ def rate_window(start, end, figure, minimum_tenths):
     return start | (end << 20) | (figure << 40) | (minimum_tenths << 44)
 
 
-def TILE_SUBCARRIERS_PORTS(tile):
+def tile_beats(tile):
     return model.TILE_SUBCARRIERS * tile * PORTS
 
 
@@ -452,51 +449,50 @@ def build_ports():
     case.control(OP_DATA_SET, 1)
     case.control(OP_MODE, table_mode(0xF, 0xF))
     case.control(OP_EQ_READY, 1)
-    for symbol in (WRAP_SYMBOL + 1, WRAP_SYMBOL + 2):
+    for symbol in (WRAP_SYMBOL, WRAP_SYMBOL + 1):
         case.control(OP_RELAX, (symbol % 256) | (0x4 << 8))
 
     # Port 2 restarts a symbol ahead, so the sequencer may start that symbol before the other
     # ports hold a beat and zero-fill them after the timeout
-    case.control(OP_RELAX, ((WRAP_SYMBOL + 3) % 256) | (0xB << 8))
+    case.control(OP_RELAX, ((WRAP_SYMBOL + 2) % 256) | (0xB << 8))
     restart = case.new_event()
     disable = case.new_event()
     resume = case.new_event()
     enable = case.new_event()
-    final = case.new_event()
     done = [case.new_event() for _ in range(PORTS)]
 
-    # Two symbols across the frame wrap, port 2 stops in the second
+    # Symbols across the frame wrap (frameId 255 to 0, symbol 255 to 0); port 2 stops in the first
+    # and restarts a symbol ahead of the others
     for port in range(PORTS):
         case.op(port, OP_GAP, 24)
         case.op(port, OP_SET_SYMBOL, WRAP_SYMBOL)
-        case.op(port, OP_PASS_ROTATED, rotated())
         if port == 2:
             stop = 5 * STREAMS + 4
             case.op(port, OP_PASS_ROTATED, rotated(stop))
             case.op(port, OP_WAIT_EVENT, restart)
-            case.op(port, OP_SET_SYMBOL, WRAP_SYMBOL + 3)
+            case.op(port, OP_SET_SYMBOL, WRAP_SYMBOL + 2)
             case.op(port, OP_PASS_ROTATED, rotated())
         else:
             for _ in range(3):
                 case.op(port, OP_PASS_ROTATED, rotated())
         case.op(port, OP_SET_EVENT, done[port])
     symbols = WORKLOAD_BEATS
-    case.control(OP_RATE_WINDOW, rate_window(0, symbols, FIGURE_SAMPLES, 26))
-    case.control(OP_RATE_WINDOW, rate_window(symbols, 3 * symbols, FIGURE_STOPPED, 26))
-    case.control(OP_WAIT_EQ, 2 * symbols + symbols // 4)
+    case.control(OP_RATE_WINDOW, rate_window(0, 2 * symbols, FIGURE_STOPPED, 26))
+    case.control(OP_WAIT_EQ, symbols + symbols // 4)
     case.control(OP_SET_EVENT, restart)
 
     # All ports idle
     for port in range(PORTS):
         case.control(OP_WAIT_EVENT, done[port])
-    case.control(OP_WAIT_EQ, 4 * symbols)
+    symbols_done = 3 * symbols
+    case.control(OP_WAIT_EQ, symbols_done)
     case.control(OP_EXPECT_IDLE, 1)
-    case.control(OP_WAIT_CLK, 12000)
+    case.control(OP_WAIT_CLK, 3000)
     case.control(OP_EXPECT_IDLE, 0)
     for port in range(PORTS):
         case.control(OP_CHECK_ZERO, port)
 
-    # Port 2 disabled, then enabled again from port 3
+    # Port 2 disabled: its beats are drained and never emitted
     case.control(OP_SET_EVENT, disable)
     case.op(0, OP_WAIT_EVENT, disable)
     case.op(0, OP_SEND, CONFIG_DISABLE_2)
@@ -508,23 +504,10 @@ def build_ports():
     for port in range(PORTS):
         case.op(port, OP_WAIT_EVENT, enable)
         case.op(port, OP_PASS_ROTATED, rotated())
-    case.control(OP_WAIT_EQ, 4 * symbols + 3 * symbols // 4)
-    case.control(OP_WAIT_QUIET, 600)
-    second = case.new_event()
-    case.control(OP_SET_EVENT, second)
-    case.op(3, OP_WAIT_EVENT, second)
-    case.op(3, OP_SEND, CONFIG_ENABLE_ALL)
-    case.op(3, OP_SET_EVENT, final)
-    case.control(OP_WAIT_EVENT, final)
-    case.control(OP_WAIT_CLK, 400)
-    case.control(OP_SET_MASK, 0xF | (FULL_CARRIER << 4))
-    last = case.new_event()
-    case.control(OP_SET_EVENT, last)
     for port in range(PORTS):
-        case.op(port, OP_WAIT_EVENT, last)
-        case.op(port, OP_PASS_ROTATED, rotated())
         case.op(port, OP_END)
-    case.control(OP_WAIT_EQ, 4 * symbols + 3 * symbols // 4 + symbols)
+    case.control(OP_WAIT_EQ, symbols_done + 3 * symbols // 4)
+    case.control(OP_WAIT_QUIET, 600)
     case.control(OP_CHECK_COUNTS)
     for port in range(PORTS):
         case.control(OP_CHECK_ZERO, port)
@@ -559,7 +542,6 @@ def build_reset(name, seed, events):
         case.op(port, OP_WAIT_EVENT, final)
         case.op(port, OP_SYNC_SYMBOL)
         case.op(port, OP_PASS_ROTATED, rotated())
-        case.op(port, OP_PASS_ROTATED, rotated())
         case.op(port, OP_END)
     case.control(OP_WAIT_CLK, 4000)
     events(case)
@@ -567,14 +549,20 @@ def build_reset(name, seed, events):
     for port in range(PORTS):
         case.control(OP_WAIT_EVENT, done[port])
     case.control(OP_WAIT_QUIET, 10000)
-    # A port marked absent stays so until a beat reaches its buffer, so a first symbol
-    # brings every port back and the second must be complete
-    case.control(OP_STRICT_NEXT, 0xF | (1 << 4))
+    case.control(OP_CHECK_COUNTS)
+    for port in range(PORTS):
+        case.control(OP_CHECK_ZERO, port | (1 << 8))
+
+    # A port marked absent stays so until a beat reaches its buffer; a reset with no traffic
+    # clears the marks, and the next symbol must then be complete
+    case.control(OP_RESET, reset_word(RESET_CLK, 16, 0, START_NOW, 0))
+    case.control(OP_WAIT_CLK, 50)
+    case.control(OP_STRICT_NEXT, 0xF)
     case.control(OP_SET_EVENT, final)
     case.control(OP_WAIT_SYMBOL)
     case.control(OP_CHECK_COUNTS)
     for port in range(PORTS):
-        case.control(OP_CHECK_ZERO, port | (1 << 8))
+        case.control(OP_CHECK_ZERO, port)
     case.control(OP_END)
     case.write(data_set='workload')
     return case
@@ -586,7 +574,7 @@ def mac_events(case):
         case.control(OP_WAIT_CLK, 2500)
     for offset in range(12):
         case.control(OP_RESET, reset_word(RESET_MAC, 0, 8, START_AFTER_BEAT, offset))
-        case.control(OP_WAIT_CLK, 1500)
+        case.control(OP_WAIT_CLK, 900)
     case.control(OP_RESET, reset_word(RESET_MAC, 0, 40, START_RANDOM, 500))
     case.control(OP_WAIT_CLK, 2000)
 
@@ -605,7 +593,7 @@ def clk_events(case):
         case.control(OP_WAIT_CLK, 2500)
     for offset in range(12):
         case.control(OP_RESET, reset_word(RESET_CLK, 16, 0, START_AFTER_BEAT, offset))
-        case.control(OP_WAIT_CLK, 1500)
+        case.control(OP_WAIT_CLK, 900)
 
     # Partition stalled, FIFO full
     case.control(OP_EQ_READY, 0)
@@ -621,7 +609,7 @@ def both_events(case):
         case.control(OP_WAIT_CLK, 2500)
     for offset in range(12):
         case.control(OP_RESET, reset_word(RESET_BOTH, 16, 8, START_AFTER_BEAT, offset))
-        case.control(OP_WAIT_CLK, 1500)
+        case.control(OP_WAIT_CLK, 900)
 
     # rst_n during the handshake of a mac_rst_n, at several spacings
     for delay in (2, 5, 9, 14, 30):

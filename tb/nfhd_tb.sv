@@ -269,7 +269,7 @@ module nfhd_tb;
     int           mac_reset_high_edges;
 
     // ------------------------------------------------------------------------
-    // Helpers
+    // Common functions
     // ------------------------------------------------------------------------
 
     function automatic void fail(string message);
@@ -1345,11 +1345,7 @@ module nfhd_tb;
     endtask
 
     function automatic string figure_name(int figure);
-        case (figure)
-            0: return "samples_per_cycle";
-            1: return "stopped_port_samples_per_cycle";
-            default: return "window_samples_per_cycle";
-        endcase
+        return figure == 0 ? "samples_per_cycle" : "stopped_port_samples_per_cycle";
     endfunction
 
     task automatic finish_test();
@@ -1370,11 +1366,7 @@ module nfhd_tb;
             end else begin
                 rate = 8.0 * (window_end[i] - window_start[i]) * clk_period /
                        (window_end_time[i] - window_start_time[i]);
-                if (!(test_name != "workload" && window_figure[i] == 0)) begin
-                    $display("FIGURE %s %0.3f", name, rate);
-                end else begin
-                    $display("ports run, normal window: %0.3f samples per cycle", rate);
-                end
+                $display("FIGURE %s %0.3f", name, rate);
                 if (rate * 10.0 < window_minimum[i]) begin
                     fail($sformatf("%s %0.3f below %0.1f", name, rate, window_minimum[i] / 10.0));
                 end
