@@ -245,7 +245,6 @@ module nfhd_align_buffer (
 
     wire [RECORD_BITS-1:0] record_word = continuation ? {tail_symbol, tail_first, tail_missing, tail_offset + 4'd1}
                                                       : {source_symbol, source_subcarrier, source_missing, 4'd0};
-    wire [4:0]             record_slot = continuation ? tail_index : record_write_index;
 
     generate
         for (i = 0; i < RECORDS; i = i + 1) begin : g_record
@@ -254,7 +253,7 @@ module nfhd_align_buffer (
 
             nfhd_clock_gate u_gate (
                 .clk      (clk),
-                .enable   (write_beat && (record_slot == i)),
+                .enable   (write_beat && (continuation ? (tail_index == i) : (record_write_index == i))),
                 .scan_en  (scan_en),
                 .in_reset (reset),
                 .gclk     (record_clk)
@@ -347,13 +346,14 @@ module nfhd_align_buffer (
     // neither the head nor the expected position moved in the cycle before,
     // and a beat written into an empty buffer is compared at once.
     wire [7:0] head_distance      = head_symbol - expected_symbol;
-    wire       head_same_symbol   = (head_distance == 8'd0);
+    wire       head_behind        = (head_distance > 8'd127);
+    wire       head_same_symbol   = (head_symbol == expected_symbol);
     wire       head_equal         = ({1'b0, head_subcarrier} == expected_subcarrier);
     wire       head_before        = ({1'b0, head_subcarrier} < expected_subcarrier);
 
     wire       head_match_next    = head_same_symbol & head_equal;
-    wire       head_older_next    = head_distance[7] | (head_same_symbol & head_before);
-    wire       head_newer_next    = !head_distance[7] & !head_match_next & !head_older_next;
+    wire       head_older_next    = head_behind | (head_same_symbol & head_before);
+    wire       head_newer_next    = !head_behind & !head_match_next & !head_older_next;
 
     // Both capture slots are compared before the source slot is chosen
     wire [1:0] slot_match;
@@ -365,13 +365,14 @@ module nfhd_align_buffer (
             wire [11:0] subcarrier   = slot_beats[BEAT_BITS*i + 256 +: 12];
             wire [7:0]  symbol       = slot_beats[BEAT_BITS*i + 268 +: 8];
             wire [7:0]  distance     = symbol - expected_symbol;
-            wire        same_symbol  = (distance == 8'd0);
+            wire        behind       = (distance > 8'd127);
+            wire        same_symbol  = (symbol == expected_symbol);
             wire        equal        = ({1'b0, subcarrier} == expected_subcarrier);
             wire        earlier      = ({1'b0, subcarrier} < expected_subcarrier);
 
             assign slot_match[i] = same_symbol & equal;
-            assign slot_older[i] = distance[7] | (same_symbol & earlier);
-            assign slot_newer[i] = !distance[7] & !slot_match[i] & !slot_older[i];
+            assign slot_older[i] = behind | (same_symbol & earlier);
+            assign slot_newer[i] = !behind & !slot_match[i] & !slot_older[i];
         end
     endgenerate
 

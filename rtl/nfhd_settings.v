@@ -27,6 +27,7 @@ module nfhd_settings (
 
     localparam RESET_TIMEOUT = 16'd1024;
     localparam RESET_ENABLE  = 4'hF;
+    localparam RESET_PRBS    = 9'd273;
     localparam RESET_LAST    = 12'd3275;
     localparam MAX_PRBS      = 9'd273;
 
@@ -69,11 +70,13 @@ module nfhd_settings (
                                hit_prbs[1] ? cfg_data[24:16] :
                                              cfg_data[8:0];
 
+    reg [8:0] carrier_prbs;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            align_timeout   <= RESET_TIMEOUT;
-            port_enable     <= RESET_ENABLE;
-            last_subcarrier <= RESET_LAST;
+            align_timeout <= RESET_TIMEOUT;
+            port_enable   <= RESET_ENABLE;
+            carrier_prbs  <= RESET_PRBS;
         end else begin
             if (|hit_timeout) begin
                 align_timeout <= timeout_data;
@@ -82,8 +85,17 @@ module nfhd_settings (
                 port_enable <= enable_data;
             end
             if (|hit_prbs) begin
-                last_subcarrier <= {prbs_data, 3'b000} + {1'b0, prbs_data, 2'b00} - 12'd1;
+                carrier_prbs <= prbs_data;
             end
+        end
+    end
+
+    // Last subcarrier of a symbol, one cycle behind the carrier layout
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            last_subcarrier <= RESET_LAST;
+        end else begin
+            last_subcarrier <= {carrier_prbs, 3'b000} + {1'b0, carrier_prbs, 2'b00} - 12'd1;
         end
     end
 
