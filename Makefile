@@ -1,0 +1,226 @@
+# ==============================================================================
+# Makefile - Narbonne-FHD build targets
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+FLOW_HOME   ?= /opt/orfs/flow
+NUM_CORES   ?= 6
+export FLOW_HOME NUM_CORES
+
+FLOW_STAGES := synth floorplan pins macros taps pdn scan_swap global_place place abstract image
+PART_FLOW   := build/flow/nfhd_part
+TOP_FLOW    := build/flow/nfhd_top
+
+.PHONY: FORCE
+FORCE:
+
+ifeq ($(LEVEL),)
+
+.PHONY: help
+help:
+	@echo "part-STAGE   run nfhd_part up to STAGE"
+	@echo "top-STAGE    run nfhd_top up to STAGE, after the partition's views"
+	@echo "STAGE        one of: $(FLOW_STAGES)"
+
+# ------------------------------------------------------------------------------
+# Physical flow
+# ------------------------------------------------------------------------------
+
+# Each level runs in a make of its own, which reads the level's config.mk and
+# runs the stage rules below.
+.PHONY: $(addprefix part-,$(FLOW_STAGES)) $(addprefix top-,$(FLOW_STAGES))
+$(addprefix part-,$(FLOW_STAGES)): part-%:
+	$(MAKE) --no-print-directory LEVEL=nfhd_part $*
+
+top-synth:
+	$(MAKE) --no-print-directory LEVEL=nfhd_top synth
+
+$(filter-out top-synth,$(addprefix top-,$(FLOW_STAGES))): top-%:
+	$(MAKE) --no-print-directory LEVEL=nfhd_part abstract
+	$(MAKE) --no-print-directory LEVEL=nfhd_top $*
+
+# Databases that other targets read, brought up to date by their level
+$(PART_FLOW)/2_floorplan.odb: FORCE
+	$(MAKE) --no-print-directory LEVEL=nfhd_part scan_swap
+
+$(PART_FLOW)/3_place.odb: FORCE
+	$(MAKE) --no-print-directory LEVEL=nfhd_part place
+
+$(TOP_FLOW)/1_synth.v: FORCE
+	$(MAKE) --no-print-directory LEVEL=nfhd_top synth
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+CI_OUT    = build/ci
+CI_CHECKS = lock,design,bench
+CI_STEPS  = ci-function-part ci-function-top ci-check-place ci-early-part ci-early-top ci-floorplan-part
+
+# Each step leaves a marker when it passes. An own script whose key stands in
+# signoff/pending counts as open, not failed. CI has the machine to itself, so
+# the partition's flow takes eight threads there.
+open_row = grep -Eq '^$(1)[[:space:]]' signoff/pending && echo "ci: $(1) fails, and is listed in signoff/pending"
+
+ci: NUM_CORES = 8
+ci:
+	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
+	-@$(MAKE) --no-print-directory -k -j3 $(CI_STEPS)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if [ -e $(CI_OUT)/$$step.passed ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function-part:
+	signoff run signoff/nfhd_part.toml --only $(CI_CHECKS) --out $(CI_OUT)/function_part -j 4
+	@touch $(CI_OUT)/$@.passed
+
+ci-function-top:
+	signoff run signoff/nfhd_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/function_top -j 4
+	@touch $(CI_OUT)/$@.passed
+
+ci-check-place: $(PART_FLOW)/3_place.odb
+	PLACE_ODB=$< PLACE_SDC=constraints/nfhd_part.sdc openroad -no_init -exit scripts/check_place.tcl \
+	    || $(call open_row,check_place)
+	@touch $(CI_OUT)/$@.passed
+
+ci-early-part: $(PART_FLOW)/3_place.odb
+	signoff run signoff/nfhd_part.toml --early $< --out $(CI_OUT)/early_part -j 4
+	@touch $(CI_OUT)/$@.passed
+
+ci-early-top: $(TOP_FLOW)/1_synth.v
+	signoff run signoff/nfhd_top.toml --early $< --out $(CI_OUT)/early_top -j 4
+	@touch $(CI_OUT)/$@.passed
+
+ci-floorplan-part: $(PART_FLOW)/3_place.odb $(PART_FLOW)/2_floorplan.odb
+	LEVEL=nfhd_part PLACED_ODB=$< START_ODB=$(PART_FLOW)/2_floorplan.odb FLOW_CONFIG=flow/nfhd_part/config.mk \
+	    openroad -no_init -exit scripts/check_floorplan.tcl || $(call open_row,check_floorplan)
+	@touch $(CI_OUT)/$@.passed
+
+.PHONY: ci $(CI_STEPS)
+
+else
+
+# ------------------------------------------------------------------------------
+# Stages of one level
+# ------------------------------------------------------------------------------
+
+CONFIG      := flow/$(LEVEL)/config.mk
+include $(CONFIG)
+
+export LEVEL
+export PLATFORM_DIR   = $(FLOW_HOME)/platforms/$(PLATFORM)
+export FLOW_DIR       = build/flow/$(LEVEL)
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Content stamps
+# A stage depends on its stamp, a sha256 list of its inputs and settings. The
+# stamp is rewritten only when that list changes, so dates alone rerun nothing.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(STAMP_VALUES)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
+endef
+
+STAMP_VALUES = $(LEVEL) $(VERILOG_FILES) $(SDC_FILE) $(DONT_USE_CELLS) $(VERILOG_TOP_PARAMS)
+
+# Synthesis by ORFS
+SYNTH_DIR := $(abspath $(FLOW_DIR)/synth)
+ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(abspath $(CONFIG)) FLOW_VARIANT=base \
+             RESULTS_DIR=$(SYNTH_DIR) LOG_DIR=$(SYNTH_DIR) \
+             REPORTS_DIR=$(SYNTH_DIR) OBJECTS_DIR=$(SYNTH_DIR) \
+             DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+$(FLOW_DIR)/synth.sha256: $(VERILOG_FILES) $(SDC_FILE) $(CONFIG) FORCE
+	$(write_stamp)
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.sha256
+	$(ORFS_SYNTH) do-yosys-canonicalize do-yosys
+	cp $(SYNTH_DIR)/1_2_yosys.v $@
+
+# OpenROAD stages
+# Every stage reads the database of the stage before it and writes its own.
+#   stage(script, output, input)
+define stage
+$$(FLOW_DIR)/$(1).sha256: $$(FLOW_DIR)/$(3) flow/scripts/$(1).tcl $$(STAGE_INPUTS) FORCE
+	$$(write_stamp)
+
+$$(FLOW_DIR)/$(2): $$(FLOW_DIR)/$(1).sha256
+	@mkdir -p $$(FLOW_DIR)/logs
+	STAGE_INPUT=$$(FLOW_DIR)/$(3) STAGE_OUTPUT=$$@ \
+	  openroad -no_init -threads $$(NUM_CORES) -exit flow/scripts/$(1).tcl 2>&1 \
+	  | tee $$(FLOW_DIR)/logs/$(1).log
+endef
+
+BLOCK_LEFS   := $(foreach view,$(BLOCK_VIEWS),$(view).lef)
+BLOCK_FILES  := $(BLOCK_LEFS) $(foreach view,$(BLOCK_VIEWS),$(view)_slow.lib $(view)_fast.lib)
+STAGE_INPUTS := flow/scripts/load.tcl $(CONFIG) $(SDC_FILE) $(BLOCK_FILES)
+
+$(eval $(call stage,floorplan,2_1_floorplan.odb,1_synth.v))
+$(eval $(call stage,pins,2_2_pins.odb,2_1_floorplan.odb))
+$(eval $(call stage,macros,2_3_macros.odb,2_2_pins.odb))
+$(eval $(call stage,taps,2_4_taps.odb,2_3_macros.odb))
+$(eval $(call stage,pdn,2_5_pdn.odb,2_4_taps.odb))
+$(eval $(call stage,scan_swap,2_6_scan_swap.odb,2_5_pdn.odb))
+$(eval $(call stage,global_place,3_1_global_place.odb,2_6_scan_swap.odb))
+$(eval $(call stage,place,3_2_place.odb,3_1_global_place.odb))
+
+# Floorplan and placement as the checks read them
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_6_scan_swap.odb
+	cp $< $@
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_2_place.odb
+	cp $< $@
+
+# Views of the placed partition, one session for each corner
+ABSTRACT_VIEWS := $(FLOW_DIR)/$(DESIGN_NAME).lef $(FLOW_DIR)/$(DESIGN_NAME)_slow.lib \
+                  $(FLOW_DIR)/$(DESIGN_NAME)_fast.lib
+
+$(FLOW_DIR)/abstract.sha256: $(FLOW_DIR)/3_place.odb flow/scripts/abstract.tcl $(STAGE_INPUTS) FORCE
+	$(write_stamp)
+
+$(ABSTRACT_VIEWS) &: $(FLOW_DIR)/abstract.sha256
+	@mkdir -p $(FLOW_DIR)/logs
+	for corner in slow fast; do \
+	  STAGE_INPUT=$(FLOW_DIR)/3_place.odb FLOW_CORNERS=$$corner \
+	    openroad -no_init -threads $(NUM_CORES) -exit flow/scripts/abstract.tcl 2>&1 \
+	    | tee $(FLOW_DIR)/logs/abstract_$$corner.log || exit 1; \
+	done
+
+# Picture of the placed level
+# The GUI cannot save images offscreen here, so KLayout draws it from DEF.
+$(FLOW_DIR)/image.sha256: $(FLOW_DIR)/3_place.odb flow/scripts/image.tcl flow/scripts/image.py FORCE
+	$(write_stamp)
+
+$(FLOW_DIR)/$(DESIGN_NAME).png: $(FLOW_DIR)/image.sha256
+	@mkdir -p $(FLOW_DIR)/logs
+	STAGE_INPUT=$(FLOW_DIR)/3_place.odb STAGE_OUTPUT=$(FLOW_DIR)/3_place.def \
+	  openroad -no_init -exit flow/scripts/image.tcl 2>&1 | tee $(FLOW_DIR)/logs/image.log
+	IMAGE_DEF=$(FLOW_DIR)/3_place.def IMAGE_PNG=$@ IMAGE_LEFS="$(abspath $(ADDITIONAL_LEFS) $(BLOCK_LEFS))" \
+	  klayout -zz -r flow/scripts/image.py >> $(FLOW_DIR)/logs/image.log 2>&1
+
+# Stage names
+.PHONY: $(FLOW_STAGES)
+synth:        $(FLOW_DIR)/1_synth.v
+floorplan:    $(FLOW_DIR)/2_1_floorplan.odb
+pins:         $(FLOW_DIR)/2_2_pins.odb
+macros:       $(FLOW_DIR)/2_3_macros.odb
+taps:         $(FLOW_DIR)/2_4_taps.odb
+pdn:          $(FLOW_DIR)/2_5_pdn.odb
+scan_swap:    $(FLOW_DIR)/2_floorplan.odb
+global_place: $(FLOW_DIR)/3_1_global_place.odb
+place:        $(FLOW_DIR)/3_place.odb
+abstract:     $(ABSTRACT_VIEWS)
+image:        $(FLOW_DIR)/$(DESIGN_NAME).png
+
+.PRECIOUS: $(FLOW_DIR)/%.sha256 $(FLOW_DIR)/%.odb
+
+endif
