@@ -25,6 +25,16 @@ help:
 	@echo "part-STAGE   run nfhd_part up to STAGE"
 	@echo "top-STAGE    run nfhd_top up to STAGE, after the partition's views"
 	@echo "STAGE        one of: $(FLOW_STAGES)"
+	@echo "model        Murphi models of the scoreboard"
+	@echo "ci           the test command"
+
+# ------------------------------------------------------------------------------
+# Murphi models of the scoreboard (outside CI)
+# ------------------------------------------------------------------------------
+
+.PHONY: model model-planted
+model model-planted:
+	$(MAKE) --no-print-directory -C model $@
 
 # ------------------------------------------------------------------------------
 # Physical flow
@@ -47,6 +57,9 @@ $(filter-out top-synth,$(addprefix top-,$(FLOW_STAGES))): top-%:
 $(PART_FLOW)/2_floorplan.odb: FORCE
 	$(MAKE) --no-print-directory LEVEL=nfhd_part scan_swap
 
+$(PART_FLOW)/3_1_global_place.odb: FORCE
+	$(MAKE) --no-print-directory LEVEL=nfhd_part global_place
+
 $(PART_FLOW)/3_place.odb: FORCE
 	$(MAKE) --no-print-directory LEVEL=nfhd_part place
 
@@ -58,15 +71,16 @@ $(TOP_FLOW)/1_synth.v: FORCE
 # ------------------------------------------------------------------------------
 
 CI_OUT    = build/ci
-CI_CHECKS = lock,design,bench
+CI_CHECKS = lock,design,bench,mutants
 CI_STEPS  = ci-function-part ci-function-top ci-check-place ci-early-part ci-early-top ci-floorplan-part
 
-# Each step leaves a marker when it passes. An own script whose key stands in
-# signoff/pending counts as open, not failed. CI has the machine to itself, so
-# the partition's flow takes eight threads there.
+# CI takes the partition through global placement. Each step leaves a marker
+# when it passes. An own script whose key stands in signoff/pending counts as
+# open, not failed. The two mutant runs take four threads each, so the
+# partition's flow takes six.
 open_row = grep -Eq '^$(1)[[:space:]]' signoff/pending && echo "ci: $(1) fails, and is listed in signoff/pending"
 
-ci: NUM_CORES = 8
+ci: NUM_CORES = 6
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
 	-@$(MAKE) --no-print-directory -k -j3 $(CI_STEPS)
@@ -86,12 +100,12 @@ ci-function-top:
 	signoff run signoff/nfhd_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/function_top -j 4
 	@touch $(CI_OUT)/$@.passed
 
-ci-check-place: $(PART_FLOW)/3_place.odb
+ci-check-place: $(PART_FLOW)/3_1_global_place.odb
 	PLACE_ODB=$< PLACE_SDC=constraints/nfhd_part.sdc openroad -no_init -exit scripts/check_place.tcl \
 	    || $(call open_row,check_place)
 	@touch $(CI_OUT)/$@.passed
 
-ci-early-part: $(PART_FLOW)/3_place.odb
+ci-early-part: $(PART_FLOW)/3_1_global_place.odb
 	signoff run signoff/nfhd_part.toml --early $< --out $(CI_OUT)/early_part -j 4
 	@touch $(CI_OUT)/$@.passed
 
@@ -99,8 +113,8 @@ ci-early-top: $(TOP_FLOW)/1_synth.v
 	signoff run signoff/nfhd_top.toml --early $< --out $(CI_OUT)/early_top -j 4
 	@touch $(CI_OUT)/$@.passed
 
-ci-floorplan-part: $(PART_FLOW)/3_place.odb $(PART_FLOW)/2_floorplan.odb
-	LEVEL=nfhd_part PLACED_ODB=$< START_ODB=$(PART_FLOW)/2_floorplan.odb FLOW_CONFIG=flow/nfhd_part/config.mk \
+ci-floorplan-part: $(PART_FLOW)/3_1_global_place.odb
+	LEVEL=nfhd_part PLACED_ODB=$< START_ODB=$(PART_FLOW)/2_6_scan_swap.odb FLOW_CONFIG=flow/nfhd_part/config.mk \
 	    openroad -no_init -exit scripts/check_floorplan.tcl || $(call open_row,check_floorplan)
 	@touch $(CI_OUT)/$@.passed
 

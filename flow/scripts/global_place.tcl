@@ -24,4 +24,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+# Supplies of the buffers that timing-driven placement adds
+global_connect
+
 write_db $::env(STAGE_OUTPUT)

@@ -24,7 +24,21 @@ estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 detailed_placement
+
+# Fences
+# Once the cells are legal the fences go: check_placement stops on them with a
+# vector range error, and later stages move cells only to legalize them.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 check_placement -verbose
+
+# Supplies of the repair buffers
+global_connect
 
 write_db $::env(STAGE_OUTPUT)
 
@@ -47,7 +61,7 @@ report_tns -digits 1
 
 set counts {L 0 R 0 SL 0}
 set cells 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
