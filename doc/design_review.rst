@@ -26,12 +26,12 @@ otherwise.
      - A 1,500-byte packet of 9-bit BFP holds three 16-PRB sections of one stream and so reaches a third tile. The input stalls behind the oldest tile, whose other streams wait behind the stall, and that tile leaves at its deadline with every stream flagged.
      - high
      - The radio unit interleaves streams tile by tile, so that a packet's sections lie in two consecutive tiles. A packet that breaks this waits for a slot, is counted in ``third_tile``, and the deadline resolves it.
-     - bench run test=third_tile
+     - bench run test=tiles (third tile: count, flagged deadline tile, no deadlock); passes
    * - DR-2
      - Tile n is read at one pair every few cycles while stream 0, a tile ahead, opens tile n + 2 in the same slot and overwrites pairs not yet read. The output then carries the new tile's samples without a flag.
      - high
      - A slot is freed only after its last pair has been read.
-     - bench run test=slot_reuse, with ``eq_ready`` held low during readout
+     - bench run test=tiles, stream 0 a tile ahead with ``eq_ready`` held low during readout; passes
    * - DR-3
      - The platform's SRAM models OR each write into the old word, so a reused slot, or an alignment buffer past 256 beats, reads back the OR of old and new.
      - medium
@@ -41,32 +41,32 @@ otherwise.
      - Plain 16-bit at 25 Gb/s with framing gaps delivers 728 M samples/s per port against the carrier's 733.8 M, so a 16-bit workload cannot show 2.6 samples per cycle.
      - medium
      - The workload sends the full carrier in 9-bit BFP at the MAC's rate, measured over whole tiles. The specification states that 16-bit fits only below full load.
-     - bench run test=workload, ``FIGURE samples_per_cycle`` at least 2.6
+     - bench run test=workload, ``FIGURE samples_per_cycle`` 4.264 against at least 2.6; passes
    * - DR-5
      - An enabled port stops. Every subcarrier then waits the whole alignment timeout, the output falls to a few percent of the carrier, and the other ports back up to their MACs.
      - high
      - After one timeout the port is marked absent and zero-filled at once until a beat reaches its buffer.
-     - bench run test=port_stop, with the output rate checked
+     - bench run test=ports, port 2 stopped and restarted, output rate 4.18 samples per cycle; passes
    * - DR-6
      - With 2-PRB sections a tile needs 64 sections. Entries held until tile release fill all 32 halfway through tile 0, the next header stalls, and every tile leaves at its deadline, so throughput depended on ``SB_ENTRIES``.
      - high
      - PRB presence is kept in a map for each open tile, and an entry lives only until its section's last write.
-     - bench run test=small_sections at full rate, and the scoreboard model check
+     - bench run test=reorder (1-PRB and 2-PRB sections, a 40-section packet), and the Murphi models; pass
    * - DR-7
      - A register behind a clock gate whose enable is low during reset never sees the reset, so from an all-ones start the scoreboard is full at the first header.
      - medium
      - Every clock gate is held open while its domain's reset is asserted.
-     - gate-level bench run test=reset_ones, and the four-state reset simulation
+     - gate-level runs from all ones and the four-state reset simulation, not run yet
    * - DR-8
      - ``mac_rst_n`` alone clears the write pointer from 6 to 0. The read side sees 10 entries in an 8-entry FIFO and forwards stale words, one of which can end the packet as good. ``rst_n`` alone replays entries the same way.
      - high
      - The pointers are set only by a reset handshake. ``mac_rst_n`` alone makes the read side drain and end a cut packet with an error beat, and after ``rst_n`` alone the read side discards up to the next packet's first beat.
-     - bench run test=fifo_reset, each reset alone in mid-traffic and in each cycle of a transfer, and both together, at the minimum lengths
+     - bench runs test=reset_clk, reset_mac and reset_both, each reset alone in mid-traffic and over twelve offsets of a transfer, and both together, at the minimum lengths; pass
    * - DR-9
      - A packet's PRBs for tile A are committed at its last beat, after A has left at its deadline and tile C has taken A's slot. Commits by slot then mark C's PRBs present, and C leaves with A's samples unflagged.
      - medium
      - Every write carries its tile key, and one whose tile has left is dropped.
-     - bench run test=deadline, with the deadline inside a section
+     - bench run test=tiles, with the deadline inside a slow section; passes
    * - DR-10
      - Flags kept for each of 256 beats cost 7,424 flops and a 256-to-1 multiplexer per alignment buffer, about 59,000 cells for four, against 16,500 planned for the top.
      - high
@@ -76,44 +76,44 @@ otherwise.
      - A section of PRBs 8 to 23 completes tile 0 at PRB 15, but a commit at the packet's last beat waits about 81 more cycles, so the latency is near 98 cycles.
      - high
      - A PRB counts as soon as its last group is written, so a tile can leave in the middle of a packet. An error at the packet's end clears only PRBs of tiles not yet released.
-     - bench run test=latency, with a section across a tile edge
+     - bench run test=latency, with a section across a tile edge, 20 cycles; passes
    * - DR-12
      - The latency was undefined when lower ports' beats for the subcarrier arrive later, and the single-port alignment SRAM can be busy with a write burst when the first beat is read.
      - medium
      - No contention is defined as the lower ports' beats gone or masked and the buffer not being written, and a sequencer read wins the SRAM over a write.
-     - bench run test=latency, for each of the four ports
+     - bench run test=latency, each port alone, 20 cycles; passes
    * - DR-13
      - The counters had no output, so synthesis would remove them and no bench could check a count.
      - medium
      - ``stat_sel`` and ``stat_count`` were added at the partition, and ``stat_port``, ``stat_sel`` and ``stat_count`` at the top.
-     - bench run test=status, and the counter checks of every run
+     - counter checks through ``stat_count`` in the config, reorder, tiles and reset runs; pass
    * - SR-1
      - With every port idle the sequencer went on counting subcarriers and timing out, so when traffic resumed the live beats were older than expected and were dropped.
      - high
      - The sequencer idles while no enabled port holds a beat, and at a symbol boundary it restarts from the oldest head symbol.
-     - bench run test=idle, with gaps between symbols
+     - bench run test=ports, all ports idle and resuming; passes
    * - SR-2
      - The 8-bit symbol number was undefined, and a radio frame has 280 symbols, so ordering failed at the frame boundary.
      - medium
      - The symbol number is (280 frameId + 14 (2 subframeId + slotId) + startSymbolId) mod 256, compared modulo 256.
-     - bench run test=frame_wrap, across frame and symbol 255 boundaries
+     - bench run test=ports, across a frame wrap; passes
    * - SR-3
      - After ``mac_rst_n`` alone, with the partition stalled so that the FIFO cannot drain, a new packet could be joined to the cut one without an error.
      - high
      - The FIFO reset is a handshake, and ``rx``\ p\ ``_ready`` stays low until the read side has drained and ended the cut packet.
-     - bench run test=fifo_reset, with the partition stalled
+     - bench run test=reset_mac, with the FIFO unable to drain; passes
    * - SR-4
      - Legal packets of small sections lost data depending on ``SB_ENTRIES``, because an entry was held until its tile left.
      - high
      - An entry is freed at its section's last write, a header waits while no entry is free, and an error is rolled back from a map of the packet's own PRBs.
-     - bench run test=small_sections, and the scoreboard model check
+     - bench run test=reorder, and the Murphi models; pass
    * - SR-5
      - One tile lost on one port cost a full alignment timeout for each of its subcarriers, since that port's buffer held only newer beats.
      - high
      - A port whose head beat is newer than expected is zero-filled at once, and the timeout applies only to an empty buffer.
-     - bench run test=lost_tile
+     - bench run test=ports, a port whose head beat is newer than expected; passes
    * - SR-6
      - Resets that follow each other closely cleared only one of the two FIFO pointers.
      - high
      - Only the handshake sets the pointers, and it ends with both at 0 whatever resets come between.
-     - bench run test=reset_sequence, resets back to back at the minimum lengths
+     - bench run test=reset_both, resets back to back at the minimum lengths; passes
