@@ -55,6 +55,7 @@ OP_EXPECT_IDLE      = 0x22
 OP_STRICT_NEXT      = 0x23
 OP_WATCHDOG         = 0x24
 OP_DATA_SET         = 0x25
+OP_RESET_TIMED      = 0x26
 
 RESET_CLK           = 1
 RESET_MAC           = 2
@@ -221,15 +222,18 @@ class Case:
         for completion in self.marks.values():
             self.control(OP_LATENCY, completion)
         if check_counters:
-            for port in range(PORTS):
-                counters = self.partitions[port].counters
-                values = [counters[name] for name in model.COUNTER_NAMES[:8]]
-                values += [self.sequencer.old[port], self.sequencer.zero_filled[port]]
-                for select, value in enumerate(values):
-                    self.check_stat(port, select, value, value + self.slack.get((port, select), 0))
+            self.check_counters()
         for port in range(PORTS):
             self.op(port, OP_END)
         self.control(OP_END)
+
+    def check_counters(self):
+        for port in range(PORTS):
+            counters = self.partitions[port].counters
+            values = [counters[name] for name in model.COUNTER_NAMES[:8]]
+            values += [self.sequencer.old[port], self.sequencer.zero_filled[port]]
+            for select, value in enumerate(values):
+                self.check_stat(port, select, value, value + self.slack.get((port, select), 0))
 
     def relax(self, select, extra):
         # Counts that depend on timing get a range above the model's figure
@@ -354,6 +358,53 @@ def stream_registers(comp=None, scale=None):
         if scale is not None:
             records.append((REG_SCALE + stream, scale[stream]))
     return records
+
+
+def stalled_sections(case, port, source, absolute, offset=0):
+    # A layout record waits until the released tile has been read out, so the frames behind it
+    # queue up and their 1-PRB sections are then parsed back to back. At least twelve records
+    # leave no padding, and the seven or more after the layout record are parsed from a complete
+    # frame. Their number varies, so the next frame lands in the beat slots at varying cycles.
+    partition = case.partitions[port]
+    deadline = partition.deadline & 0xFFFF
+    carrier = partition.carrier_prbs
+    for tile in range((carrier + TILE_PRBS - 1) // TILE_PRBS):
+        records = [(REG_DEADLINE, deadline)] * 4 + [(REG_STREAM_ENABLE, partition.stream_enable)] + \
+                  [(REG_DEADLINE, deadline)] * (7 + (tile + offset) % 3)
+        configure(case, port, records)
+        first = TILE_PRBS * tile
+        count = min(TILE_PRBS, carrier - first)
+        for stream in range(STREAMS):
+            prbs = [first, first + 1, first + 1] + list(range(first + 2, first + count))
+            source.send(stream, absolute, [source.section(stream, prb, 1) for prb in prbs])
+
+
+def slot_waits(source, first_symbol, count):
+    # Each tile 1 opens while tile 0 is still read out and the next symbol's tile 0 holds the
+    # other slot, so its first header waits for a slot
+    source.tile(first_symbol, 0)
+    for symbol in range(first_symbol, first_symbol + count):
+        source.tile(symbol + 1, 0, streams=[0])
+        source.tile(symbol, 1)
+        source.tile(symbol + 1, 0, streams=range(1, STREAMS))
+    source.tile(first_symbol + count, 1)
+
+
+def clock_reset(case):
+    # rst_n alone once every beat has left; the configuration returns to its reset values
+    case.sequence()
+    event = case.new_event()
+    case.control(OP_WAIT_EQ, len(case.expect))
+    case.control(OP_EQ_READY, 1)
+    case.control(OP_WAIT_CLK, 200)
+    case.check_counters()
+    case.control(OP_RESET, reset_word(RESET_CLK, 16, 0, START_NOW, 0))
+    case.control(OP_WAIT_CLK, 100)
+    case.control(OP_SET_EVENT, event)
+    for port in range(PORTS):
+        case.op(port, OP_WAIT_EVENT, event)
+        case.partitions[port].reset()
+    case.sequencer.reset()
 
 
 def small_carrier_setup(case, carrier, deadline=8192, timeout=30000, extra=None, mask=0xF):
@@ -526,7 +577,11 @@ def reset_word(which, clk_cycles, mac_cycles, start, delay):
     return which | (clk_cycles << 8) | (mac_cycles << 16) | (start << 24) | (delay << 32)
 
 
-def build_reset(name, seed, events):
+def timed_reset(mode, port=0, select=0):
+    return mode | (port << 4) | (select << 8)
+
+
+def build_reset(name, seed, events, timed=False):
     case = Case(name, seed, 1500000)
     case.control(OP_DATA_SET, 1)
     case.control(OP_MODE, table_mode(0xF, 0x0, tolerate=True))
@@ -552,6 +607,8 @@ def build_reset(name, seed, events):
     case.control(OP_CHECK_COUNTS)
     for port in range(PORTS):
         case.control(OP_CHECK_ZERO, port | (1 << 8))
+    if timed:
+        case.control(OP_RESET_TIMED, timed_reset(0))
 
     # A port marked absent stays so until a beat reaches its buffer; a reset with no traffic
     # clears the marks, and the next symbol must then be complete
@@ -563,6 +620,11 @@ def build_reset(name, seed, events):
     case.control(OP_CHECK_COUNTS)
     for port in range(PORTS):
         case.control(OP_CHECK_ZERO, port)
+
+    # The same reset under test_mode, with scan_en low, reaches the logic straight from the pin
+    if timed:
+        case.control(OP_WAIT_QUIET, 200)
+        case.control(OP_RESET_TIMED, timed_reset(1))
     case.control(OP_END)
     case.write(data_set='workload')
     return case
@@ -629,14 +691,14 @@ def both_events(case):
 # ----------------------------------------------------------------------------
 
 def build_compress():
-    ACTIVE = (0, 3)
+    ACTIVE = tuple(range(PORTS))
     case = Case('compress', 3, 400000)
     case.control(OP_MODE, 0)
     case.control(OP_EQ_READY, 1)
     carrier = 20
     comp = [[COMPRESSIONS[(port * STREAMS + stream) % 6] for stream in range(STREAMS)] for port in range(PORTS)]
     scale = [[(port * 5 + stream * 3) % 16 for stream in range(STREAMS)] for port in range(PORTS)]
-    small_carrier_setup(case, carrier, extra=lambda port: stream_registers(comp[port], scale[port]), mask=0x9)
+    small_carrier_setup(case, carrier, extra=lambda port: stream_registers(comp[port], scale[port]))
     streams = dict((port, Stream(case, port)) for port in range(PORTS))
 
     # Random samples, then new formats in the middle of a symbol
@@ -657,7 +719,7 @@ def build_compress():
         streams[port].symbol(WORKLOAD_SYMBOL + 3, style='small')
     case.barrier()
 
-    # Every format on every stream of port 0
+    # Every format on every stream of every port
     for turn in range(4):
         for port in ACTIVE:
             formats = [COMPRESSIONS[(stream + turn + port) % 6] for stream in range(STREAMS)]
@@ -830,6 +892,9 @@ def build_frames():
             source.send(stream, symbol, [source.section(stream, 16, 4)])
     for port in ACTIVE:
         streams[port].symbol(symbol + 1)
+    for port in ACTIVE:
+        stalled_sections(case, port, streams[port], symbol + 2)
+        stalled_sections(case, port, streams[port], symbol + 3, offset=2)
     case.finish()
     case.write()
     return case
@@ -913,6 +978,33 @@ def build_reorder():
         source.send(7, absolute, [source.section(7, 0, 16), source.section(7, 16, 8)])
         source.tile(absolute, 1, streams=range(7))
         source.send(7, absolute, [source.section(7, 24, 8)])
+
+    # Late, invalid and back-to-back sections
+    for port in ACTIVE:
+        source = streams[port]
+
+        # A late section across a tile edge, and an invalid one of 65 PRBs skipped by its length
+        source.send(6, symbol + 1, [source.section(6, 8, 16)])
+        source.send(0, symbol + 4, [model.section_bytes(9, 0, source.prbs(0, 0, 65)), source.section(0, 0, 1)])
+
+        # Adjacent 1-PRB sections right behind a stalled layout record
+        stalled_sections(case, port, source, symbol + 5)
+
+    # Headers that wait for a slot whose tile is read out slowly
+    case.barrier()
+    case.control(OP_EQ_READY, 2 | (30 << 8))
+    for port in ACTIVE:
+        slot_waits(streams[port], symbol + 6, 3)
+
+    # After rst_n, the tile of the last section before it again, partly in 1-PRB sections
+    clock_reset(case)
+    small_carrier_setup(case, carrier, mask=0xA)
+    for port in ACTIVE:
+        source = streams[port]
+        absolute = symbol + 9
+        source.tile(absolute, 0)
+        source.tile(absolute, 1, streams=range(STREAMS - 1))
+        source.send(STREAMS - 1, absolute, [source.section(STREAMS - 1, prb, 1) for prb in range(16, carrier)])
     case.finish()
     case.write()
     return case
@@ -1023,7 +1115,7 @@ def build_latency():
 def main():
     model.check_worked_values()
     for builder in (build_workload, build_ports, lambda: build_reset('reset_mac', 11, mac_events),
-                    lambda: build_reset('reset_clk', 12, clk_events),
+                    lambda: build_reset('reset_clk', 12, clk_events, timed=True),
                     lambda: build_reset('reset_both', 13, both_events),
                     build_compress, build_config, build_frames, build_reorder, build_tiles, build_latency):
         case = builder()

@@ -13,7 +13,7 @@ module nfhd_tb;
     localparam int FRAME_WORDS        = 1 << 16;
     localparam int INDEX_WORDS        = 1 << 11;
     localparam int SCRIPT_WORDS       = 1 << 11;
-    localparam int EXPECT_WORDS       = 1 << 13;
+    localparam int EXPECT_WORDS       = 1 << 14;
     localparam int PORTS              = 4;
     localparam int TILE_SUBCARRIERS   = 192;
     localparam int LATENCY_LIMIT      = 20;
@@ -53,6 +53,7 @@ module nfhd_tb;
     localparam logic [7:0] OP_STRICT_NEXT     = 8'h23;
     localparam logic [7:0] OP_WATCHDOG        = 8'h24;
     localparam logic [7:0] OP_DATA_SET        = 8'h25;
+    localparam logic [7:0] OP_RESET_TIMED     = 8'h26;
 
     localparam int CONTROL            = 4;
     localparam int RESET_CLK          = 1;
@@ -100,6 +101,7 @@ module nfhd_tb;
 
     logic         rst_n;
     logic         mac_rst_n;
+    logic         test_mode;
     logic         rx_valid [PORTS];
     logic [63:0]  rx_data  [PORTS];
     logic [7:0]   rx_keep  [PORTS];
@@ -124,7 +126,7 @@ module nfhd_tb;
         .mac_clk       (mac_clk),
         .mac_rst_n     (mac_rst_n),
         .scan_en       (1'b0),
-        .test_mode     (1'b0),
+        .test_mode     (test_mode),
         .scan_in       (20'd0),
         .scan_out      (scan_out),
         .rx0_valid     (rx_valid[0]),
@@ -267,6 +269,7 @@ module nfhd_tb;
     int           clk_reset_high_edges;
     int           mac_reset_low_edges;
     int           mac_reset_high_edges;
+    int           clear_delay [2];
 
     // ------------------------------------------------------------------------
     // Common functions
@@ -331,6 +334,7 @@ module nfhd_tb;
 
         rst_n = 1'b0;
         mac_rst_n = 1'b0;
+        test_mode = 1'b0;
         eq_ready = 1'b0;
         stat_port = 2'd0;
         stat_sel = 4'd0;
@@ -416,6 +420,8 @@ module nfhd_tb;
         clk_reset_high_edges = 100;
         mac_reset_low_edges = 0;
         mac_reset_high_edges = 100;
+        clear_delay[0] = -1;
+        clear_delay[1] = -1;
 
         // Files; words past a file's end must read as zero, also after a random fill
         for (int i = 0; i < FRAME_WORDS; i++) begin
@@ -1145,6 +1151,58 @@ module nfhd_tb;
         join
     endtask
 
+    // rst_n at its minimum length while no frame is in flight, timed from the pin to the clearing of
+    // a counter at stat_count; test_mode bypasses the synchronizer, so that path is two cycles shorter
+    task automatic timed_reset(logic [63:0] word);
+        int mode;
+        int edges;
+        int value;
+
+        mode = int'(word[0]);
+        @(posedge clk);
+        stat_port <= 2'(word[5:4]);
+        stat_sel <= 4'(word[11:8]);
+        repeat (6) @(posedge clk);
+        if (stat_count == 16'd0) begin
+            fail($sformatf("timed reset: counter %0d of port %0d is already 0", word[11:8], word[5:4]));
+        end
+        test_mode = mode[0];
+        repeat (4) @(posedge clk);
+
+        #0.1;
+        rst_n = 1'b0;
+        clock_reset_begin();
+        edges = 0;
+        value = int'(stat_count);
+        while (value != 0 && edges < 16) begin
+            @(posedge clk);
+            edges++;
+            #0.1;
+            value = int'(stat_count);
+        end
+        clear_delay[mode] = edges;
+        $display("timed reset, test_mode %0d: stat_count cleared %0d cycles after rst_n fell", mode, edges);
+        if (value != 0) begin
+            fail($sformatf("timed reset, test_mode %0d: stat_count not cleared during rst_n", mode));
+        end
+        repeat (16 - edges) @(posedge clk);
+        #0.1;
+        rst_n = 1'b1;
+        position_valid = 1'b0;
+        have_last_symbol = 1'b0;
+        for (int port = 0; port < PORTS; port++) begin
+            zero_beats[port] = 0;
+        end
+        repeat (4) @(posedge clk);
+        test_mode = 1'b0;
+        repeat (20) @(posedge clk);
+
+        if (clear_delay[0] >= 0 && clear_delay[1] >= 0 && clear_delay[1] != clear_delay[0] - 2) begin
+            fail($sformatf("rst_n reached the counters %0d cycles after the pin under test_mode and %0d without it",
+                           clear_delay[1], clear_delay[0]));
+        end
+    endtask
+
     function automatic void clock_reset_begin();
         clk_reset_seen = 1'b1;
         clk_reset_time = $realtime;
@@ -1204,6 +1262,9 @@ module nfhd_tb;
                 end
                 OP_RESET: begin
                     apply_reset(word);
+                end
+                OP_RESET_TIMED: begin
+                    timed_reset(word);
                 end
                 OP_CHECK_STAT: begin
                     check_stat(int'(word[1:0]), int'(word[7:4]), int'(word[23:8]), int'(word[39:24]));
