@@ -117,3 +117,49 @@ otherwise.
      - high
      - Only the handshake sets the pointers, and it ends with both at 0 whatever resets come between.
      - bench run test=reset_both, resets back to back at the minimum lengths; passes
+
+Open weaknesses
+===============
+
+The weaknesses below were found after the review, by bench runs, an instrumented simulation and synthesis. Each is
+listed with what was seen. None is fixed yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Case
+     - Severity
+     - Status
+     - Seen in
+   * - OW-1
+     - An entry is freed when its section's last group passes the group stage, and every section has at least three
+       groups, so at most two entries are ever valid. Entries 2 to 23 of the 24 are never allocated, and their
+       clock-gate mutants survive. They cost about 4,000 cells.
+     - low
+     - Open. The plan's range for ``SB_ENTRIES`` is 24 to 48, so a smaller count needs a change of the plan.
+     - an instrumented copy of the RTL over all eleven bench runs (not committed); mutant check of ``nfhd_top``
+   * - OW-2
+     - A header that arrives between the cycle in which a tile's map becomes full and the tile's release was once
+       counted as a duplicate where the reference model counts it late. The beats were correct, and only counters
+       3 and 4 differed by one.
+     - low
+     - Open. The interface specification does not yet state the outcome for that window.
+     - a reorder draw with another seed on port 3 (not in the committed bench)
+   * - OW-3
+     - In a scenario of headers waiting behind a deadline release, ``third_tile`` counted 2 stalls where the model
+       counted 4.
+     - low
+     - Open, not investigated. The scenario is not in the committed bench.
+     - a trial bench scenario
+   * - OW-4
+     - The latency from a tile's last input beat to its first ``eq_*`` beat is exactly 20 cycles, so the budget's
+       3 cycles of margin are used up.
+     - medium
+     - Open. The bound is met.
+     - bench run test=latency
+   * - OW-5
+     - The top's own cells come to 39,562 after synthesis, over the ceiling of 33,000.
+     - medium
+     - Open; listed in ``signoff/pending``.
+     - first synthesis of ``nfhd_top``
