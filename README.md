@@ -8,8 +8,9 @@ The partition `nfhd_part` serves one port and is hardened once and placed four t
 
 ![Placed top: four partitions around the strip of FIFOs, alignment SRAMs and sequencer](runs/nfhd_top_place.png)
 
-The design is **not signed off**. Both levels are placed at full size; clock trees, routing, GDS and the sign-off
-run are not done yet. Every open item stands in `signoff/pending`.
+The design is **not signed off**. Both levels are placed at full size; scan stitching, clock trees, routing, GDS and
+the sign-off run are not done yet. Every open item stands in `signoff/pending`, and the weaknesses found so far are
+listed in the design review (`doc/design_review.rst`, section 2).
 
 ## Targets and results
 
@@ -21,15 +22,16 @@ that produced it. Placement slack is an estimate at SS with ideal clocks, not a 
 | Setup at SS, `func`, partition | WNS >= 0 at 889 ps | -0.5 ps after placement | run P2, 2ef2d67 |
 | Setup at SS, `func`, top | WNS >= 0 at 889 ps | +0.3 ps after placement | run T1, 8f473b0 |
 | Hold at SS and FF, both modes | >= 0 | not measured (no clock tree) | |
-| Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, a9808b1 |
-| Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port | bench `test=latency`, a9808b1 |
+| Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, 45b17b9 |
+| Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port | bench `test=latency`, 45b17b9 |
 | Partition outline | about 5:3, 53% start | 175.824 x 104.76 um core (1.68:1), 53.0% | flow, 8f473b0 |
+| Top outline | 2x2, strip between the rows | 366.336 x 315.36 um, strip 101.52 um | flow, 8f473b0 |
 | SLVT share | <= 25% | partition 20.7%, top 16.4% | runs P2, T1 |
 | Top column channel | <= 12 um | 10 um | flow, 8f473b0 |
 | Partition cells | ceiling 50,000 (plan 25,000) | 35,210 after synthesis | runs/synthesis.rst |
 | Top own cells | ceiling 33,000 (plan 16,500) | 39,562 after synthesis (open) | runs/synthesis.rst |
-| Mutants, top bench | 85% of 30, 70% of 20 control | 70%, control passed (open) | signoff, 54eb75e |
-| Mutants, partition | 85% of 30, 70% of 20 control | 80%, control passed (open) | signoff, 54eb75e |
+| Mutants, top | 85% of 30, 70% of 20 control | 93% (28 of 30), control 90% | signoff, 45b17b9 |
+| Mutants, partition | 85% of 30, 70% of 20 control | 80% (24 of 30, open), control passed | signoff, 45b17b9 |
 | Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | not measured | |
 | Signal layers | M1 to M6 (partition), M1 to M7 (top) | flow settings | flow/*/config.mk |
 
