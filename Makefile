@@ -132,6 +132,8 @@ include $(CONFIG)
 export LEVEL
 export PLATFORM_DIR   = $(FLOW_HOME)/platforms/$(PLATFORM)
 export FLOW_DIR       = build/flow/$(LEVEL)
+# DFFHQx4 has no scan twin. The platform sets this list with '=', so ORFS
+# takes it from the command line.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Content stamps

@@ -65,7 +65,7 @@ proc read_physical_libraries {} {
 
 # Design
 # A netlist starts the floorplan; every later stage reads the database of the
-# stage before it.
+# stage before it, whose tracks the routing layers need.
 proc load_design {source} {
   global design
   if {[file extension $source] eq ".v"} {
@@ -76,6 +76,7 @@ proc load_design {source} {
   } else {
     read_db $source
     read_libraries
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   }
   read_sdc $::env(SDC_FILE)
   load_parasitics_setup

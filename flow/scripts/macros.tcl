@@ -20,11 +20,10 @@ proc instances_of {master_name} {
   set found {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master_name} {
-      lappend found $inst
+      lappend found [list [$inst getName] $inst]
     }
   }
-  return [lsort -dictionary -command {apply {{a b} {
-    string compare -nocase [$a getName] [$b getName]}}} $found]
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
 }
 
 proc master_size {inst} {
