@@ -19,14 +19,15 @@ that produced it. Placement slack is an estimate at SS with ideal clocks, not a 
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, `func`, partition | WNS >= 0 at 889 ps | -0.5 ps after placement | run P2, 2ef2d67 |
-| Setup at SS, `func`, top | WNS >= 0 at 889 ps | +0.3 ps after placement | run T1, 8f473b0 |
+| Setup at SS, `func`, partition | WNS >= 0 at 889 ps | -4.2 ps after placement | run P3, 1e84981 |
+| Setup at SS, `func`, top | WNS >= 0 at 889 ps | -1.5 ps after placement | run T2, 1e84981 |
+| Routing overflow estimate at placement | 0 before routing | partition 69.1, top 19.8 (open) | runs P3, T2 |
 | Hold at SS and FF, both modes | >= 0 | not measured (no clock tree) | |
 | Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, 45b17b9 |
 | Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port | bench `test=latency`, 45b17b9 |
 | Partition outline | about 5:3, 53% start | 175.824 x 104.76 um core (1.68:1), 53.0% | flow, 8f473b0 |
 | Top outline | 2x2, strip between the rows | 366.336 x 315.36 um, strip 101.52 um | flow, 8f473b0 |
-| SLVT share | <= 25% | partition 20.7%, top 16.4% | runs P2, T1 |
+| SLVT share | <= 25% | partition 21.0%, top 17.2% | runs P3, T2 |
 | Top column channel | <= 12 um | 10 um | flow, 8f473b0 |
 | Partition cells | ceiling 50,000 (plan 25,000) | 35,210 after synthesis | runs/synthesis.rst |
 | Top own cells | ceiling 33,000 (plan 16,500) | 39,562 after synthesis (open) | runs/synthesis.rst |
