@@ -11,9 +11,12 @@ FLOW_HOME   ?= /opt/orfs/flow
 NUM_CORES   ?= 6
 export FLOW_HOME NUM_CORES
 
-FLOW_STAGES := synth floorplan pins macros taps pdn scan_swap global_place place abstract image
+FLOW_STAGES := synth floorplan pins macros taps pdn scan_swap global_place place scan_stitch cts \
+               global_route route final extract gds early abstract image
 PART_FLOW   := build/flow/nfhd_part
 TOP_FLOW    := build/flow/nfhd_top
+
+.DEFAULT_GOAL := help
 
 .PHONY: FORCE
 FORCE:
@@ -49,8 +52,16 @@ $(addprefix part-,$(FLOW_STAGES)): part-%:
 top-synth:
 	$(MAKE) --no-print-directory LEVEL=nfhd_top synth
 
-$(filter-out top-synth,$(addprefix top-,$(FLOW_STAGES))): top-%:
-	$(MAKE) --no-print-directory LEVEL=nfhd_part abstract
+# The top's floorplan and placement read the partition's views from its tree;
+# its own tree, routing and GDS read the routed partition's views and GDS.
+TOP_EARLY_STAGES := floorplan pins macros taps pdn scan_swap global_place place scan_stitch
+
+$(addprefix top-,$(TOP_EARLY_STAGES)): top-%:
+	$(MAKE) --no-print-directory LEVEL=nfhd_part early
+	$(MAKE) --no-print-directory LEVEL=nfhd_top $*
+
+$(filter-out top-synth $(addprefix top-,$(TOP_EARLY_STAGES)),$(addprefix top-,$(FLOW_STAGES))): top-%:
+	$(MAKE) --no-print-directory LEVEL=nfhd_part early abstract gds
 	$(MAKE) --no-print-directory LEVEL=nfhd_top $*
 
 # Databases that other targets read, brought up to date by their level
@@ -120,6 +131,84 @@ ci-floorplan-part: $(PART_FLOW)/3_1_global_place.odb
 
 .PHONY: ci $(CI_STEPS)
 
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Both levels to GDS and the partition's views, then the sign-off command on
+# each level and the project's own checks. Each step leaves a marker: passed,
+# or open where its key stands in signoff/pending (a sign-off run that ends
+# SIGNOFF OPEN counts as open). Any other result fails make signoff.
+SIGNOFF_OUT   = build/signoff_steps
+SIGNOFF_JOBS ?= 8
+SIGNOFF_STEPS = signoff-part signoff-top scan-flush-part scan-flush-top check-fourstate check-latency \
+                check-physical check-ir flat-timing boundary-skew
+
+signoff:
+	$(MAKE) --no-print-directory part-gds part-abstract top-gds
+	@rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT)
+	-@$(MAKE) --no-print-directory -k $(addprefix step-,$(SIGNOFF_STEPS))
+	@passed=0; open=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    if [ -e $(SIGNOFF_OUT)/$$step.passed ]; then passed=$$((passed + 1)); \
+	    elif [ -e $(SIGNOFF_OUT)/$$step.open ]; then open=$$((open + 1)); echo "signoff: $$step open"; \
+	    else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$open open, $$failed failed"; \
+	test $$failed -eq 0
+
+# A sign-off run: its verdict line decides the marker
+define signoff_level
+	-signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log
+	@verdict=$$(grep -Eo 'SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/$(1).log | tail -n 1); \
+	echo "$(1): $$verdict"; \
+	case "$$verdict" in \
+	    "SIGNOFF PASS") touch $(SIGNOFF_OUT)/$@.passed ;; \
+	    "SIGNOFF OPEN") touch $(SIGNOFF_OUT)/$@.open ;; \
+	esac
+endef
+
+# An own check: passes, or is open where signoff/pending lists its key
+define own_check
+	@if $(MAKE) --no-print-directory $(1); then touch $(SIGNOFF_OUT)/$@.passed; \
+	elif grep -Eq '^$(2)[[:space:]]' signoff/pending; then \
+	    echo "$(2) fails, and is listed in signoff/pending"; touch $(SIGNOFF_OUT)/$@.open; fi
+endef
+
+step-signoff-part:
+	$(call signoff_level,nfhd_part)
+
+# The top's levels check reads the partition's run
+step-signoff-top: | step-signoff-part
+	$(call signoff_level,nfhd_top)
+
+step-scan-flush-part:
+	$(call own_check,scan-flush-nfhd_part,scan_flush)
+
+step-scan-flush-top:
+	$(call own_check,scan-flush-nfhd_top,scan_flush)
+
+step-check-fourstate:
+	$(call own_check,check-fourstate,check_fourstate)
+
+step-check-latency:
+	$(call own_check,check-latency,check_latency)
+
+step-check-physical:
+	$(call own_check,check-physical,check_physical)
+
+# IR and flat timing read both sign-off runs
+step-check-ir: | step-signoff-top
+	$(call own_check,check-ir,check_ir)
+
+step-flat-timing: | step-signoff-top
+	$(call own_check,flat-timing,flat_timing)
+
+step-boundary-skew: | step-signoff-top
+	$(call own_check,boundary-skew,boundary_skew)
+
+.PHONY: signoff $(addprefix step-,$(SIGNOFF_STEPS))
+
 else
 
 # ------------------------------------------------------------------------------
@@ -127,11 +216,12 @@ else
 # ------------------------------------------------------------------------------
 
 CONFIG      := flow/$(LEVEL)/config.mk
-include $(CONFIG)
+BACKEND     := flow/$(LEVEL)/backend.mk
+include $(CONFIG) $(BACKEND)
 
 export LEVEL
 export PLATFORM_DIR   = $(FLOW_HOME)/platforms/$(PLATFORM)
-export FLOW_DIR       = build/flow/$(LEVEL)
+export FLOW_DIR      ?= build/flow/$(LEVEL)
 # DFFHQx4 has no scan twin. The platform sets this list with '=', so ORFS
 # takes it from the command line.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -178,7 +268,8 @@ endef
 
 BLOCK_LEFS   := $(foreach view,$(BLOCK_VIEWS),$(view).lef)
 BLOCK_FILES  := $(BLOCK_LEFS) $(foreach view,$(BLOCK_VIEWS),$(view)_slow.lib $(view)_fast.lib)
-STAGE_INPUTS := flow/scripts/load.tcl $(CONFIG) $(SDC_FILE) $(BLOCK_FILES)
+EARLY_FILES  := $(foreach view,$(BLOCK_VIEWS_EARLY),$(view).lef $(view)_slow.lib $(view)_fast.lib)
+STAGE_INPUTS := flow/scripts/load.tcl $(CONFIG) $(SDC_FILE) $(if $(BLOCK_VIEWS_EARLY),$(EARLY_FILES),$(BLOCK_FILES))
 
 $(eval $(call stage,floorplan,2_1_floorplan.odb,1_synth.v))
 $(eval $(call stage,pins,2_2_pins.odb,2_1_floorplan.odb))
@@ -188,6 +279,25 @@ $(eval $(call stage,pdn,2_5_pdn.odb,2_4_taps.odb))
 $(eval $(call stage,scan_swap,2_6_scan_swap.odb,2_5_pdn.odb))
 $(eval $(call stage,global_place,3_1_global_place.odb,2_6_scan_swap.odb))
 $(eval $(call stage,place,3_2_place.odb,3_1_global_place.odb))
+$(eval $(call stage,scan_stitch,3_3_scan_stitch.odb,3_place.odb))
+
+# Early stages of a level with blocks read the blocks' early views
+ifneq ($(BLOCK_VIEWS_EARLY),)
+$(addprefix $(FLOW_DIR)/,2_1_floorplan.odb 2_2_pins.odb 2_3_macros.odb 2_4_taps.odb 2_5_pdn.odb \
+    2_6_scan_swap.odb 3_1_global_place.odb 3_2_place.odb 3_3_scan_stitch.odb): private export BLOCK_VIEWS = $(BLOCK_VIEWS_EARLY)
+endif
+
+# Later stages read the back-end settings and the blocks' final views
+STAGE_INPUTS := flow/scripts/load.tcl $(CONFIG) $(SDC_FILE) $(BLOCK_FILES) $(BACKEND)
+
+$(eval $(call stage,cts,4_cts.odb,3_3_scan_stitch.odb))
+$(eval $(call stage,global_route,5_1_global_route.odb,4_cts.odb))
+$(eval $(call stage,route,5_2_route.odb,5_1_global_route.odb))
+$(eval $(call stage,final,6_final.odb,5_2_route.odb))
+$(eval $(call stage,extract,6_final.spef,6_final.odb))
+
+# Stages after the tree repair and report at both corners
+$(addprefix $(FLOW_DIR)/,4_cts.odb 5_1_global_route.odb 6_final.spef): private export FLOW_CORNERS = slow fast
 
 # Floorplan and placement as the checks read them
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_6_scan_swap.odb
@@ -196,32 +306,78 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_6_scan_swap.odb
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_2_place.odb
 	cp $< $@
 
-# Views of the placed partition, one session for each corner
-ABSTRACT_VIEWS := $(FLOW_DIR)/$(DESIGN_NAME).lef $(FLOW_DIR)/$(DESIGN_NAME)_slow.lib \
-                  $(FLOW_DIR)/$(DESIGN_NAME)_fast.lib
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
 
-$(FLOW_DIR)/abstract.sha256: $(FLOW_DIR)/3_place.odb flow/scripts/abstract.tcl $(STAGE_INPUTS) FORCE
+# GDS
+# KLayout merges the cells' GDS into the routed DEF with the platform's layer
+# map. Its technology file finds the LEFs from the DEF's folder.
+GDS_INPUTS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+              $(foreach view,$(BLOCK_VIEWS),$(dir $(view))6_final.gds)
+GDS_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(ADDITIONAL_LEFS) $(BLOCK_LEFS)
+
+$(FLOW_DIR)/gds.sha256: $(FLOW_DIR)/6_final.def $(GDS_INPUTS) FORCE
+	$(write_stamp)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.sha256
+	@mkdir -p $(FLOW_DIR)/logs
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(FLOW_DIR)/klayout.lyt \
+	  --lef-files $(abspath $(GDS_LEFS)) --reference-dir $(abspath $(FLOW_DIR)) \
+	  > $(FLOW_DIR)/logs/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(abspath $(FLOW_DIR)/6_final.def) -rd in_files="$(abspath $(GDS_INPUTS))" \
+	  -rd seal_file="" -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(FLOW_DIR)/klayout.lyt) \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee -a $(FLOW_DIR)/logs/gds.log
+
+# Early views of the partition from its tree, for the top's placement
+EARLY_VIEWS := $(FLOW_DIR)/early/$(DESIGN_NAME).lef $(FLOW_DIR)/early/$(DESIGN_NAME)_slow.lib \
+               $(FLOW_DIR)/early/$(DESIGN_NAME)_fast.lib
+
+$(FLOW_DIR)/early.sha256: $(FLOW_DIR)/4_cts.odb flow/scripts/abstract.tcl $(STAGE_INPUTS) FORCE
+	$(write_stamp)
+
+$(EARLY_VIEWS) &: $(FLOW_DIR)/early.sha256
+	@mkdir -p $(FLOW_DIR)/early/logs
+	for corner in slow fast; do \
+	  STAGE_INPUT=$(FLOW_DIR)/4_cts.odb FLOW_DIR=$(FLOW_DIR)/early FLOW_CORNERS=$$corner \
+	    openroad -no_init -threads $(NUM_CORES) -exit flow/scripts/abstract.tcl 2>&1 \
+	    | tee $(FLOW_DIR)/early/logs/abstract_$$corner.log || exit 1; \
+	done
+
+# Hand-off views of the routed partition, one session for each corner
+ABSTRACT_VIEWS := $(FLOW_DIR)/$(DESIGN_NAME).lef $(FLOW_DIR)/$(DESIGN_NAME)_slow.lib \
+                  $(FLOW_DIR)/$(DESIGN_NAME)_typical.lib $(FLOW_DIR)/$(DESIGN_NAME)_fast.lib
+
+$(FLOW_DIR)/abstract.sha256: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/scripts/abstract.tcl \
+                             $(STAGE_INPUTS) FORCE
 	$(write_stamp)
 
 $(ABSTRACT_VIEWS) &: $(FLOW_DIR)/abstract.sha256
 	@mkdir -p $(FLOW_DIR)/logs
-	for corner in slow fast; do \
-	  STAGE_INPUT=$(FLOW_DIR)/3_place.odb FLOW_CORNERS=$$corner \
+	for corner in slow typical fast; do \
+	  STAGE_INPUT=$(FLOW_DIR)/6_final.odb STAGE_SPEF=$(FLOW_DIR)/6_final.spef FLOW_CORNERS=$$corner \
 	    openroad -no_init -threads $(NUM_CORES) -exit flow/scripts/abstract.tcl 2>&1 \
 	    | tee $(FLOW_DIR)/logs/abstract_$$corner.log || exit 1; \
 	done
 
 # Picture of the placed level
 # The GUI cannot save images offscreen here, so KLayout draws it from DEF.
-$(FLOW_DIR)/image.sha256: $(FLOW_DIR)/3_place.odb flow/scripts/image.tcl flow/scripts/image.py FORCE
+$(FLOW_DIR)/image.sha256: $(FLOW_DIR)/$(IMAGE_STAGE).odb flow/scripts/image.tcl flow/scripts/image.py FORCE
 	$(write_stamp)
 
 $(FLOW_DIR)/$(DESIGN_NAME).png: $(FLOW_DIR)/image.sha256
 	@mkdir -p $(FLOW_DIR)/logs
-	STAGE_INPUT=$(FLOW_DIR)/3_place.odb STAGE_OUTPUT=$(FLOW_DIR)/3_place.def \
+	STAGE_INPUT=$(FLOW_DIR)/$(IMAGE_STAGE).odb STAGE_OUTPUT=$(FLOW_DIR)/$(IMAGE_STAGE)_image.def \
 	  openroad -no_init -exit flow/scripts/image.tcl 2>&1 | tee $(FLOW_DIR)/logs/image.log
-	IMAGE_DEF=$(FLOW_DIR)/3_place.def IMAGE_PNG=$@ IMAGE_LEFS="$(abspath $(ADDITIONAL_LEFS) $(BLOCK_LEFS))" \
+	IMAGE_DEF=$(FLOW_DIR)/$(IMAGE_STAGE)_image.def IMAGE_PNG=$@ IMAGE_LEFS="$(abspath $(ADDITIONAL_LEFS) $(BLOCK_LEFS))" \
 	  klayout -zz -r flow/scripts/image.py >> $(FLOW_DIR)/logs/image.log 2>&1
+
+# A script of one's own in the level's settings, for analysis
+.PHONY: run-tcl
+run-tcl:
+	openroad -no_init -threads $(NUM_CORES) -exit $(SCRIPT)
 
 # Stage names
 .PHONY: $(FLOW_STAGES)
@@ -234,9 +390,25 @@ pdn:          $(FLOW_DIR)/2_5_pdn.odb
 scan_swap:    $(FLOW_DIR)/2_floorplan.odb
 global_place: $(FLOW_DIR)/3_1_global_place.odb
 place:        $(FLOW_DIR)/3_place.odb
+scan_stitch:  $(FLOW_DIR)/3_3_scan_stitch.odb
+cts:          $(FLOW_DIR)/4_cts.odb
+global_route: $(FLOW_DIR)/5_1_global_route.odb
+route:        $(FLOW_DIR)/5_2_route.odb
+final:        $(FLOW_DIR)/6_final.odb
+extract:      $(FLOW_DIR)/6_final.spef
+gds:          $(FLOW_DIR)/6_final.gds
+early:        $(EARLY_VIEWS)
 abstract:     $(ABSTRACT_VIEWS)
 image:        $(FLOW_DIR)/$(DESIGN_NAME).png
 
-.PRECIOUS: $(FLOW_DIR)/%.sha256 $(FLOW_DIR)/%.odb
+.PRECIOUS: $(FLOW_DIR)/%.sha256 $(FLOW_DIR)/%.odb $(FLOW_DIR)/%.spef
 
 endif
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+include scripts/checks.mk scripts/scan.mk
+-include scripts/sta.mk
+-include scripts/verif.mk

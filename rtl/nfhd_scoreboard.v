@@ -392,9 +392,12 @@ module nfhd_scoreboard #(
             reg  [4:0] tile;
             reg [31:0] keep;
 
+            // The gate opens for the lowest free entry on every header,
+            // so the entry match stays out of its enable. A free entry's
+            // registers are read only once entry_valid is set.
             nfhd_clock_gate u_gate (
                 .clk      (clk),
-                .enable   (allocate & (free_entry == g)),
+                .enable   (sec_valid & (free_entry == g)),
                 .scan_en  (scan_en),
                 .in_reset (~rst_n),
                 .gclk     (entry_clock)

@@ -1,5 +1,5 @@
 # ==============================================================================
-# abstract.tcl - abstract LEF and timing view of the placed block
+# abstract.tcl - abstract LEF and timing view of the block
 # ==============================================================================
 
 # Driving cells
@@ -20,7 +20,13 @@ if {[llength $corners] != 1} {
   error "abstract: one corner a session, not $corners"
 }
 set corner $corners
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+if {[info exists ::env(STAGE_SPEF)]} {
+  read_spef $::env(STAGE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_${corner} -cell_name $design \
   $flow_dir/${design}_${corner}.lib

@@ -1,0 +1,52 @@
+# ==============================================================================
+# global_route.tcl - global routing and repair on its parasitics
+# ==============================================================================
+
+source flow/scripts/load.tcl
+set ::clock_tree_built 1
+load_design $::env(STAGE_INPUT)
+
+set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+# Routes
+pin_access
+global_route \
+  -congestion_iterations 100 \
+  -congestion_report_file $flow_dir/logs/congestion.rpt \
+  -verbose
+
+# Repair on global-route parasitics
+# Setup in the func mode, hold with scan_en free, as after the tree.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/logs/congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+write_db $::env(STAGE_OUTPUT)
+
+# Figures
+estimate_parasitics -global_routing
+foreach corner $corners {
+  puts "global_route: hold, corner $corner, flow constraints"
+  report_worst_slack -min -digits 1 -corner $corner
+}
+set_case_analysis 0 [get_ports scan_en]
+foreach corner $corners {
+  puts "global_route: setup, corner $corner, func mode"
+  report_worst_slack -max -digits 1 -corner $corner
+}
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  > $flow_dir/logs/global_route_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
