@@ -410,5 +410,5 @@ endif
 # ------------------------------------------------------------------------------
 
 include scripts/checks.mk scripts/scan.mk
--include scripts/sta.mk
+include scripts/sta.mk
 -include scripts/verif.mk

@@ -211,16 +211,13 @@ write_db $::env(STAGE_OUTPUT)
 estimate_parasitics -placement
 report_clock_skew
 report_clock_min_period
-foreach corner $corners {
-  puts "cts: hold, corner $corner, flow constraints"
-  report_worst_slack -min -digits 1 -corner $corner
-}
+puts "cts: hold, flow constraints, corners $corners"
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
 set_case_analysis 0 [get_ports scan_en]
-foreach corner $corners {
-  puts "cts: setup, corner $corner, func mode"
-  report_worst_slack -max -digits 1 -corner $corner
-  report_tns -digits 1
-}
+puts "cts: setup, func mode, corners $corners"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   > $flow_dir/logs/cts_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -14,16 +14,13 @@ write_spef $::env(STAGE_OUTPUT)
 foreach corner $corners {
   read_spef -corner $corner $::env(STAGE_OUTPUT)
 }
-foreach corner $corners {
-  puts "extract: hold, corner $corner, flow constraints"
-  report_worst_slack -min -digits 1 -corner $corner
-}
+puts "extract: hold, flow constraints, corners $corners"
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
 set_case_analysis 0 [get_ports scan_en]
-foreach corner $corners {
-  puts "extract: setup, corner $corner, func mode"
-  report_worst_slack -max -digits 1 -corner $corner
-}
-report_tns -digits 1
+puts "extract: setup, func mode, corners $corners"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
 report_clock_skew
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   > $flow_dir/logs/extract_paths.rpt

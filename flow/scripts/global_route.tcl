@@ -36,16 +36,13 @@ write_db $::env(STAGE_OUTPUT)
 
 # Figures
 estimate_parasitics -global_routing
-foreach corner $corners {
-  puts "global_route: hold, corner $corner, flow constraints"
-  report_worst_slack -min -digits 1 -corner $corner
-}
+puts "global_route: hold, flow constraints, corners $corners"
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
 set_case_analysis 0 [get_ports scan_en]
-foreach corner $corners {
-  puts "global_route: setup, corner $corner, func mode"
-  report_worst_slack -max -digits 1 -corner $corner
-}
-report_tns -digits 1
+puts "global_route: setup, func mode, corners $corners"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   > $flow_dir/logs/global_route_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators

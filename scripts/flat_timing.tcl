@@ -1,0 +1,533 @@
+# ==============================================================================
+# flat_timing.tcl - partition boundary slack with both levels flat
+# ==============================================================================
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+proc stop {text} {
+    puts "flat timing: $text"
+    exit 2
+}
+
+proc finite {value} {
+    return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
+proc slack_text {value} {
+    if {$value eq ""} {
+        return "-"
+    }
+    return [format %.1f $value]
+}
+
+set report_only [expr {[setting FLAT_REPORT_ONLY 0] eq "1"}]
+
+# ------------------------------------------------------------------------------
+# Summary of several runs
+# ------------------------------------------------------------------------------
+
+# FLAT_SUMMARY names the data files of the runs. No design is read then.
+if {[setting FLAT_SUMMARY ""] ne ""} {
+    set runs    {}
+    set failed  {}
+    set results [dict create]
+    set keys    {}
+    foreach name $::env(FLAT_SUMMARY) {
+        if {![file exists $name]} {
+            lappend failed "[file tail $name] is missing"
+            continue
+        }
+        set file [open $name]
+        set rows [split [string trim [read $file]] "\n"]
+        close $file
+        set header [split [lindex $rows 0] "\t"]
+        if {[lindex $header 0] ne "run"} {
+            stop "$name is not a flat timing data file"
+        }
+        lassign $header - corner mode parasitics clocks result
+        set run "$corner $mode"
+        lappend runs $run
+        dict set conditions $run "$parasitics, $clocks clocks"
+        if {$result ne "pass"} {
+            lappend failed "$run: $result ([file rootname [file tail $name]].txt)"
+        }
+        foreach row [lrange $rows 1 end] {
+            lassign [split $row "\t"] instance group direction setup hold
+            set key [list $instance $group $direction]
+            if {$key ni $keys} {
+                lappend keys $key
+            }
+            dict set results $key $run [list $setup $hold]
+        }
+    }
+
+    set summary [open [setting FLAT_OUT build/sta]/flat_timing_summary.txt w]
+    puts $summary "Flat timing of nfhd_top with four nfhd_part instances"
+    puts $summary "Worst slack in ps of the partition-boundary paths, setup / hold\n"
+    foreach run $runs {
+        puts $summary [format "  %-12s %s" $run [dict get $conditions $run]]
+    }
+    puts $summary ""
+    set line [format "%-9s %-15s %-4s" instance "port group" dir]
+    foreach run $runs {
+        append line [format "  %17s" $run]
+    }
+    puts $summary $line
+    foreach key $keys {
+        set line [format "%-9s %-15s %-4s" {*}$key]
+        foreach run $runs {
+            if {[dict exists $results $key $run]} {
+                lassign [dict get $results $key $run] setup hold
+                if {[finite $setup] || [finite $hold]} {
+                    append line [format "  %8s /%7s" $setup $hold]
+                } else {
+                    append line [format "  %17s" $setup]
+                }
+            } else {
+                append line [format "  %17s" "not run"]
+            }
+        }
+        puts $summary $line
+    }
+    puts $summary ""
+    if {[llength $failed]} {
+        puts $summary "FAIL"
+        foreach item $failed {
+            puts $summary "  $item"
+        }
+    } else {
+        puts $summary "PASS: [llength $runs] runs without a finding"
+    }
+    close $summary
+    puts "flat timing summary: [expr {[llength $failed] ? "FAIL" : "PASS"}]"
+    foreach item $failed {
+        puts "flat timing summary:   $item"
+    }
+    exit [expr {[llength $failed] && !$report_only}]
+}
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+set top       nfhd_top
+set partition nfhd_part
+set started   [clock seconds]
+
+set corner [setting FLAT_CORNER SS]
+set mode   [setting FLAT_MODE func]
+if {$corner ni {SS FF}} {
+    stop "FLAT_CORNER is SS or FF"
+}
+if {$mode ni {func shift}} {
+    stop "FLAT_MODE is func or shift"
+}
+
+set out [setting FLAT_OUT build/sta]
+file mkdir $out
+set run_name ${corner}_$mode
+
+set signoff_out   [setting FLAT_SIGNOFF_OUT build/signoff]
+set part_netlist  [setting FLAT_PART_NETLIST $signoff_out/$partition/layout/final.v]
+set top_netlist   [setting FLAT_TOP_NETLIST $signoff_out/$top/layout/final.v]
+set part_spef     [setting FLAT_PART_SPEF $signoff_out/$partition/parasitics/$corner.spef]
+set top_spef      [setting FLAT_TOP_SPEF $signoff_out/$top/parasitics/$corner.spef]
+set sdc           [setting FLAT_SDC constraints/${top}_$mode.sdc]
+set budget_sdc    [setting FLAT_PART_SDC constraints/$partition.sdc]
+set parasitics    [setting FLAT_PARASITICS spef]
+set clocks        [setting FLAT_CLOCKS propagated]
+
+if {$parasitics ni {spef none}} {
+    stop "FLAT_PARASITICS is spef or none"
+}
+if {$clocks ni {propagated ideal}} {
+    stop "FLAT_CLOCKS is propagated or ideal"
+}
+
+set inputs [list $part_netlist $top_netlist $sdc $budget_sdc]
+if {$parasitics eq "spef"} {
+    lappend inputs $part_spef $top_spef
+}
+foreach name $inputs {
+    if {![file exists $name]} {
+        stop "$name does not exist"
+    }
+}
+
+puts "flat timing: $top at $corner in $mode"
+if {$parasitics eq "none"} {
+    puts "flat timing: no SPEF is read, so every wire is taken as ideal"
+}
+if {$clocks eq "ideal"} {
+    puts "flat timing: clocks are ideal, as before the clock tree"
+}
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+sta::set_thread_count [setting FLAT_THREADS 2]
+suppress_msg 1212
+
+set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1,
+# so in shift mode every gated register would go unclocked. A run-time copy of
+# each sequential library drops the condition from the clock-to-GCLK arc.
+file mkdir $out/liberty
+#   family  version  suffix
+set families {
+    AO      211120   .lib.gz
+    INVBUF  220122   .lib.gz
+    OA      211120   .lib.gz
+    SIMPLE  211120   .lib.gz
+    SEQ     220123   .lib
+}
+foreach vt {LVT RVT SLVT} {
+    foreach {family version suffix} $families {
+        set library $platform/asap7sc7p5t_${family}_${vt}_${corner}_nldm_${version}${suffix}
+        if {$family eq "SEQ"} {
+            set file [open $library]
+            set text [read $file]
+            close $file
+            set arcs [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
+                $text {\1} text]
+            if {!$arcs} {
+                stop "$library has no conditional ICG clock arc"
+            }
+            set copy $out/liberty/[file tail $library]
+            set file [open $copy.[pid] w]
+            puts -nonewline $file $text
+            close $file
+            file rename -force $copy.[pid] $copy
+            set library $copy
+        }
+        read_liberty $library
+    }
+}
+
+# SRAM views are typical only and serve both corners
+read_liberty $platform/fakeram_256x64.lib
+read_liberty $platform/fakeram7_256x256.lib
+
+# ------------------------------------------------------------------------------
+# Netlists
+# ------------------------------------------------------------------------------
+
+# The partition's netlist is read last, so that its module replaces any
+# empty one that the top's netlist declares
+read_verilog $top_netlist
+read_verilog $part_netlist
+link_design $top
+
+set instances {}
+foreach instance [get_cells -filter "ref_name == $partition" *] {
+    if {![get_property $instance is_hierarchical] || ![llength [get_cells -quiet [get_full_name $instance]/*]]} {
+        stop "[get_full_name $instance] is not linked to the netlist of $partition"
+    }
+    lappend instances [get_full_name $instance]
+}
+set instances [lsort $instances]
+if {![llength $instances]} {
+    stop "$top holds no instance of $partition"
+}
+
+# Physical-only cells (taps) have no Liberty and no pins; any other cell
+# without a view is unlinked.
+set library_cells [dict create]
+foreach cell [get_lib_cells */*] {
+    dict set library_cells [get_name $cell] 1
+}
+set unlinked {}
+foreach instance [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+    set reference [get_property $instance ref_name]
+    if {![dict exists $library_cells $reference] && [llength [get_pins -of_objects $instance]]} {
+        lappend unlinked "[get_full_name $instance] ($reference)"
+    }
+}
+if {[llength $unlinked]} {
+    stop "[llength $unlinked] instances have no view, first [lindex $unlinked 0]"
+}
+
+puts "flat timing: [llength $instances] instances of $partition: [join $instances {, }]"
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# A block's SPEF is read once for each instance, under its path
+proc read_parasitics {spef {path ""}} {
+    set file [open $spef]
+    set divider /
+    for {set line 0} {$line < 40 && [gets $file text] >= 0} {incr line} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $text -> divider]} {
+            break
+        }
+    }
+    close $file
+    sta::set_path_divider $divider
+    if {$path eq ""} {
+        read_spef $spef
+    } else {
+        read_spef -path $path $spef
+    }
+    sta::set_path_divider /
+}
+
+set annotation "none"
+if {$parasitics eq "spef"} {
+    read_parasitics $top_spef
+    foreach instance $instances {
+        read_parasitics $part_spef $instance
+    }
+    with_output_to_variable annotation_report {
+        report_parasitic_annotation -report_unannotated
+    }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation_report -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation_report -> partial]} {
+        stop "the annotation report is not readable"
+    }
+    set annotation "$unannotated unannotated and $partial partly annotated drivers"
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built [expr {$clocks eq "propagated"}]
+read_sdc $sdc
+
+# The bank SRAMs lie inside the partition, where the top's SDC does not name
+# them. Their typical-only view takes the partition's 10% derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# ------------------------------------------------------------------------------
+# Port groups
+# ------------------------------------------------------------------------------
+
+# The groups are those of the partition's budget table, read as written
+set file [open $budget_sdc]
+set text [read $file]
+close $file
+set first [string first "set budgets \{" $text]
+if {$first < 0} {
+    stop "$budget_sdc holds no budget table"
+}
+set last [string first "\}" $text $first]
+while {$last >= 0 && ![info complete [string range $text $first $last]]} {
+    set last [string first "\}" $text [expr {$last + 1}]]
+}
+if {$last < 0} {
+    stop "the budget table of $budget_sdc is not closed"
+}
+set reader [interp create -safe]
+set budgets [$reader eval [string range $text $first $last]]
+interp delete $reader
+if {[llength $budgets] % 4} {
+    stop "the budget table of $budget_sdc is not group, direction, share, ports"
+}
+
+puts "flat timing: design read in [expr {[clock seconds] - $started}] s"
+
+if {[info exists flat_load_only] && $flat_load_only} {
+    return
+}
+
+# ------------------------------------------------------------------------------
+# Boundary slack
+# ------------------------------------------------------------------------------
+
+# Every path through a load on the far side of a partition pin crosses the
+# boundary: inside the instance for an input, outside it for an output. The
+# worst slack of the group is the worst slack at those loads.
+proc far_loads {pin instance} {
+    set inside [expr {[get_property $pin direction] eq "input"}]
+    set loads {}
+    set net [$pin net]
+    if {$net eq "NULL"} {
+        return $loads
+    }
+    set connected [$net connected_pin_iterator]
+    while {[$connected has_next]} {
+        set load [$connected next]
+        if {![$load is_leaf] || [get_property $load direction] ne "input"} {
+            continue
+        }
+        if {[string match $instance/* [get_full_name $load]] == $inside} {
+            lappend loads $load
+        }
+    }
+    $connected finish
+    return $loads
+}
+
+set findings {}
+set table    {}
+set worst    [dict create]
+
+foreach instance $instances {
+    foreach {group direction share ports} $budgets {
+        set pins [get_pins -quiet [lmap port $ports {string cat $instance/$port}]]
+        if {![llength $pins]} {
+            stop "$instance has no pin of group $group ($ports)"
+        }
+
+        set bits     [llength $pins]
+        set timed    0
+        set constant 0
+        set untimed  {}
+        array set slack {setup "" hold ""}
+        foreach pin $pins {
+            set loads [far_loads $pin $instance]
+            set values [lmap load $loads {sta::pin_sim_logic_value $load}]
+            if {[llength $loads] && [lsearch -not $values {[01]}] < 0} {
+                incr constant
+                continue
+            }
+            set pin_timed 0
+            foreach load $loads {
+                foreach {side property} {setup slack_max hold slack_min} {
+                    set value [get_property $load $property]
+                    if {![finite $value]} {
+                        continue
+                    }
+                    set pin_timed 1
+                    if {$slack($side) eq "" || $value < $slack($side)} {
+                        set slack($side) $value
+                    }
+                    if {![dict exists $worst $instance $side] || $value < [lindex [dict get $worst $instance $side] 0]} {
+                        dict set worst $instance $side [list $value $load $group]
+                    }
+                }
+            }
+            if {$pin_timed} {
+                incr timed
+            } else {
+                lappend untimed [get_full_name $pin]
+            }
+        }
+
+        if {$constant == $bits} {
+            set state constant
+        } elseif {!$timed} {
+            set state "no path"
+            lappend findings "$instance $group: no timed path crosses the boundary"
+        } else {
+            set state ""
+            foreach side {setup hold} {
+                if {$slack($side) ne "" && $slack($side) < 0} {
+                    lappend findings "$instance $group: $side slack [slack_text $slack($side)] ps"
+                }
+            }
+        }
+        lappend table [list $instance $group [string map {input in output out} $direction] \
+            $bits $timed $slack(setup) $slack(hold) $state $untimed]
+    }
+}
+
+if {$parasitics eq "spef" && $unannotated + $partial > 0} {
+    lappend findings "SPEF: $annotation"
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+set result [expr {[llength $findings] ? "fail, [llength $findings] findings" : "pass"}]
+
+set data [open $out/flat_timing_$run_name.data w]
+puts $data [join [list run $corner $mode \
+    [expr {$parasitics eq "spef" ? "SPEF" : "no SPEF"}] $clocks $result] "\t"]
+foreach row $table {
+    lassign $row instance group direction bits timed setup hold state
+    set setup [slack_text $setup]
+    set hold  [slack_text $hold]
+    if {$state ne ""} {
+        set setup $state
+        set hold  $state
+    }
+    puts $data [join [list $instance $group $direction $setup $hold] "\t"]
+}
+close $data
+
+set report [open $out/flat_timing_$run_name.txt w]
+puts $report "Flat timing of $top at $corner in $mode"
+puts $report ""
+puts $report [format "%-12s %s" "Partition" $part_netlist]
+puts $report [format "%-12s %s" "Top" $top_netlist]
+if {$parasitics eq "spef"} {
+    puts $report [format "%-12s %s, once for each instance" "SPEF" $part_spef]
+    puts $report [format "%-12s %s" "" $top_spef]
+    puts $report [format "%-12s %s" "Annotation" $annotation]
+} else {
+    puts $report [format "%-12s %s" "SPEF" "none read, wires ideal"]
+}
+puts $report [format "%-12s %s" "Constraints" $sdc]
+puts $report [format "%-12s %s" "Clocks" [expr {$clocks eq "ideal" ? "ideal, before the clock tree" : "propagated"}]]
+puts $report ""
+puts $report "Worst slack in ps of the paths through each port group"
+puts $report ""
+puts $report [format "%-9s %-15s %-4s %5s %6s %9s %9s  %s" instance "port group" dir bits timed setup hold note]
+foreach row $table {
+    lassign $row instance group direction bits timed setup hold state untimed
+    set note $state
+    if {$state eq "" && [llength $untimed]} {
+        set note "untimed: [join [lrange $untimed 0 3] {, }][expr {[llength $untimed] > 4 ? ", ..." : ""}]"
+    }
+    puts $report [format "%-9s %-15s %-4s %5d %6d %9s %9s  %s" \
+        $instance $group $direction $bits $timed [slack_text $setup] [slack_text $hold] $note]
+}
+
+set paths [open $out/flat_timing_${run_name}_paths.txt w]
+puts $report "\nWorst path of each instance"
+foreach instance $instances {
+    foreach {side delay} {setup max hold min} {
+        if {![dict exists $worst $instance $side]} {
+            continue
+        }
+        lassign [dict get $worst $instance $side] value load group
+        set path_end [lindex [find_timing_paths -through $load -path_delay $delay] 0]
+        if {$path_end eq ""} {
+            continue
+        }
+        set start [get_full_name [get_property $path_end startpoint]]
+        set end   [get_full_name [get_property $path_end endpoint]]
+        puts $report [format "  %-8s %-5s %9s  %s -> %s" $instance $side [slack_text $value] $start $end]
+        sta::redirect_string_begin
+        report_checks -through $load -path_delay $delay -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 1
+        set text [sta::redirect_string_end]
+        puts $paths "$instance $side, group $group\n$text"
+    }
+}
+close $paths
+
+set memory 0
+if {![catch {open /proc/self/status} status]} {
+    regexp {VmHWM:\s+(\d+)} [read $status] -> memory
+    close $status
+}
+puts $report ""
+puts $report "Run time [expr {[clock seconds] - $started}] s, peak memory [format %.1f [expr {$memory / 1048576.0}]] GB"
+puts $report ""
+if {[llength $findings]} {
+    puts $report "FAIL"
+    foreach item $findings {
+        puts $report "  $item"
+    }
+} else {
+    puts $report "PASS"
+}
+close $report
+
+foreach item $findings {
+    puts "flat timing:   $item"
+}
+puts "flat timing: $corner $mode $result, table in $out/flat_timing_$run_name.txt"
+exit [expr {[llength $findings] && !$report_only}]
