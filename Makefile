@@ -52,9 +52,11 @@ $(addprefix part-,$(FLOW_STAGES)): part-%:
 top-synth:
 	$(MAKE) --no-print-directory LEVEL=nfhd_top synth
 
-# The top's floorplan and placement read the partition's views from its tree;
-# its own tree, routing and GDS read the routed partition's views and GDS.
-TOP_EARLY_STAGES := floorplan pins macros taps pdn scan_swap global_place place scan_stitch
+# The top is laid out on the partition's views from its tree, so that it can
+# start while the partition routes; its parasitics, GDS and sign-off read the
+# routed partition's views and GDS.
+TOP_EARLY_STAGES := floorplan pins macros taps pdn scan_swap global_place place scan_stitch cts \
+                    global_route route final
 
 $(addprefix top-,$(TOP_EARLY_STAGES)): top-%:
 	$(MAKE) --no-print-directory LEVEL=nfhd_part early
@@ -279,21 +281,25 @@ $(eval $(call stage,pdn,2_5_pdn.odb,2_4_taps.odb))
 $(eval $(call stage,scan_swap,2_6_scan_swap.odb,2_5_pdn.odb))
 $(eval $(call stage,global_place,3_1_global_place.odb,2_6_scan_swap.odb))
 $(eval $(call stage,place,3_2_place.odb,3_1_global_place.odb))
+# Later stages read the back-end settings too
+STAGE_INPUTS += $(BACKEND)
+
 $(eval $(call stage,scan_stitch,3_3_scan_stitch.odb,3_place.odb))
-
-# Early stages of a level with blocks read the blocks' early views
-ifneq ($(BLOCK_VIEWS_EARLY),)
-$(addprefix $(FLOW_DIR)/,2_1_floorplan.odb 2_2_pins.odb 2_3_macros.odb 2_4_taps.odb 2_5_pdn.odb \
-    2_6_scan_swap.odb 3_1_global_place.odb 3_2_place.odb 3_3_scan_stitch.odb): private export BLOCK_VIEWS = $(BLOCK_VIEWS_EARLY)
-endif
-
-# Later stages read the back-end settings and the blocks' final views
-STAGE_INPUTS := flow/scripts/load.tcl $(CONFIG) $(SDC_FILE) $(BLOCK_FILES) $(BACKEND)
-
 $(eval $(call stage,cts,4_cts.odb,3_3_scan_stitch.odb))
 $(eval $(call stage,global_route,5_1_global_route.odb,4_cts.odb))
 $(eval $(call stage,route,5_2_route.odb,5_1_global_route.odb))
 $(eval $(call stage,final,6_final.odb,5_2_route.odb))
+
+# Layout stages of a level with blocks read the blocks' early views
+ifneq ($(BLOCK_VIEWS_EARLY),)
+$(addprefix $(FLOW_DIR)/,2_1_floorplan.odb 2_2_pins.odb 2_3_macros.odb 2_4_taps.odb 2_5_pdn.odb 2_6_scan_swap.odb \
+    3_1_global_place.odb 3_2_place.odb 3_3_scan_stitch.odb 4_cts.odb 5_1_global_route.odb 5_2_route.odb \
+    6_final.odb): private export BLOCK_VIEWS = $(BLOCK_VIEWS_EARLY)
+endif
+
+# Parasitics and timing of the routed level read the blocks' final views
+STAGE_INPUTS := flow/scripts/load.tcl $(CONFIG) $(SDC_FILE) $(BLOCK_FILES) $(BACKEND)
+
 $(eval $(call stage,extract,6_final.spef,6_final.odb))
 
 # Stages after the tree repair and report at both corners
@@ -362,7 +368,9 @@ $(ABSTRACT_VIEWS) &: $(FLOW_DIR)/abstract.sha256
 	    | tee $(FLOW_DIR)/logs/abstract_$$corner.log || exit 1; \
 	done
 
-# Picture of the placed level
+# Picture of a level, routed by default
+IMAGE_STAGE ?= 6_final
+
 # The GUI cannot save images offscreen here, so KLayout draws it from DEF.
 $(FLOW_DIR)/image.sha256: $(FLOW_DIR)/$(IMAGE_STAGE).odb flow/scripts/image.tcl flow/scripts/image.py FORCE
 	$(write_stamp)
@@ -371,7 +379,7 @@ $(FLOW_DIR)/$(DESIGN_NAME).png: $(FLOW_DIR)/image.sha256
 	@mkdir -p $(FLOW_DIR)/logs
 	STAGE_INPUT=$(FLOW_DIR)/$(IMAGE_STAGE).odb STAGE_OUTPUT=$(FLOW_DIR)/$(IMAGE_STAGE)_image.def \
 	  openroad -no_init -exit flow/scripts/image.tcl 2>&1 | tee $(FLOW_DIR)/logs/image.log
-	IMAGE_DEF=$(FLOW_DIR)/$(IMAGE_STAGE)_image.def IMAGE_PNG=$@ IMAGE_LEFS="$(abspath $(ADDITIONAL_LEFS) $(BLOCK_LEFS))" \
+	IMAGE_DEF=$(FLOW_DIR)/$(IMAGE_STAGE)_image.def IMAGE_PNG=$@ IMAGE_ROUTING=$(if $(filter 6_final,$(IMAGE_STAGE)),1,0) IMAGE_LEFS="$(abspath $(ADDITIONAL_LEFS) $(BLOCK_LEFS))" \
 	  klayout -zz -r flow/scripts/image.py >> $(FLOW_DIR)/logs/image.log 2>&1
 
 # A script of one's own in the level's settings, for analysis

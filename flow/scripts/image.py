@@ -22,7 +22,7 @@ lefdef.cell_outline_layer    = "OUTLINE (235/0)"
 lefdef.produce_obstructions  = True
 lefdef.obstructions_suffix   = ".OBS"
 lefdef.obstructions_datatype = 3
-lefdef.produce_routing       = False
+lefdef.produce_routing       = os.environ.get("IMAGE_ROUTING") == "1"
 lefdef.produce_special_routing = False
 lefdef.produce_labels        = False
 lefdef.produce_pins          = True
@@ -35,9 +35,16 @@ view.set_config("text-visible", "false")
 view.set_config("grid-visible", "false")
 
 # Layers shown
-# Cell outlines as frames, the macros' M4 obstruction filled, signal pins red.
+# Signal wires in pale colours when drawn, cell outlines as frames, the
+# macros' M4 obstruction filled, signal pins red.
 layout = view.cellview(0).layout()
 styles = {
+    "M2":      (0xc8d8c8, 0xc8d8c8, 1),
+    "M3":      (0xc0c8e8, 0xc0c8e8, 1),
+    "M4":      (0xe8c8c0, 0xe8c8c0, 1),
+    "M5":      (0xd0e8e8, 0xd0e8e8, 1),
+    "M6":      (0xe8e0b0, 0xe8e0b0, 1),
+    "M7":      (0xd8c0e0, 0xd8c0e0, 1),
     "OUTLINE": (0x2b5797, 0x2b5797, 1),
     "M4.OBS":  (0xe0a040, 0x906010, 0),
     "M4.PIN":  (0xd02020, 0xd02020, 0),
