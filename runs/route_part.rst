@@ -1,0 +1,37 @@
+============================
+Partition routing runs
+============================
+
+.. sectnum::
+
+Global routing
+==============
+
+Global routing of run C2's database (``flow/scripts/global_route.tcl``, layer adjustment 0.3 on M2 to M6, clock
+nets on M4 to M6) ended without overflow in 41 s::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              317096        143645           45.30%             0 /  0 /  0
+    M3              422793        152808           36.14%             0 /  0 /  0
+    M4              316982         99133           31.27%             0 /  0 /  0
+    M5              361986         45805           12.65%             0 /  0 /  0
+    M6              298128         74355           24.94%             0 /  0 /  0
+    Total          1716985        515746           30.04%             0 /  0 /  0
+
+The placer's overflow estimate of 69.1 (run P3) therefore did not show up as routing overflow. Repair on the global
+route's parasitics found 658 setup endpoints failing in the func mode, and left 14 of them (WNS -3.3 ps in the
+repair's own count) after 481 resizes and 94 buffers. Hold repair with ``scan_en`` free then added 223 buffers.
+The stage's figures, at SS and FF together, were:
+
+=======================================  ===========
+Figure                                   Value
+=======================================  ===========
+Setup WNS, func mode                     -20.4 ps
+Setup TNS, func mode                     -2.13 ns
+Hold WNS, flow constraints               +5.5 ps
+Utilization                              59%
+Slew violators                           1 (clock pin of ``u_corner_turn/bank_ce[1]``, 324 ps against 320 ps)
+=======================================  ===========
+
+The worst setup path runs from the parser's ``sec_stream`` through the scoreboard's header match into the slot maps
+(``slot_map_q``), the one-cycle match that the requirements name as a hazard.
