@@ -84,7 +84,7 @@ $(TOP_FLOW)/1_synth.v: FORCE
 # ------------------------------------------------------------------------------
 
 CI_OUT    = build/ci
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS  = ci-function-part ci-function-top ci-check-place ci-early-part ci-early-top ci-floorplan-part
 
 # CI takes the partition through global placement. Each step leaves a marker
@@ -419,4 +419,4 @@ endif
 
 include scripts/checks.mk scripts/scan.mk
 include scripts/sta.mk
--include scripts/verif.mk
+include scripts/verif.mk

@@ -53,7 +53,8 @@
       "+test=ports",
       "+test=reset_clk",
       "+test=reset_mac",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=framing"
     ]
   },
   "spec": "doc/spec.rst",

@@ -175,6 +175,7 @@ module nfhd_tb;
     logic [319:0] expect_memory [EXPECT_WORDS];
     string        test_name;
     string        data_name;
+    bit           built_in;
     int           expect_total;
 
     // ------------------------------------------------------------------------
@@ -236,6 +237,7 @@ module nfhd_tb;
     real          latency_rx_worst;
     realtime      latency_rx_time [16];
     realtime      latency_sync_time [16];
+    int           latency_rx_beat [16];
     realtime      tile_first_time [int];
 
     // Equalizer handshake
@@ -325,6 +327,398 @@ module nfhd_tb;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Built-in case: framing
+    // ------------------------------------------------------------------------
+
+    // This run builds its own frames, script and expected beats. Its samples are
+    // plain 16-bit, or 8-bit block floating point with small exponents, so each
+    // output word follows from its input word alone. Its symbols 16 to 31 have
+    // bit 4 set, which the file cases never use.
+    localparam int          FRAMING_CARRIER     = 20;
+    localparam int          FRAMING_SUBCARRIERS = 12 * FRAMING_CARRIER;
+    localparam int          FRAMING_FIRST       = 16;
+    localparam logic [15:0] COMP_PLAIN          = 16'h0210;
+    localparam logic [15:0] COMP_BFP8           = 16'h0008;
+    localparam logic [15:0] COMP_ILLEGAL        = 16'h000A;
+    localparam int          REG_CARRIER_PRBS    = 8'h00;
+    localparam int          REG_STREAM_ENABLE   = 8'h01;
+    localparam int          REG_COMP            = 8'h10;
+    localparam int          TOP_ALIGN_TIMEOUT   = 8'h40;
+    localparam int          TOP_PORT_ENABLE     = 8'h41;
+    localparam int          TOP_CARRIER_PRBS    = 8'h42;
+
+    logic [7:0]   frame_bytes [$];
+    bit           dense;
+    int           expected_symbols [$];
+    int           build_words;
+    int           build_frames;
+    int           build_script;
+    int           build_expect;
+    int           build_packets [PORTS];
+    int           build_discarded;
+    int           build_errors;
+    int           build_invalid;
+    int           build_duplicates;
+
+    function automatic void put_short(int value);
+        frame_bytes.push_back(8'(value >> 8));
+        frame_bytes.push_back(8'(value));
+    endfunction
+
+    function automatic void put_addresses();
+        frame_bytes.delete();
+        for (int i = 0; i < 12; i++) begin
+            frame_bytes.push_back(8'h10 + 8'(i));
+        end
+    endfunction
+
+    // Payload size is filled in by finish_ecpri
+    function automatic int put_ecpri(logic [7:0] message);
+        int header;
+        header = frame_bytes.size();
+        frame_bytes.push_back(8'h10);
+        frame_bytes.push_back(message);
+        put_short(0);
+        return header;
+    endfunction
+
+    function automatic void finish_ecpri(int header);
+        int size;
+        size = frame_bytes.size() - header - 4;
+        frame_bytes[header + 2] = 8'(size >> 8);
+        frame_bytes[header + 3] = 8'(size);
+    endfunction
+
+    // Symbols 16 to 27 are slot 1 of subframe 0, and 28 to 31 slot 0 of subframe 1
+    function automatic int put_iq_headers(int stream, int symbol);
+        int header;
+        put_short(16'hAEFE);
+        header = put_ecpri(8'h00);
+        put_short(stream);
+        put_short(0);
+        frame_bytes.push_back(8'h10);
+        frame_bytes.push_back(8'h00);
+        if (symbol < 28) begin
+            frame_bytes.push_back(8'h00);
+            frame_bytes.push_back(8'h40 | 8'(symbol - 14));
+        end else begin
+            frame_bytes.push_back(8'h10);
+            frame_bytes.push_back(8'(symbol - 28));
+        end
+        return header;
+    endfunction
+
+    // 8-bit samples of the dense format, I then Q
+    function automatic logic [15:0] dense_pair(int symbol, int stream, int subcarrier);
+        logic [7:0] in_phase;
+        logic [7:0] quadrature;
+        in_phase = 8'(5 * subcarrier + 29 * stream + 3 * symbol);
+        quadrature = 8'(11 * subcarrier) ^ 8'(stream << 4) ^ 8'(symbol);
+        return {quadrature, in_phase};
+    endfunction
+
+    function automatic logic [31:0] sample_word(int symbol, int stream, int subcarrier, bit altered,
+                                                bit dense_format);
+        logic [15:0] in_phase;
+        logic [15:0] quadrature;
+        logic [15:0] pair;
+        int exponent;
+        if (dense_format) begin
+            pair = dense_pair(symbol, stream, subcarrier);
+            exponent = (subcarrier / 12) % 4;
+            in_phase = 16'($signed(pair[7:0])) << exponent;
+            quadrature = 16'($signed(pair[15:8])) << exponent;
+        end else begin
+            in_phase = {4'(symbol), 3'(stream), 9'(subcarrier)};
+            quadrature = in_phase ^ (altered ? 16'h5A3C : 16'hA5C3);
+        end
+        return {quadrature, in_phase};
+    endfunction
+
+    function automatic void put_section(int stream, int symbol, int first, int count, bit altered);
+        logic [31:0] word;
+        logic [15:0] pair;
+        int subcarrier;
+        int count_byte;
+        int identifier;
+        identifier = (first * 8 + stream) & 12'hFFF;
+        frame_bytes.push_back(8'(identifier >> 4));
+        frame_bytes.push_back(8'((identifier & 15) << 4) | 8'(first >> 8));
+        frame_bytes.push_back(8'(first));
+        frame_bytes.push_back(8'(count));
+        // The PRB count is read back from the header, which keeps the compiler
+        // from unrolling every section of the case
+        count_byte = frame_bytes.size() - 1;
+        for (int index = 0; index < 12 * int'(frame_bytes[count_byte]); index++) begin
+            subcarrier = 12 * first + index;
+            if (dense && index % 12 == 0) begin
+                frame_bytes.push_back(8'((subcarrier / 12) % 4));
+            end
+            if (dense) begin
+                pair = dense_pair(symbol, stream, subcarrier);
+                frame_bytes.push_back(pair[7:0]);
+                frame_bytes.push_back(pair[15:8]);
+            end else begin
+                word = sample_word(symbol, stream, subcarrier, altered, 1'b0);
+                put_short(int'(word[15:0]));
+                put_short(int'(word[31:16]));
+            end
+        end
+    endfunction
+
+    // One frame of a stream: tile 0 and the 4 PRBs of tile 1
+    function automatic void iq_frame(int stream, int symbol, bit altered);
+        int header;
+        put_addresses();
+        header = put_iq_headers(stream, symbol);
+        put_section(stream, symbol, 0, 16, altered);
+        put_section(stream, symbol, 16, 4, altered);
+        finish_ecpri(header);
+    endfunction
+
+    function automatic void script(int thread, logic [7:0] opcode, longint argument);
+        script_memory[build_script] = {4'(thread), opcode, 52'(argument)};
+        build_script++;
+    endfunction
+
+    // The frame is cut to length when one is given
+    function automatic void send(int port, int length);
+        logic [63:0] word;
+        if (length > 0) begin
+            frame_bytes = frame_bytes[0:length - 1];
+        end
+        for (int index = 0; index < (frame_bytes.size() + 7) / 8; index++) begin
+            word = 64'd0;
+            for (int lane = 0; lane < 8 && 8 * index + lane < frame_bytes.size(); lane++) begin
+                word[8 * lane +: 8] = frame_bytes[8 * index + lane];
+            end
+            frame_memory[build_words + index] = word;
+        end
+        index_memory[2 * build_frames] = 64'(build_words) | (64'(frame_bytes.size()) << 24);
+        index_memory[2 * build_frames + 1] = 64'hFFF << 32;
+        script(port, OP_SEND, build_frames);
+        build_words += (frame_bytes.size() + 7) / 8;
+        build_frames++;
+    endfunction
+
+    // Records as address << 16 | data
+    function automatic void send_config(int port, int records [$]);
+        int header;
+        put_addresses();
+        put_short(16'hAEFE);
+        header = put_ecpri(8'h3F);
+        foreach (records[i]) begin
+            frame_bytes.push_back(8'(records[i] >> 16));
+            frame_bytes.push_back(8'h00);
+            put_short(records[i] & 16'hFFFF);
+        end
+        finish_ecpri(header);
+        while (frame_bytes.size() < 60) begin
+            frame_bytes.push_back(8'h00);
+        end
+        send(port, 0);
+        build_packets[port]++;
+    endfunction
+
+    function automatic void send_symbol(int symbol);
+        for (int stream = 0; stream < 8; stream++) begin
+            iq_frame(stream, symbol, 1'b0);
+            send(0, 0);
+            build_packets[0]++;
+        end
+        expect_symbol(symbol);
+    endfunction
+
+    // Expected beats are made as they are checked
+    function automatic void expect_symbol(int symbol);
+        expected_symbols.push_back(symbol | (int'(dense) << 8));
+        build_expect += FRAMING_SUBCARRIERS;
+    endfunction
+
+    function automatic logic [319:0] framing_record(int index);
+        logic [255:0] words;
+        int symbol;
+        int subcarrier;
+        symbol = expected_symbols[index / FRAMING_SUBCARRIERS] & 8'hFF;
+        subcarrier = index % FRAMING_SUBCARRIERS;
+        for (int stream = 0; stream < 8; stream++) begin
+            words[32 * stream +: 32] = sample_word(symbol, stream, subcarrier, 1'b0,
+                                                   expected_symbols[index / FRAMING_SUBCARRIERS][8]);
+        end
+        return {26'd0, 2'd0, 8'(symbol), 12'(subcarrier), 8'd0, 8'd0, words};
+    endfunction
+
+    function automatic void check_count(int port, int select, int value);
+        script(CONTROL, OP_CHECK_STAT, port | (select << 4) | (value << 8) | (longint'(value) << 24));
+    endfunction
+
+    function automatic void build_framing();
+        int header;
+        int records [$];
+        int lengths [$];
+
+        build_words = 0;
+        build_frames = 0;
+        build_script = 0;
+        build_expect = 0;
+        build_discarded = 0;
+        build_errors = 0;
+        build_invalid = 0;
+        build_duplicates = 0;
+        dense = 1'b0;
+        for (int port = 0; port < PORTS; port++) begin
+            build_packets[port] = 0;
+        end
+        script(CONTROL, OP_WATCHDOG, 300000);
+        script(CONTROL, OP_MODE, 0);
+        script(CONTROL, OP_EQ_READY, 1);
+
+        // Carrier of 20 PRBs on port 0 alone. Ports 1 and 2 write top settings,
+        // port 2 later, so that each write stands alone.
+        records = {(REG_CARRIER_PRBS << 16) | FRAMING_CARRIER, (TOP_PORT_ENABLE << 16) | 1,
+                   (TOP_CARRIER_PRBS << 16) | FRAMING_CARRIER};
+        for (int stream = 0; stream < 8; stream++) begin
+            records.push_back(((REG_COMP + stream) << 16) | COMP_PLAIN);
+        end
+        send_config(0, records);
+        records = {(TOP_ALIGN_TIMEOUT << 16) | 30000, (TOP_CARRIER_PRBS << 16) | FRAMING_CARRIER};
+        send_config(1, records);
+        records = {(TOP_ALIGN_TIMEOUT << 16) | 30000};
+        script(2, OP_IDLE, 200);
+        send_config(2, records);
+        send_symbol(FRAMING_FIRST);
+        script(CONTROL, OP_WAIT_EQ, build_expect);
+
+        // Ethertype 0x8102 is no VLAN tag, so the eCPRI packet behind it is discarded
+        put_addresses();
+        put_short(16'h8102);
+        put_short(16'h0005);
+        header = put_iq_headers(0, FRAMING_FIRST + 1);
+        put_section(0, FRAMING_FIRST + 1, 0, 16, 1'b1);
+        put_section(0, FRAMING_FIRST + 1, 16, 4, 1'b1);
+        finish_ecpri(header);
+        send(0, 0);
+        build_discarded++;
+
+        // Ends inside a VLAN tag, and inside the ethertype
+        put_addresses();
+        put_short(16'h8100);
+        frame_bytes.push_back(8'h00);
+        send(0, 0);
+        put_addresses();
+        frame_bytes.push_back(8'hAE);
+        send(0, 0);
+        build_discarded += 2;
+
+        // Truncated inside the application header, and inside a section header
+        iq_frame(1, FRAMING_FIRST + 1, 1'b1);
+        send(0, 22);
+        iq_frame(1, FRAMING_FIRST + 1, 1'b1);
+        send(0, 28);
+        build_errors += 2;
+
+        // Under an illegal compression code the rest of the packet is ignored,
+        // so a section longer than the payload is no truncation
+        records = {((REG_COMP + 5) << 16) | COMP_ILLEGAL};
+        send_config(0, records);
+        put_addresses();
+        header = put_iq_headers(5, FRAMING_FIRST + 1);
+        put_section(5, FRAMING_FIRST + 1, 0, 1, 1'b1);
+        frame_bytes[header + 15] = 8'd16;
+        finish_ecpri(header);
+        send(0, 0);
+        build_packets[0]++;
+        build_invalid++;
+        records = {((REG_COMP + 5) << 16) | COMP_PLAIN};
+        send_config(0, records);
+        send_symbol(FRAMING_FIRST + 1);
+        script(CONTROL, OP_WAIT_EQ, build_expect);
+
+        // Stream 7 sends PRBs 16 and 17, then PRBs 14 to 17 across the tile
+        // edge while the entry of the first section is still open
+        for (int stream = 0; stream < 7; stream++) begin
+            iq_frame(stream, FRAMING_FIRST + 2, 1'b0);
+            send(0, 0);
+            build_packets[0]++;
+        end
+        put_addresses();
+        header = put_iq_headers(7, FRAMING_FIRST + 2);
+        put_section(7, FRAMING_FIRST + 2, 16, 2, 1'b0);
+        put_section(7, FRAMING_FIRST + 2, 14, 4, 1'b0);
+        put_section(7, FRAMING_FIRST + 2, 0, 14, 1'b0);
+        put_section(7, FRAMING_FIRST + 2, 18, 2, 1'b0);
+        finish_ecpri(header);
+        send(0, 0);
+        build_packets[0]++;
+        build_duplicates++;
+        expect_symbol(FRAMING_FIRST + 2);
+        script(CONTROL, OP_WAIT_EQ, build_expect);
+
+        // Two symbols held in readout, then a layout record that waits for them,
+        // with short frames and two more symbols queued behind it. Each short
+        // frame is then whole in the parser's beat slots when its turn comes.
+        script(CONTROL, OP_EQ_READY, 0);
+        send_symbol(FRAMING_FIRST + 3);
+        send_symbol(FRAMING_FIRST + 4);
+        records = {(REG_STREAM_ENABLE << 16) | 8'hFF};
+        send_config(0, records);
+        lengths = {5, 8, 3, 10, 6, 7, 20, 4, 8, 2, 12, 1, 9, 8, 8, 8, 17, 6};
+        foreach (lengths[i]) begin
+            put_addresses();
+            put_short(16'h0800);
+            while (frame_bytes.size() < lengths[i]) begin
+                frame_bytes.push_back(8'(i));
+            end
+            send(0, lengths[i]);
+            build_discarded++;
+        end
+        send_symbol(FRAMING_FIRST + 5);
+        send_symbol(FRAMING_FIRST + 6);
+        script(CONTROL, OP_WAIT_STALL, 1 | (300 << 8));
+        script(CONTROL, OP_EQ_READY, 2 | (50 << 8));
+        script(CONTROL, OP_WAIT_EQ, build_expect);
+        script(CONTROL, OP_EQ_READY, 1);
+
+        // Dense samples meet a readout: with eq_ready low the later symbols of
+        // each group of four wait for a slot, and their queued frames then
+        // reach the scoreboard at up to one group a cycle during the readout
+        records = {};
+        for (int stream = 0; stream < 8; stream++) begin
+            records.push_back(((REG_COMP + stream) << 16) | COMP_BFP8);
+        end
+        send_config(0, records);
+        dense = 1'b1;
+        for (int symbol = FRAMING_FIRST + 7; symbol < FRAMING_FIRST + 15; symbol += 4) begin
+            script(CONTROL, OP_WAIT_EQ, build_expect);
+            script(CONTROL, OP_EQ_READY, 0);
+            send_symbol(symbol);
+            send_symbol(symbol + 1);
+            send_symbol(symbol + 2);
+            send_symbol(symbol + 3);
+            script(CONTROL, OP_WAIT_STALL, 1 | (300 << 8));
+            script(CONTROL, OP_EQ_READY, 1);
+        end
+        script(CONTROL, OP_WAIT_EQ, build_expect);
+
+        // Counters, and a status select that names no counter
+        check_count(0, 0, build_packets[0]);
+        check_count(0, 1, build_discarded);
+        check_count(0, 2, build_errors);
+        check_count(0, 3, build_duplicates);
+        check_count(0, 4, 0);
+        check_count(0, 5, build_invalid);
+        check_count(0, 6, 0);
+        check_count(0, 7, 0);
+        check_count(0, 12, 0);
+        check_count(1, 0, build_packets[1]);
+        check_count(2, 0, build_packets[2]);
+        for (int port = 0; port < PORTS; port++) begin
+            script(port, OP_END, 0);
+        end
+        script(CONTROL, OP_END, 0);
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Start
     // ------------------------------------------------------------------------
 
@@ -369,6 +763,7 @@ module nfhd_tb;
         for (int i = 0; i < 16; i++) begin
             latency_rx_time[i] = 0.0;
             latency_sync_time[i] = 0.0;
+            latency_rx_beat[i] = 0;
         end
         for (int i = 0; i < 4; i++) begin
             clk_edges[i] = 0.0;
@@ -439,7 +834,12 @@ module nfhd_tb;
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
         end
-        $readmemh({"tests/cases/", test_name, "_script.hex"}, script_memory);
+        built_in = (test_name == "framing");
+        if (built_in) begin
+            build_framing();
+        end else begin
+            $readmemh({"tests/cases/", test_name, "_script.hex"}, script_memory);
+        end
         data_name = test_name;
         pointer = 0;
         forever begin
@@ -462,9 +862,11 @@ module nfhd_tb;
             $display("BENCH FAIL");
             $finish;
         end
-        $readmemh({"tests/cases/", data_name, "_frames.hex"}, frame_memory);
-        $readmemh({"tests/cases/", data_name, "_index.hex"}, index_memory);
-        $readmemh({"tests/cases/", data_name, "_expect.hex"}, expect_memory);
+        if (!built_in) begin
+            $readmemh({"tests/cases/", data_name, "_frames.hex"}, frame_memory);
+            $readmemh({"tests/cases/", data_name, "_index.hex"}, index_memory);
+            $readmemh({"tests/cases/", data_name, "_expect.hex"}, expect_memory);
+        end
         if (index_memory[0] == 64'd0 && index_memory[1] == 64'd0) begin
             $display("ERROR: no frames for data set %s", data_name);
             $display("BENCH FAIL");
@@ -719,6 +1121,7 @@ module nfhd_tb;
                 end
                 if (index == mark_word) begin
                     latency_rx_time[mark_id] = transfer_time[port];
+                    latency_rx_beat[mark_id] = beats_accepted[port];
                 end
             end
             rx_valid[port] = 1'b0;
@@ -895,7 +1298,7 @@ module nfhd_tb;
                            subcarrier));
             return;
         end
-        record = expect_memory[expect_index];
+        record = built_in ? framing_record(expect_index) : expect_memory[expect_index];
         expect_index++;
         if (port != int'(record[293:292]) || symbol != record[291:284] || subcarrier != int'(record[283:272])) begin
             fail($sformatf("beat %0d: port %0d symbol %0d subcarrier %0d, expected port %0d symbol %0d subcarrier %0d",
