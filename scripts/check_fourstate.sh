@@ -27,7 +27,7 @@ fail() {
 
 # The clock gate is a behavioural model of the kit cell, and the SRAMs are
 # the bench's plain-write models.
-sources=(tb/checks/fourstate_icg.v tb/models/*.v rtl/*.v)
+sources=(tb/models/*.v rtl/*.v)
 for file in "${sources[@]}"; do
     if [[ ! -f $file ]]; then
         echo "check_fourstate: $file is missing"

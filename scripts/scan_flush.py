@@ -47,7 +47,7 @@ PLAIN_STORAGE = re.compile(r'^(DFF|DHL|DLL)\w*_ASAP7_75t_\w+$')
 
 # Sources, from the repository root
 DRIVER        = 'tb/checks/scan_flush_driver.sv'
-CLOCK_GATE    = 'tb/checks/scan_flush_icg.sv'
+CLOCK_GATE    = 'tb/models/ICGx1_ASAP7_75t_R.v'
 SRAM_MODELS   = ['tb/models/fakeram_256x64.v', 'tb/models/fakeram7_256x256.v']
 
 # Exit status
