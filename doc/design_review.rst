@@ -76,12 +76,12 @@ otherwise.
      - A section of PRBs 8 to 23 completes tile 0 at PRB 15, but a commit at the packet's last beat waits about 81 more cycles, so the latency is near 98 cycles.
      - high
      - A PRB counts as soon as its last group is written, so a tile can leave in the middle of a packet. An error at the packet's end clears only PRBs of tiles not yet released.
-     - bench run test=latency, with a section across a tile edge, 20 cycles; passes
+     - bench run test=latency and ``make check-latency``, with a section across a tile edge, 20 cycles; pass
    * - DR-12
      - The latency was undefined when lower ports' beats for the subcarrier arrive later, and the single-port alignment SRAM can be busy with a write burst when the first beat is read.
      - medium
      - No contention is defined as the lower ports' beats gone or masked and the buffer not being written, and a sequencer read wins the SRAM over a write.
-     - bench run test=latency, each port alone, 20 cycles; passes
+     - bench run test=latency and ``make check-latency``, each of the four ports, 20 cycles; pass
    * - DR-13
      - The counters had no output, so synthesis would remove them and no bench could check a count.
      - medium
@@ -163,3 +163,23 @@ listed with what was seen. None is fixed yet.
      - medium
      - Open; listed in ``signoff/pending``.
      - first synthesis of ``nfhd_top``
+   * - OW-6
+     - The top's tree hangs the alignment buffers' clock gates on the macro tree with the partitions and clocks
+       their registers from 728 ps at SS, while the free registers arrive at 824 to 1,031 ps. Hold fails on 13,439
+       endpoints, down to -290 ps before routing.
+     - high
+     - Open. Hold repair is left out of the top's first pass; the next pass rebuilds the top's tree.
+     - run TC1 (``runs/layout_top.rst``)
+   * - OW-7
+     - The enables of the alignment buffers' slot gates come from deep logic, and the gate's clock pin is reached
+       about 165 ps before the registers behind it. Setup at the gates' enables fails by up to 378 ps after the
+       tree.
+     - high
+     - Open. The partition's scoreboard gates had the same fault and now open on a shallow enable (run C2).
+     - run TC1
+   * - OW-8
+     - The partition's timing view holds the scan path from ``scan_in`` even in the func mode, where ``scan_en`` is
+       0, so the top times ``scan_in`` to each partition at a func-mode budget and fails by up to 465 ps.
+     - medium
+     - Open. The views are written from the flow's constraints, which leave ``scan_en`` free.
+     - run TR1

@@ -21,8 +21,21 @@ P1   nfhd_part  3_place        -84.7     -93.4     \-    (0)       \-   38,279  
 P2   nfhd_part  3_place        -0.5      -0.001    \-    (0)       \-   35,265  4,906
 T1   nfhd_top   3_place        +0.3      0.0       \-    (0)       \-   42,075  7,413
 P3   nfhd_part  3_place        -4.2      -0.094    \-    69.1      \-   35,284  4,910
-T2   nfhd_top   3_place        -1.5      -0.003    \-    19.8      \-   41,850  7,461
+P4   nfhd_part  3_place        +0.6      0.0       \-    \-        \-   35,128  4,908
+C1   nfhd_part  4_cts          -186.5    -14.2     \-    \-        \-   35,942  \-
+C2   nfhd_part  4_cts          -25.6     -3.84     +2.5  \-        \-   \-      5,268
+R1   nfhd_part  5_1 (GRT)      -20.4     -2.13     +5.5  0         \-   \-      5,298
+T3   nfhd_top   3_place        -3.1      -0.006    \-    \-        \-   41,874  \-
+TC1  nfhd_top   4_cts          -306.0    -23.9     -290  \-        \-   \-      \-
+TR1  nfhd_top   5_1 (GRT)      -464.8    -20.7     -415  0         \-   \-      \-
 ===  =========  =============  ========  ========  ====  ========  ===  ======  ========
+
+From run C1 on, slack is with the tree built and propagated clocks, at SS and FF together (hold with ``scan_en``
+free, setup in the func mode), and with global-route parasitics in runs R1 and TR1. Run P4 is the partition placed
+again after the scoreboard's gate enable changed (commit 89d1adc). Run C1 was stopped in setup repair; its figures
+are before repair. The top's runs T3, TC1 and TR1 read the partition's early views, and TC1 and TR1 leave hold
+unrepaired (``runs/layout_top.rst``). Detailed routing, GDS and sign-off of this pass are recorded in
+``route_part.rst`` and ``layout_top.rst`` as they end.
 
 The records of these runs are:
 
@@ -30,6 +43,9 @@ The records of these runs are:
 - ``place_part.rst``: runs P1 and P2.
 - ``place_top.rst``: run T1.
 - ``place_layers.rst``: runs P3 and T2.
+- ``cts_part.rst``: scan stitching and runs C1 and C2 of the partition's tree (run P4 is described there).
+- ``route_part.rst``: run R1, the partition's routing.
+- ``layout_top.rst``: runs T3, TC1 and TR1 of the top.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.

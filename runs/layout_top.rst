@@ -1,0 +1,67 @@
+==============================
+Top layout runs
+==============================
+
+.. sectnum::
+
+Placement on the partition's early views
+========================================
+
+From this pass on, the top's floorplan, placement, tree and routing read the partition's views written from its
+clock-tree database (``build/flow/nfhd_part/early``), so that the top can be laid out while the partition routes.
+Both the early and the routed abstract obstruct M1 to M7 over the whole partition. The early Liberty gives a clock
+insertion (``max_clock_tree_path``) of 485 ps at SS. Placement with these views reported::
+
+    place: func mode, slow corner
+    worst slack max -3.1
+    place: L   16349 cells,  39.0%
+    place: R   18321 cells,  43.8%
+    place: SL   7204 cells,  17.2%
+    place: 41874 logic cells, 82.0% utilization
+
+Scan stitching put the top's own 11,591 flops on four chains (3,040, 3,039 and 3,030 in ``clk``, 2,482 in
+``mac_clk``) and kept 21 synchronizer pairs in each clock together. The first stitch also cut the partitions'
+``scan_out[15:0]`` from their ports; the scan flush found that, and the stage now frees only its own bits.
+
+Run TC1: the top's tree
+=======================
+
+The tree builder balanced the top's free ``clk`` registers against the partitions' insertion with chains of up to
+14 BUFx12 delay buffers: the free registers arrive at 824 to 1,031 ps at SS, the partition clock pins at 341 to
+363 ps (about 830 to 850 ps at the partitions' registers). The registers behind the alignment buffers' slot and
+record gates, which hang on the macro tree with the partitions, arrive from 728 ps. Before repair the stage gave::
+
+    Clock clk
+    1024.08 source latency g_port[2].u_rx_fifo/out_valid$_SDFFE_PN0P_/CLK ^
+    -286.87 target latency u_part2/clk ^
+     756.48 setup skew
+
+    worst slack min -290.1      (13,439 hold endpoints, TNS -478.7 ns)
+    worst slack max -306.0      (func mode, after setup repair)
+
+The worst hold paths run from a gated register to the next flop of a scan chain or to a free register, for example
+``g_port[2].u_align_buffer/g_slot[1].beat_ready`` (728 ps) to ``part_ready`` (about 920 ps), -190.7 ps at SS. The
+worst setup endpoints are the alignment buffers' gate enables (-378 ps before repair), for the same reason as the
+partition's run C1, and ``u_partN/scan_in``, whose arcs in the partition's view hold the scan path although the
+func mode holds ``scan_en`` at 0.
+
+Buffers would be the wrong fix for a skew of this size, so hold repair is left out of this pass
+(``HOLD_SLACK_MARGIN = -1000`` in ``flow/nfhd_top/backend.mk``) and every hold endpoint goes to sign-off. The next
+pass needs the gated branches on the register tree, or the partitions' clock pins fed ahead of a delay at the root
+of the register tree, and gate enables that come from registers.
+
+Global routing
+==============
+
+Global routing ended without overflow (M2 26.6%, M3 22.6%, M4 22.8%, M5 12.2%, M6 20.9%, M7 3.0% of the derated
+resources, 9 min 22 s). Setup repair on its parasitics left 130 of 685 endpoints failing:
+
+====================================  ============
+Figure                                Value
+====================================  ============
+Setup WNS, func mode                  -464.8 ps (``u_part1/scan_in[3]``)
+Setup TNS, func mode                  -20.7 ns
+Hold WNS, flow constraints            -414.8 ps (not repaired)
+Hold TNS, flow constraints            -781.4 ns
+Slew violators                        clock buffers of ``u_aligner``'s overflow gate, up to 365 ps against 320 ps
+====================================  ============

@@ -8,32 +8,40 @@ The partition `nfhd_part` serves one port and is hardened once and placed four t
 
 ![Placed top: four partitions around the strip of FIFOs, alignment SRAMs and sequencer](runs/nfhd_top_place.png)
 
-The design is **not signed off**. Both levels are placed at full size; scan stitching, clock trees, routing, GDS and
-the sign-off run are not done yet. Every open item stands in `signoff/pending`, and the weaknesses found so far are
-listed in the design review (`doc/design_review.rst`, section 2).
+The design is **not signed off**. This is the first full pass: both levels are placed, stitched, given clock trees
+and routed at full size, and the partition is taken to GDS with its hand-off views. Every open item stands in
+`signoff/pending`, and the weaknesses found so far are listed in the design review (`doc/design_review.rst`,
+section 2). The runs are recorded in `runs/runs.rst`.
+
+RTL freeze: commit 89d1adc. Later RTL changes name their reason (a report, a review finding or a failing test) in
+the commit.
 
 ## Targets and results
 
 The table gives each target of the requirements against the latest measured figure, with the run and the commit
-that produced it. Placement slack is an estimate at SS with ideal clocks, not a sign-off figure.
+that produced it. Flow figures before sign-off come from the flow's own reports (estimated or global-route
+parasitics), not from sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, `func`, partition | WNS >= 0 at 889 ps | -4.2 ps after placement | run P3, 1e84981 |
-| Setup at SS, `func`, top | WNS >= 0 at 889 ps | -1.5 ps after placement | run T2, 1e84981 |
-| Routing overflow estimate at placement | 0 before routing | partition 69.1, top 19.8 (open) | runs P3, T2 |
-| Hold at SS and FF, both modes | >= 0 | not measured (no clock tree) | |
-| Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, 45b17b9 |
-| Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port | bench `test=latency`, 45b17b9 |
-| Partition outline | about 5:3, 53% start | 175.824 x 104.76 um core (1.68:1), 53.0% | flow, 8f473b0 |
+| Setup at SS, `func`, partition | WNS >= 0 at 889 ps | -20.4 ps at global route | run R1, 9c832e8 |
+| Hold at SS and FF, partition | >= 0 | +5.5 ps at global route (3,146 + 223 hold buffers) | runs C2, R1, 9c832e8 |
+| Setup at SS, `func`, top | WNS >= 0 at 889 ps | -464.8 ps at global route (`u_partN/scan_in` arcs, gate enables) | run TR1, 9c832e8 |
+| Hold at SS and FF, top | >= 0 | -414.8 ps at global route, not repaired in this pass (open) | run TR1, 9c832e8 |
+| Routing overflow before detailed routing | 0 | 0 at both levels | runs R1, TR1 |
+| Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, ca4c2b7 |
+| Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port, also across a tile edge | `make check-latency`, ca4c2b7 |
+| Partition outline | about 5:3, 53% start | 175.824 x 104.76 um core (1.678:1), 52.97% | `make check-physical`, 8f473b0 |
 | Top outline | 2x2, strip between the rows | 366.336 x 315.36 um, strip 101.52 um | flow, 8f473b0 |
-| SLVT share | <= 25% | partition 21.0%, top 17.2% | runs P3, T2 |
-| Top column channel | <= 12 um | 10 um | flow, 8f473b0 |
+| SLVT share | <= 25% | partition 20.3%, top 17.2% after placement | `make check-physical`, 89d1adc |
+| Top column channel | <= 12 um | 10.368 um | `make check-physical`, 8f473b0 |
 | Partition cells | ceiling 50,000 (plan 25,000) | 35,210 after synthesis | runs/synthesis.rst |
 | Top own cells | ceiling 33,000 (plan 16,500) | 39,562 after synthesis (open) | runs/synthesis.rst |
-| Mutants, top | 85% of 30, 70% of 20 control | 93% (28 of 30), control 90% | signoff, 45b17b9 |
-| Mutants, partition | 85% of 30, 70% of 20 control | 80% (24 of 30, open), control passed | signoff, 45b17b9 |
-| Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | not measured | |
+| Coverage, lines and branches | >= 90% each | partition 100% / 99.3%, top 99.7% / 99.1% | signoff `coverage`, ca4c2b7 |
+| Mutants, top | 85% of 30, 70% of 20 control | 93% (28 of 30), control 90% | signoff `mutants`, ca4c2b7 |
+| Mutants, partition | 85% of 30, 70% of 20 control | 90% (27 of 30), control 90% | signoff `mutants`, ca4c2b7 |
+| Four-state outputs after reset | no X or Z on a control output | 0 unknown at both levels | `make check-fourstate`, 33bbdb4 |
+| Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | not measured yet | |
 | Signal layers | M1 to M6 (partition), M1 to M7 (top) | flow settings | flow/*/config.mk |
 
 ## Layout
@@ -43,12 +51,12 @@ The repository holds one design and what builds it:
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog of both levels, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| `tb/` | the self-checking top-level testbench and the plain-write SRAM models |
+| `tb/` | the self-checking top-level testbench, the plain-write SRAM models and a clock-gate model; `tb/checks/` holds the benches of the own checks |
 | `model/` | the reference model, the case generator and the Murphi models of the scoreboard |
 | `tests/cases/` | bench cases, generated by `model/gen_cases.py` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS settings and the OpenROAD stages of each level |
-| `scripts/` | the project's own checks of the placed design |
+| `scripts/` | the project's own checks: placement, floorplan, physical figures, four-state, latency, scan flush, IR, flat timing and boundary skew |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface specification, design review, budget history |
 | `runs/` | the run table, run records and layout pictures |
@@ -65,8 +73,10 @@ sign-off. `make model` also needs Rumur (Debian package `rumur`). No file of the
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: sign-off's `lock`, `design` and `bench` checks on both levels, the partition's flow through placement with `check_place` and `check_floorplan`, and `signoff run --early` on the placed partition and on the top's netlist |
-| `make part-place`, `make top-place` | a level through placement (`part-STAGE` and `top-STAGE` for earlier stages) |
+| `make ci` | the test command: sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks on both levels, the partition's flow through global placement with `check_place` and `check_floorplan`, and `signoff run --early` on the placed partition and on the top's netlist |
+| `make signoff` | both levels from the netlist to GDS with the partition's hand-off views, then `signoff run` on each level and the project's own checks; fails where one of them fails (it takes hours) |
+| `make part-STAGE`, `make top-STAGE` | a level up to a stage: synth, floorplan, pins, macros, taps, pdn, scan_swap, global_place, place, scan_stitch, cts, global_route, route, final, extract, gds, early, abstract, image |
+| `make check-fourstate`, `check-latency`, `check-physical`, `check-ir`, `scan-flush`, `flat-timing`, `boundary-skew` | the project's own checks, each with a self-test that shows it failing on a bad input (`checks-selftest`, `check-latency-bad`, `scan-flush-selftest`, `flat-timing-selftest`) |
 | `make part-image`, `make top-image` | the pictures in `runs/` |
 | `make model` | the Murphi models (outside CI; about four minutes) |
 
