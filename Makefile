@@ -91,7 +91,7 @@ CI_STEPS  = ci-function-part ci-function-top ci-check-place ci-early-part ci-ear
 # when it passes. An own script whose key stands in signoff/pending counts as
 # open, not failed. The two mutant runs take four threads each, so the
 # partition's flow takes six.
-open_row = grep -Eq '^$(1)[[:space:]]' signoff/pending && echo "ci: $(1) fails, and is listed in signoff/pending"
+open_row = { grep -Eq '^$(1)[[:space:]]' signoff/pending && echo "ci: $(1) fails, and is listed in signoff/pending"; }
 
 ci: NUM_CORES = 6
 ci:
