@@ -35,3 +35,25 @@ Slew violators                           1 (clock pin of ``u_corner_turn/bank_ce
 
 The worst setup path runs from the parser's ``sec_stream`` through the scoreboard's header match into the slot maps
 (``slot_map_q``), the one-cycle match that the requirements name as a hazard.
+
+Detailed routing
+================
+
+Detailed routing (``flow/scripts/route.tcl``, up to 64 iterations, six threads, beside the top's routing and a CI
+run) took 28 minutes for its first pass. The violation count fell as follows (``build/flow/nfhd_part/logs/route.log``):
+
+=========  ==========  =================================================
+Iteration  Violations  Main kinds
+=========  ==========  =================================================
+0          14,718      M2 end-of-line keep-out (5,205), M2 recheck and shorts
+1          2,738       M2 end-of-line keep-out (1,044)
+2          1,980       M2 end-of-line keep-out (747)
+3          101
+4          20
+5          8
+6, 7       7           M3 and M4 spacing, end-of-line and shorts, one V3 cut spacing
+=========  ==========  =================================================
+
+From iteration 8 the router works the last seven markers one tile at a time on one thread, about ten minutes an
+iteration. The end of this run, fill, extraction, GDS and the partition's sign-off run are recorded here when they
+finish.
