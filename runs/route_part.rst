@@ -54,6 +54,28 @@ Iteration  Violations  Main kinds
 6, 7       7           M3 and M4 spacing, end-of-line and shorts, one V3 cut spacing
 =========  ==========  =================================================
 
-From iteration 8 the router works the last seven markers one tile at a time on one thread, about ten minutes an
-iteration. The end of this run, fill, extraction, GDS and the partition's sign-off run are recorded here when they
-finish.
+From iteration 8 the router worked the last seven markers one tile at a time on one thread, about ten minutes an
+iteration, and iteration 9 ended with none (``Number of violations = 0``), 1 hour 57 minutes after the start. The
+routed length is 300,107 um (M2 68,355, M3 92,760, M4 69,572, M5 26,210, M6 about 43,000), with nothing on M7.
+
+Fill, extraction and views
+==========================
+
+The final stage placed 54,036 filler and decap cells. OpenRCX extraction with the platform's rules and the
+flow's constraints (``flow/scripts/extract.tcl``) gave:
+
+=======================================  ===========
+Figure                                   Value
+=======================================  ===========
+Setup WNS, func mode (SS and FF)         -30.8 ps
+Setup TNS, func mode                     -3.42 ns
+Hold WNS, flow constraints               +2.9 ps
+Clock insertion at SS, view              422 ps rise, 454 ps fall (early view: 485 and 508)
+=======================================  ===========
+
+The worst setup path is the header match into ``slot_map_q`` as at global routing, 10 ps worse with extracted
+wires. KLayout streamed ``6_final.gds`` with the platform's layer map (the bank SRAMs have no GDS in the platform
+and stay empty cells). The views were written one corner a session from the extracted SPEF (slow, typical,
+fast), with the abstract LEF and the netlist. The routed abstract obstructs 0.8 um more at the north edge than the
+early one that the top's layout read (``RECT 1.08 0 176.904 106.664`` against ``105.863`` on each layer); the
+picture is ``nfhd_part_route.png`` (wires on M4 to M7, cell outlines in blue).

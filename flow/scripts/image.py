@@ -35,12 +35,10 @@ view.set_config("text-visible", "false")
 view.set_config("grid-visible", "false")
 
 # Layers shown
-# Signal wires in pale colours when drawn, cell outlines as frames, the
+# Signal wires on M4 to M7 in pale colours when drawn, cell outlines as frames, the
 # macros' M4 obstruction filled, signal pins red.
 layout = view.cellview(0).layout()
 styles = {
-    "M2":      (0xc8d8c8, 0xc8d8c8, 1),
-    "M3":      (0xc0c8e8, 0xc0c8e8, 1),
     "M4":      (0xe8c8c0, 0xe8c8c0, 1),
     "M5":      (0xd0e8e8, 0xd0e8e8, 1),
     "M6":      (0xe8e0b0, 0xe8e0b0, 1),
