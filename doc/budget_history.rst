@@ -112,4 +112,7 @@ old and new share, the instance whose boundary path forced the change, and the
 worst slack of that path before and after. Groups that are not listed keep the
 budgets of section 2.
 
-No flat run has been made yet, so every budget stands as first set.
+The first flat run (run F1 of the run records) took the routed partition and the top at global routing. Its
+boundary misses come from the clock arrival between the levels: the top's registers are clocked 78 to 237 ps after
+the partitions' registers on average. A budget shift cannot recover that, so every budget still stands as first
+set, and the rebudget follows the next flat run on the top's rebuilt tree.
