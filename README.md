@@ -6,10 +6,14 @@ carrier in eCPRI packets, decompresses block floating point, mu-law or plain 16-
 tiles, turns them in an eight-bank buffer and hands the equalizer each subcarrier of all 32 streams as 16-bit I/Q.
 The partition `nfhd_part` serves one port and is hardened once and placed four times in the top `nfhd_top`.
 
+![Routed partition: the eight bank SRAMs along the north edge, wires on M4 to M7](runs/nfhd_part_route.png)
+
 ![Placed top: four partitions around the strip of FIFOs, alignment SRAMs and sequencer](runs/nfhd_top_place.png)
 
-The design is **not signed off**. This is the first full pass: both levels are placed, stitched, given clock trees
-and routed at full size, and the partition is taken to GDS with its hand-off views. Every open item stands in
+The design is **not signed off**. This is the first full pass: both levels are placed, stitched and given clock
+trees at full size; the partition is routed to GDS with its hand-off views and has had a full sign-off run (run S1:
+SIGNOFF FAIL on setup -30.8 ps, clock-pin slew and IR drop, every other check passing); the top is globally routed
+and in detailed routing. Every open item stands in
 `signoff/pending`, and the weaknesses found so far are listed in the design review (`doc/design_review.rst`,
 section 2). The runs are recorded in `runs/runs.rst`.
 
@@ -24,16 +28,19 @@ parasitics), not from sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, `func`, partition | WNS >= 0 at 889 ps | -20.4 ps at global route | run R1, 9c832e8 |
-| Hold at SS and FF, partition | >= 0 | +5.5 ps at global route (3,146 + 223 hold buffers) | runs C2, R1, 9c832e8 |
+| Setup at SS, `func`, partition | WNS >= 0 at 889 ps | -30.8 ps, 317 endpoints (open) | sign-off run S1, 4f7fa83 |
+| Hold at SS, TT and FF, both modes, partition | >= 0 | +13.4, +10.4, +2.9 ps | sign-off run S1, 4f7fa83 |
+| Clock-pin slew, partition | <= 60 ps at TT (sign-off) | 213.5 ps on 9 pins beside the banks (open) | sign-off run S1, 4f7fa83 |
+| Flat boundary slack, SS func | >= 0 | setup -78.6 ps, hold -348.0 ps (top at global route) | run F1, 4f7fa83 |
 | Setup at SS, `func`, top | WNS >= 0 at 889 ps | -464.8 ps at global route (`u_partN/scan_in` arcs, gate enables) | run TR1, 9c832e8 |
 | Hold at SS and FF, top | >= 0 | -414.8 ps at global route, not repaired in this pass (open) | run TR1, 9c832e8 |
 | Routing overflow before detailed routing | 0 | 0 at both levels | runs R1, TR1 |
+| Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S1, 4f7fa83 |
 | Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, ca4c2b7 |
 | Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port, also across a tile edge | `make check-latency`, ca4c2b7 |
 | Partition outline | about 5:3, 53% start | 175.824 x 104.76 um core (1.678:1), 52.97% | `make check-physical`, 8f473b0 |
 | Top outline | 2x2, strip between the rows | 366.336 x 315.36 um, strip 101.52 um | flow, 8f473b0 |
-| SLVT share | <= 25% | partition 20.3%, top 17.2% after placement | `make check-physical`, 89d1adc |
+| SLVT share | <= 25% | partition 19.1% routed, top 17.2% placed | `make check-physical`, 4f7fa83 |
 | Top column channel | <= 12 um | 10.368 um | `make check-physical`, 8f473b0 |
 | Partition cells | ceiling 50,000 (plan 25,000) | 35,210 after synthesis | runs/synthesis.rst |
 | Top own cells | ceiling 33,000 (plan 16,500) | 39,562 after synthesis (open) | runs/synthesis.rst |
@@ -41,7 +48,9 @@ parasitics), not from sign-off.
 | Mutants, top | 85% of 30, 70% of 20 control | 93% (28 of 30), control 90% | signoff `mutants`, ca4c2b7 |
 | Mutants, partition | 85% of 30, 70% of 20 control | 90% (27 of 30), control 90% | signoff `mutants`, ca4c2b7 |
 | Four-state outputs after reset | no X or Z on a control output | 0 unknown at both levels | `make check-fourstate`, 33bbdb4 |
-| Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | not measured yet | |
+| Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | partition 1.07% VDD, 1.03% VSS (open); top not measured | sign-off run S1, 4f7fa83 |
+| Scan chains | every flop on a chain, flush intact | partition 4 chains, 4,778 of 4,778 flops, flush passes on the routed netlist | `make scan-flush`, 4f7fa83 |
+| Power, partition workload | (no limit) | 60.7 mW at TT, 49.5 mW of it the banks | sign-off run S1, 4f7fa83 |
 | Signal layers | M1 to M6 (partition), M1 to M7 (top) | flow settings | flow/*/config.mk |
 
 ## Layout
