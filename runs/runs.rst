@@ -28,6 +28,9 @@ R1   nfhd_part  5_1 (GRT)      -20.4     -2.13     +5.5  0         \-   \-      
 T3   nfhd_top   3_place        -3.1      -0.006    \-    \-        \-   41,874  \-
 TC1  nfhd_top   4_cts          -306.0    -23.9     -290  \-        \-   \-      \-
 TR1  nfhd_top   5_1 (GRT)      -464.8    -20.7     -415  0         \-   \-      \-
+R1   nfhd_part  6_final (RCX)  -30.8     -3.42     +2.9  \-        0    39,256  5,224
+S1   nfhd_part  sign-off       -30.8     -3.45     +2.9  \-        0    39,256  5,224
+F1   flat       5_1 top        -78.6     \-        -348  \-        \-   \-      \-
 ===  =========  =============  ========  ========  ====  ========  ===  ======  ========
 
 From run C1 on, slack is with the tree built and propagated clocks, at SS and FF together (hold with ``scan_en``
@@ -35,7 +38,9 @@ free, setup in the func mode), and with global-route parasitics in runs R1 and T
 again after the scoreboard's gate enable changed (commit 89d1adc). Run C1 was stopped in setup repair; its figures
 are before repair. The top's runs T3, TC1 and TR1 read the partition's early views, and TC1 and TR1 leave hold
 unrepaired (``runs/layout_top.rst``). Detailed routing, GDS and sign-off of this pass are recorded in
-``route_part.rst`` and ``layout_top.rst`` as they end.
+``route_part.rst`` and ``layout_top.rst`` as they end. Run S1 is the partition's full sign-off run
+(``signoff_part.rst``), whose DRC column counts judged markers; run F1 is the first flat timing run
+(``flat_timing.rst``), whose setup figure leaves out the ``scan_in`` paths of the func mode.
 
 The records of these runs are:
 
@@ -46,6 +51,8 @@ The records of these runs are:
 - ``cts_part.rst``: scan stitching and runs C1 and C2 of the partition's tree (run P4 is described there).
 - ``route_part.rst``: run R1, the partition's routing.
 - ``layout_top.rst``: runs T3, TC1 and TR1 of the top.
+- ``signoff_part.rst``: run S1.
+- ``flat_timing.rst``: run F1, with the scripts' tables in ``flat/``.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.
