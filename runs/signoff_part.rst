@@ -24,7 +24,7 @@ Check      Items  Figure
 slack      1      setup, func mode, SS: -30.8 ps, 317 of 10,175 endpoints, 3.45 ns in all
 clocks     2      clock-pin slew at TT, func and shift: 213.5 ps against 60 ps, 9 of 4,778 pins
 ir         2      VDD 1.07% (7.5 mV), VSS 1.03% (7.2 mV) against 0.8%
-record     1      no row for the partition in ``runs/signoff.csv`` yet
+record     1      no row for the partition in ``runs/signoff.csv`` yet; a second run with ``--record`` wrote it
 =========  =====  =======================================================================================
 
 Timing
