@@ -30,6 +30,7 @@ help:
 	@echo "STAGE        one of: $(FLOW_STAGES)"
 	@echo "model        Murphi models of the scoreboard"
 	@echo "ci           the test command"
+	@echo "signoff      both levels to GDS, sign-off runs and the own checks (hours)"
 
 # ------------------------------------------------------------------------------
 # Murphi models of the scoreboard (outside CI)
