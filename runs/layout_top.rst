@@ -65,3 +65,14 @@ Hold WNS, flow constraints            -414.8 ps (not repaired)
 Hold TNS, flow constraints            -781.4 ns
 Slew violators                        clock buffers of ``u_aligner``'s overflow gate, up to 365 ps against 320 ps
 ====================================  ============
+
+Scan flush
+==========
+
+``make scan-flush-nfhd_top`` on the top's netlist at global routing (with its repair buffers) and the routed
+partition's netlist in all four instances passed: 20 chains, 4 x 4,778 partition flops and 11,591 top flops on
+chains, every shifted bit intact (build 318 s, shift 6 s)::
+
+    pass nfhd_top chain 16 (clk): 3040 flops, direct, 28719/28719 bits intact
+    pass nfhd_top chain 19 (mac_clk): 2482 flops, direct, 29277/29277 bits intact
+    pass nfhd_top own chains 16..19: 11591 on chains, 11591 scan flops
