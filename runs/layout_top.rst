@@ -76,3 +76,21 @@ chains, every shifted bit intact (build 318 s, shift 6 s)::
     pass nfhd_top chain 16 (clk): 3040 flops, direct, 28719/28719 bits intact
     pass nfhd_top chain 19 (mac_clk): 2482 flops, direct, 29277/29277 bits intact
     pass nfhd_top own chains 16..19: 11591 on chains, 11591 scan flops
+
+Detailed routing (run TR1, not finished at this landing)
+========================================================
+
+Detailed routing of the top (six threads) had not ended when this record was written. Its violation count
+(``build/flow/nfhd_top/logs/route.log``) fell as follows:
+
+=========  ==========  ========================================================
+Iteration  Violations  Main kinds
+=========  ==========  ========================================================
+0          16,462      M2 end-of-line keep-out (3,720), M2 and M3 recheck, M2 shorts
+1          1,966
+2          1,224       M2 end-of-line keep-out (213), M3 spacing (149)
+=========  ==========  ========================================================
+
+Each of the first three iterations took 36 to 55 minutes beside the partition's routing and sign-off runs. The
+top's fill, extraction, GDS and sign-off run follow when it ends; until then the top has no sign-off figure, and
+its figures per mode and corner are the flow's at global routing above.
