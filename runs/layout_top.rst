@@ -89,8 +89,11 @@ Iteration  Violations  Main kinds
 0          16,462      M2 end-of-line keep-out (3,720), M2 and M3 recheck, M2 shorts
 1          1,966
 2          1,224       M2 end-of-line keep-out (213), M3 spacing (149)
+3          226
+4 to 9     200 to 168  spacing and end-of-line markers left over the partitions' edges and the strip
+10         48
 =========  ==========  ========================================================
 
-Each of the first three iterations took 36 to 55 minutes beside the partition's routing and sign-off runs. The
+Each of the first three iterations took 36 to 55 minutes, the fourth 21 minutes and the later ones a few minutes beside the partition's routing and sign-off runs. The
 top's fill, extraction, GDS and sign-off run follow when it ends; until then the top has no sign-off figure, and
 its figures per mode and corner are the flow's at global routing above.
