@@ -90,7 +90,7 @@ Iteration  Violations  Main kinds
 1          1,966
 2          1,224       M2 end-of-line keep-out (213), M3 spacing (149)
 3          226
-4 to 9     200 to 168  spacing and end-of-line markers left over the partitions' edges and the strip
+4 to 9     186 to 168
 10         48
 =========  ==========  ========================================================
 
