@@ -145,7 +145,7 @@ ci-floorplan-part: $(PART_FLOW)/3_1_global_place.odb
 SIGNOFF_OUT   = build/signoff_steps
 SIGNOFF_JOBS ?= 8
 SIGNOFF_STEPS = signoff-part signoff-top scan-flush-part scan-flush-top check-fourstate check-latency \
-                check-physical check-ir flat-timing boundary-skew
+                check-physical check-scan-paths check-ir flat-timing boundary-skew
 
 signoff:
 	$(MAKE) --no-print-directory part-gds part-abstract top-gds
@@ -199,6 +199,9 @@ step-check-latency:
 
 step-check-physical:
 	$(call own_check,check-physical,check_physical)
+
+step-check-scan-paths:
+	$(call own_check,check-scan-paths,check_scan_paths)
 
 # IR and flat timing read both sign-off runs
 step-check-ir: | step-signoff-top

@@ -181,5 +181,10 @@ listed with what was seen. None is fixed yet.
      - The partition's timing view holds the scan path from ``scan_in`` even in the func mode, where ``scan_en`` is
        0, so the top times ``scan_in`` to each partition at a func-mode budget and fails by up to 465 ps.
      - medium
-     - Open. The views are written from the flow's constraints, which leave ``scan_en`` free.
-     - run TR1
+     - Closed in the func mode's constraints: every path into a scan input (the partitions' ``scan_in`` pins and
+       the SI pins of the top's flops) is false there, since the flop's Liberty checks SI without a condition.
+       ``make check-scan-paths`` holds the proof on both levels' netlists (``scan_en`` reaches every SE pin through
+       buffers and inverters of even parity; each ``scan_in`` reaches SI pins alone), and fails on the fixture
+       ``tests/cases/scan_paths_bad.v``. On the top's global-route netlist the exceptions remove exactly the 16
+       ``scan_in`` and 11,591 SI endpoints, and no other endpoint's slack moves. The views still carry the arc.
+     - run TR1; ``check-scan-paths``

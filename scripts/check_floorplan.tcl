@@ -22,14 +22,8 @@ set top_layers           {nfhd_part M6 nfhd_top M7}
 set supply_pin_layer     M7
 set chain_counts         {nfhd_part 4 nfhd_top 20}
 
-set failures 0
 set checked  0
-
-proc fail {check text} {
-    global failures
-    puts "FAIL $check: $text"
-    incr failures
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 proc judge {check ok text} {
     global checked

@@ -21,13 +21,7 @@ set aspect_window        0.02
 set plain_channel_max    12.0
 set partition_master     nfhd_part
 
-set failures 0
-
-proc fail {check text} {
-    global failures
-    puts "FAIL $check: $text"
-    incr failures
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 proc judge {check ok text} {
     if {$ok} {

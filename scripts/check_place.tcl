@@ -6,21 +6,7 @@
 # LIB_FILES, the slow-corner Liberty of every cell flavour and macro in the
 # database is read from the platform.
 
-set failures 0
-
-proc fail {check text} {
-    global failures
-    puts "FAIL $check: $text"
-    incr failures
-}
-
-proc listed {items} {
-    set shown [lrange $items 0 9]
-    if {[llength $items] > 10} {
-        lappend shown "and [expr {[llength $items] - 10}] more"
-    }
-    return [join $shown ", "]
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 # ------------------------------------------------------------------------------
 # Design and libraries

@@ -12,11 +12,14 @@ LAYOUT_STAGE   ?= 6_final
 PART_FLOORPLAN ?= build/flow/nfhd_part/2_1_floorplan.odb
 IR_PART_RUN    ?= build/signoff/nfhd_part
 IR_TOP_RUN     ?= build/signoff/nfhd_top
+PART_NETLIST   ?= build/flow/nfhd_part/6_final.v
+TOP_NETLIST    ?= build/flow/nfhd_top/6_final.v
+PART_VIEW      ?= build/flow/nfhd_part/nfhd_part_slow.lib
 
 # A file that includes this one keeps its own default goal.
 checks_previous_goal := $(.DEFAULT_GOAL)
 
-.PHONY: check-fourstate check-physical check-ir checks-selftest
+.PHONY: check-fourstate check-physical check-ir check-scan-paths checks-selftest
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -35,6 +38,17 @@ check-physical:
 
 check-ir:
 	python3 scripts/check_ir.py $(IR_PART_RUN) $(IR_TOP_RUN)
+
+# The top's netlist holds the partition as a black box, known by its view
+check-scan-paths:
+	@failed=0; \
+	for level in $(CHECK_LEVELS); do \
+	    if [ $$level = nfhd_top ]; then netlist=$(TOP_NETLIST); views=$(PART_VIEW); \
+	    else netlist=$(PART_NETLIST); views=; fi; \
+	    CHECK_NETLIST=$$netlist CHECK_DESIGN=$$level CHECK_LIBERTY=$$views \
+	        sta -no_init -exit scripts/check_scan_paths.tcl || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
 # Self-tests on bad inputs
@@ -58,7 +72,8 @@ define run_selftest
 	@grep -E '^FAIL' $(SELFTEST_OUT)/$@.log | sed 's/^/$@: /'
 endef
 
-SELFTESTS := selftest-fourstate selftest-physical-part selftest-physical-top selftest-ir-over selftest-ir-absent
+SELFTESTS := selftest-fourstate selftest-physical-part selftest-physical-top selftest-ir-over selftest-ir-absent \
+             selftest-scan-paths
 FIXTURES  := $(addprefix $(SELFTEST_OUT)/,ir_part/ ir_top/ ir_partial/)
 
 .PHONY: $(SELFTESTS)
@@ -144,6 +159,15 @@ selftest-ir-absent: SELFTEST_EXPECT = ^FAIL ir: .* holds no ir check
 selftest-ir-absent:
 	$(file >$(SELFTEST_OUT)/ir_part/report.json,$(ir_part_report))
 	$(file >$(SELFTEST_OUT)/ir_partial/report.json,$(ir_partial_report))
+	$(run_selftest)
+
+# Scan paths: a small netlist with one fault of each kind, and a scan flop
+# cell whose SI wins over D with SE low
+selftest-scan-paths: SELFTEST_RUN    = CHECK_NETLIST=tests/cases/scan_paths_bad.v CHECK_DESIGN=scan_paths_bad \
+                                       CHECK_LIBERTY=tests/cases/scan_paths_bad.lib \
+                                       sta -no_init -exit scripts/check_scan_paths.tcl
+selftest-scan-paths: SELFTEST_EXPECT = ^FAIL function/broken_scan_flop: with SE low;^FAIL enable: 3 of 6;flop_tied/SE driven from port rst_n;flop_inverted/SE is scan_en inverted;block/scan_en driven by enable_and;^FAIL data/scan_in: .*scan_in\[1\] reaches data_gate/A;^FAIL data/chains: .*flop_inverted/SI from chain_gate/Y;^pass function/SDFHx1_ASAP7_75t_R
+selftest-scan-paths:
 	$(run_selftest)
 
 .DEFAULT_GOAL := $(checks_previous_goal)

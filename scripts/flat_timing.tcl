@@ -307,6 +307,13 @@ read_sdc $sdc
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
+# The func constraints make every path into a scan input false, at the
+# partitions' scan_in pins, which are hierarchical here; flat, the same paths
+# end at the SI pins inside each instance (check_scan_paths holds the proof).
+if {$mode eq "func"} {
+    set_false_path -to [get_pins -hierarchical -filter "lib_pin_name == SI" *]
+}
+
 # ------------------------------------------------------------------------------
 # Port groups
 # ------------------------------------------------------------------------------
@@ -381,6 +388,7 @@ foreach instance $instances {
         set bits     [llength $pins]
         set timed    0
         set constant 0
+        set scan     0
         set untimed  {}
         array set slack {setup "" hold ""}
         foreach pin $pins {
@@ -388,6 +396,12 @@ foreach instance $instances {
             set values [lmap load $loads {sta::pin_sim_logic_value $load}]
             if {[llength $loads] && [lsearch -not $values {[01]}] < 0} {
                 incr constant
+                continue
+            }
+            # Scan data into SI alone is false in the func mode
+            set load_pins [lmap load $loads {get_property $load lib_pin_name}]
+            if {$mode eq "func" && [llength $loads] && [lsearch -not $load_pins SI] < 0} {
+                incr scan
                 continue
             }
             set pin_timed 0
@@ -415,6 +429,8 @@ foreach instance $instances {
 
         if {$constant == $bits} {
             set state constant
+        } elseif {$scan == $bits} {
+            set state false
         } elseif {!$timed} {
             set state "no path"
             lappend findings "$instance $group: no timed path crosses the boundary"
