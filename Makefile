@@ -12,7 +12,7 @@ NUM_CORES   ?= 6
 export FLOW_HOME NUM_CORES
 
 FLOW_STAGES := synth floorplan pins macros taps pdn scan_swap global_place place scan_stitch cts \
-               global_route route final extract gds early abstract image
+               global_route route eco final extract gds early abstract image
 PART_FLOW   := build/flow/nfhd_part
 TOP_FLOW    := build/flow/nfhd_top
 
@@ -57,7 +57,7 @@ top-synth:
 # start while the partition routes; its parasitics, GDS and sign-off read the
 # routed partition's views and GDS.
 TOP_EARLY_STAGES := floorplan pins macros taps pdn scan_swap global_place place scan_stitch cts \
-                    global_route route final
+                    global_route route eco final
 
 $(addprefix top-,$(TOP_EARLY_STAGES)): top-%:
 	$(MAKE) --no-print-directory LEVEL=nfhd_part early
@@ -224,6 +224,11 @@ else
 CONFIG      := flow/$(LEVEL)/config.mk
 BACKEND     := flow/$(LEVEL)/backend.mk
 include $(CONFIG) $(BACKEND)
+# A level with ECO settings gets the eco stage after routing
+ECO_CONFIG  := $(wildcard flow/$(LEVEL)/eco.mk)
+ifneq ($(ECO_CONFIG),)
+include $(ECO_CONFIG)
+endif
 
 export LEVEL
 export PLATFORM_DIR   = $(FLOW_HOME)/platforms/$(PLATFORM)
@@ -292,13 +297,19 @@ $(eval $(call stage,scan_stitch,3_3_scan_stitch.odb,3_place.odb))
 $(eval $(call stage,cts,4_cts.odb,3_3_scan_stitch.odb))
 $(eval $(call stage,global_route,5_1_global_route.odb,4_cts.odb))
 $(eval $(call stage,route,5_2_route.odb,5_1_global_route.odb))
-$(eval $(call stage,final,6_final.odb,5_2_route.odb))
+# The ECO's database goes on to fill once the level is listed here
+FINAL_AFTER_ECO :=
+ifneq ($(ECO_CONFIG),)
+$(eval $(call stage,eco,5_3_eco.odb,5_2_route.odb))
+$(FLOW_DIR)/eco.sha256: $(ECO_CONFIG)
+endif
+$(eval $(call stage,final,6_final.odb,$(if $(filter $(LEVEL),$(FINAL_AFTER_ECO)),5_3_eco.odb,5_2_route.odb)))
 
 # Layout stages of a level with blocks read the blocks' early views
 ifneq ($(BLOCK_VIEWS_EARLY),)
 $(addprefix $(FLOW_DIR)/,2_1_floorplan.odb 2_2_pins.odb 2_3_macros.odb 2_4_taps.odb 2_5_pdn.odb 2_6_scan_swap.odb \
     3_1_global_place.odb 3_2_place.odb 3_3_scan_stitch.odb 4_cts.odb 5_1_global_route.odb 5_2_route.odb \
-    6_final.odb): private export BLOCK_VIEWS = $(BLOCK_VIEWS_EARLY)
+    5_3_eco.odb 6_final.odb): private export BLOCK_VIEWS = $(BLOCK_VIEWS_EARLY)
 endif
 
 # Parasitics and timing of the routed level read the blocks' final views
@@ -307,7 +318,7 @@ STAGE_INPUTS := flow/scripts/load.tcl $(CONFIG) $(SDC_FILE) $(BLOCK_FILES) $(BAC
 $(eval $(call stage,extract,6_final.spef,6_final.odb))
 
 # Stages after the tree repair and report at both corners
-$(addprefix $(FLOW_DIR)/,4_cts.odb 5_1_global_route.odb 6_final.spef): private export FLOW_CORNERS = slow fast
+$(addprefix $(FLOW_DIR)/,4_cts.odb 5_1_global_route.odb 5_3_eco.odb 6_final.spef): private export FLOW_CORNERS = slow fast
 
 # Floorplan and placement as the checks read them
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_6_scan_swap.odb
@@ -406,6 +417,7 @@ scan_stitch:  $(FLOW_DIR)/3_3_scan_stitch.odb
 cts:          $(FLOW_DIR)/4_cts.odb
 global_route: $(FLOW_DIR)/5_1_global_route.odb
 route:        $(FLOW_DIR)/5_2_route.odb
+eco:          $(if $(ECO_CONFIG),$(FLOW_DIR)/5_3_eco.odb,$(FLOW_DIR)/5_2_route.odb)
 final:        $(FLOW_DIR)/6_final.odb
 extract:      $(FLOW_DIR)/6_final.spef
 gds:          $(FLOW_DIR)/6_final.gds
