@@ -135,10 +135,12 @@ listed with what was seen. None is fixed yet.
    * - OW-1
      - An entry is freed when its section's last group passes the group stage, and every section has at least three
        groups, so at most two entries are ever valid. Entries 2 to 23 of the 24 are never allocated, and their
-       clock-gate mutants survive. They cost about 4,000 cells.
+       clock-gate mutants survive: the keep bit of entry 20 and the gate enable of entry 9 in the partition, and the
+       gates of entries 10 and 13 at the top. They cost about 4,000 cells.
      - low
      - Open. The plan's range for ``SB_ENTRIES`` is 24 to 48, so a smaller count needs a change of the plan.
-     - an instrumented copy of the RTL over all eleven bench runs (not committed); mutant check of ``nfhd_top``
+     - an instrumented copy of the RTL over all twelve bench runs (not committed); mutant checks of ``nfhd_part``
+       and ``nfhd_top``
    * - OW-2
      - A header that arrives between the cycle in which a tile's map becomes full and the tile's release was once
        counted as a duplicate where the reference model counts it late. The beats were correct, and only counters
@@ -188,3 +190,28 @@ listed with what was seen. None is fixed yet.
        ``tests/cases/scan_paths_bad.v``. On the top's global-route netlist the exceptions remove exactly the 16
        ``scan_in`` and 11,591 SI endpoints, and no other endpoint's slack moves. The views still carry the arc.
      - run TR1; ``check-scan-paths``
+   * - OW-9
+     - Holding an entry's clock gate open during ``rst_n`` changes nothing that the ports can see: the entry
+       registers have no reset, are read only while the entry is valid, and are written in the cycle that
+       allocates the entry. The mutants that drop the reset term of the gate (entry 1 in the partition, entry 0
+       at the top) behave as the design; the mutant check's proof of them did not finish within its time limit.
+     - low
+     - Open. No bench can fail on them.
+     - mutant checks of ``nfhd_part`` (survivor 23) and ``nfhd_top`` (survivor 104)
+   * - OW-10
+     - The ``late`` counter saturates only after 65,535 late sections, at least 1.9 MB of traffic or about
+       680,000 ``clk`` cycles, against the mutant check's 16 s of CPU a run and the bench's 40 s for all runs.
+       The saturation is not covered by a test, and the mutant that removes it survives.
+     - low
+     - Open.
+     - mutant check of ``nfhd_part`` (survivor 94)
+   * - OW-11
+     - In the netlist that the mutant check simulates, Yosys writes the stream-row select of the packet map's
+       rollback as a part-select with a negative base, and Verilator reads it wrongly: a rollback there clears the
+       stream's whole row for streams 1 to 7, not only the packet's PRBs. Icarus reads the same select as the RTL
+       means. The unmutated harness passes every run; the bench's rollback test uses stream 0, where both agree.
+     - low
+     - Open. A fault of the simulation of the mutant harness, not of the design; a rollback on streams 1 to 7 is
+       not judged by the mutant check.
+     - a small Verilator and Icarus test of the select (not committed)
+

@@ -333,7 +333,7 @@ module nfhd_tb;
     // This run builds its own frames, script and expected beats. Its samples are
     // plain 16-bit, or 8-bit block floating point with small exponents, so each
     // output word follows from its input word alone. Its symbols 16 to 31 have
-    // bit 4 set, which the file cases never use.
+    // bit 4 set, which the file cases never use, and port 1 then sends 31 to 33.
     localparam int          FRAMING_CARRIER     = 20;
     localparam int          FRAMING_SUBCARRIERS = 12 * FRAMING_CARRIER;
     localparam int          FRAMING_FIRST       = 16;
@@ -389,7 +389,7 @@ module nfhd_tb;
         frame_bytes[header + 3] = 8'(size);
     endfunction
 
-    // Symbols 16 to 27 are slot 1 of subframe 0, and 28 to 31 slot 0 of subframe 1
+    // Symbols 16 to 27 are slot 1 of subframe 0, and 28 to 33 slot 0 of subframe 1
     function automatic int put_iq_headers(int stream, int symbol);
         int header;
         put_short(16'hAEFE);
@@ -476,13 +476,26 @@ module nfhd_tb;
         finish_ecpri(header);
     endfunction
 
+    // One frame of a stream in sections of the given first PRBs and counts
+    function automatic void split_frame(int port, int stream, int symbol, int firsts [$], int counts [$]);
+        int header;
+        put_addresses();
+        header = put_iq_headers(stream, symbol);
+        foreach (firsts[i]) begin
+            put_section(stream, symbol, firsts[i], counts[i], 1'b0);
+        end
+        finish_ecpri(header);
+        send(port, 0);
+        build_packets[port]++;
+    endfunction
+
     function automatic void script(int thread, logic [7:0] opcode, longint argument);
         script_memory[build_script] = {4'(thread), opcode, 52'(argument)};
         build_script++;
     endfunction
 
     // The frame is cut to length when one is given
-    function automatic void send(int port, int length);
+    function automatic void send(int port, int length, bit error = 1'b0);
         logic [63:0] word;
         if (length > 0) begin
             frame_bytes = frame_bytes[0:length - 1];
@@ -494,7 +507,7 @@ module nfhd_tb;
             end
             frame_memory[build_words + index] = word;
         end
-        index_memory[2 * build_frames] = 64'(build_words) | (64'(frame_bytes.size()) << 24);
+        index_memory[2 * build_frames] = 64'(build_words) | (64'(frame_bytes.size()) << 24) | (64'(error) << 48);
         index_memory[2 * build_frames + 1] = 64'hFFF << 32;
         script(port, OP_SEND, build_frames);
         build_words += (frame_bytes.size() + 7) / 8;
@@ -530,22 +543,24 @@ module nfhd_tb;
     endfunction
 
     // Expected beats are made as they are checked
-    function automatic void expect_symbol(int symbol);
-        expected_symbols.push_back(symbol | (int'(dense) << 8));
+    function automatic void expect_symbol(int symbol, int port = 0);
+        expected_symbols.push_back(symbol | (int'(dense) << 8) | (port << 9));
         build_expect += FRAMING_SUBCARRIERS;
     endfunction
 
     function automatic logic [319:0] framing_record(int index);
         logic [255:0] words;
         int symbol;
+        int port;
         int subcarrier;
         symbol = expected_symbols[index / FRAMING_SUBCARRIERS] & 8'hFF;
+        port = (expected_symbols[index / FRAMING_SUBCARRIERS] >> 9) & 3;
         subcarrier = index % FRAMING_SUBCARRIERS;
         for (int stream = 0; stream < 8; stream++) begin
             words[32 * stream +: 32] = sample_word(symbol, stream, subcarrier, 1'b0,
                                                    expected_symbols[index / FRAMING_SUBCARRIERS][8]);
         end
-        return {26'd0, 2'd0, 8'(symbol), 12'(subcarrier), 8'd0, 8'd0, words};
+        return {26'd0, 2'(port), 8'(symbol), 12'(subcarrier), 8'd0, 8'd0, words};
     endfunction
 
     function automatic void check_count(int port, int select, int value);
@@ -556,6 +571,7 @@ module nfhd_tb;
         int header;
         int records [$];
         int lengths [$];
+        int symbols [$];
 
         build_words = 0;
         build_frames = 0;
@@ -635,11 +651,25 @@ module nfhd_tb;
         script(CONTROL, OP_WAIT_EQ, build_expect);
 
         // Stream 7 sends PRBs 16 and 17, then PRBs 14 to 17 across the tile
-        // edge while the entry of the first section is still open
-        for (int stream = 0; stream < 7; stream++) begin
+        // edge while the entry of the first section is still open. Stream 1
+        // opens both tiles, so tile 1 takes the second slot. Stream 0 then
+        // sends altered PRBs 16 to 19 in a packet that ends with in_error,
+        // which must clear all four from the map before its good frame.
+        for (int stream = 1; stream < 7; stream++) begin
             iq_frame(stream, FRAMING_FIRST + 2, 1'b0);
             send(0, 0);
             build_packets[0]++;
+            if (stream == 1) begin
+                put_addresses();
+                header = put_iq_headers(0, FRAMING_FIRST + 2);
+                put_section(0, FRAMING_FIRST + 2, 16, 4, 1'b1);
+                finish_ecpri(header);
+                send(0, 0, 1'b1);
+                build_errors++;
+                iq_frame(0, FRAMING_FIRST + 2, 1'b0);
+                send(0, 0);
+                build_packets[0]++;
+            end
         end
         put_addresses();
         header = put_iq_headers(7, FRAMING_FIRST + 2);
@@ -710,7 +740,40 @@ module nfhd_tb;
         check_count(0, 6, 0);
         check_count(0, 7, 0);
         check_count(0, 12, 0);
+
+        // Port 1 alone, in sections whose PRB counts have bit 1 set, some of
+        // them across the tile edge. The file cases give ports 1 to 3 only
+        // sections of 1, 4 and 16 PRBs. With eq_ready low, two symbols are
+        // held in readout, and the first section of the third, which
+        // straddles the tile edge, waits until both slots are free.
+        script(CONTROL, OP_SET_EVENT, 1);
+        script(CONTROL, OP_EQ_READY, 0);
+        script(1, OP_WAIT_EVENT, 1);
+        records = {(REG_CARRIER_PRBS << 16) | FRAMING_CARRIER, (TOP_PORT_ENABLE << 16) | 2};
+        for (int stream = 0; stream < 8; stream++) begin
+            records.push_back(((REG_COMP + stream) << 16) | COMP_PLAIN);
+        end
+        send_config(1, records);
+        dense = 1'b0;
+        symbols = {FRAMING_FIRST + 15, FRAMING_FIRST + 16, FRAMING_FIRST + 17};
+        foreach (symbols[i]) begin
+            for (int stream = 0; stream < 8; stream += 2) begin
+                if (i == 2 && stream == 0) begin
+                    split_frame(1, stream, symbols[i], {12, 0, 3, 10, 18}, {6, 3, 7, 2, 2});
+                end else begin
+                    split_frame(1, stream, symbols[i], {0, 3, 10, 12, 18}, {3, 7, 2, 6, 2});
+                end
+                split_frame(1, stream + 1, symbols[i], {0, 2, 5, 15, 18}, {2, 3, 10, 3, 2});
+            end
+            expect_symbol(symbols[i], 1);
+        end
+        script(CONTROL, OP_WAIT_STALL, 2 | (300 << 8));
+        script(CONTROL, OP_EQ_READY, 1);
+        script(CONTROL, OP_WAIT_EQ, build_expect);
         check_count(1, 0, build_packets[1]);
+        for (int select = 1; select < 8; select++) begin
+            check_count(1, select, 0);
+        end
         check_count(2, 0, build_packets[2]);
         for (int port = 0; port < PORTS; port++) begin
             script(port, OP_END, 0);
