@@ -45,8 +45,8 @@ parasitics), not from sign-off.
 | Partition cells | ceiling 50,000 (plan 25,000) | 35,210 after synthesis | runs/synthesis.rst |
 | Top own cells | ceiling 33,000 (plan 16,500) | 39,562 after synthesis (open) | runs/synthesis.rst |
 | Coverage, lines and branches | >= 90% each | partition 100% / 99.3%, top 99.7% / 99.1% | signoff `coverage`, ca4c2b7 |
-| Mutants, top | 85% of 30, 70% of 20 control | 93% (28 of 30), control 90% | signoff `mutants`, ca4c2b7 |
-| Mutants, partition | 85% of 30, 70% of 20 control | 90% (27 of 30), control 90% | signoff `mutants`, ca4c2b7 |
+| Mutants, top | 85% of 30, 70% of 20 control | 97% (29 of 30), control 90% | signoff `mutants`, e911915 |
+| Mutants, partition | 85% of 30, 70% of 20 control | 90% (27 of 30), control 95% | signoff `mutants`, e911915 |
 | Four-state outputs after reset | no X or Z on a control output | 0 unknown at both levels | `make check-fourstate`, 33bbdb4 |
 | Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | partition 1.07% VDD, 1.03% VSS (open); top not measured | sign-off run S1, 4f7fa83 |
 | Scan chains | every flop on a chain, flush intact | partition 4 chains, 4,778 of 4,778 flops, flush passes on the routed netlist | `make scan-flush`, 4f7fa83 |
