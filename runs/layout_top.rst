@@ -77,23 +77,41 @@ chains, every shifted bit intact (build 318 s, shift 6 s)::
     pass nfhd_top chain 19 (mac_clk): 2482 flops, direct, 29277/29277 bits intact
     pass nfhd_top own chains 16..19: 11591 on chains, 11591 scan flops
 
-Detailed routing (run TR1, not finished at this landing)
-========================================================
+Detailed routing and GDS (run TR1)
+==================================
 
-Detailed routing of the top (six threads) had not ended when this record was written. Its violation count
-(``build/flow/nfhd_top/logs/route.log``) fell as follows:
+The routing that the previous landing left unfinished was lost with that session's stop, and ``make top-route``
+ran it again from ``5_1_global_route.odb`` at eight threads (commit b9cd8eb). It ended without violations after 21
+iterations in 2 h 40 min (``build/flow/nfhd_top/logs/route.log``):
 
-=========  ==========  ========================================================
-Iteration  Violations  Main kinds
-=========  ==========  ========================================================
-0          16,462      M2 end-of-line keep-out (3,720), M2 and M3 recheck, M2 shorts
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          16,462
 1          1,966
-2          1,224       M2 end-of-line keep-out (213), M3 spacing (149)
+2          1,224
 3          226
 4 to 9     186 to 168
 10         48
-=========  ==========  ========================================================
+11 to 16   34 to 6
+17 to 20   9 to 0
+=========  ==========
 
-Each of the first three iterations took 36 to 55 minutes, the fourth 21 minutes and the later ones a few minutes beside the partition's routing and sign-off runs. The
-top's fill, extraction, GDS and sign-off run follow when it ends; until then the top has no sign-off figure, and
-its figures per mode and corner are the flow's at global routing above.
+The wire length is 457,827 um with 492,355 vias, on M2 to M7. ``make top-final``, ``top-extract``, ``top-gds``
+and ``top-image`` then filled the rows (89,865 filler and decap cells), extracted the top with the partition's
+routed views (one session for each of the slow and fast corners), streamed the GDS with the four routed
+partitions merged in (144 MB), and drew ``nfhd_top_route.png`` (M4 to M7 over the cells). The extraction gave,
+with the flow's constraints:
+
+====================================  ============
+Figure                                Value
+====================================  ============
+Setup WNS, func mode, SS and FF       -338.9 ps (``scan_in`` paths still timed under the flow's SDC)
+Setup TNS, func mode                  -10.8 ns
+Hold WNS, flow constraints            -397.5 ps (not repaired)
+Hold TNS, flow constraints            -780.6 ns
+Clock ``clk`` setup skew              733.5 ps (976.8 ps at a FIFO register, 263.4 ps at ``u_part2/clk``)
+Slew violators                        7 pins, up to 350 ps against 320 ps (``stat_count_pin[45]``, ``u_align_buffer``)
+====================================  ============
+
+The sign-off run of this layout is recorded in ``signoff_top.rst``.

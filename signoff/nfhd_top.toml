@@ -5,6 +5,9 @@
 include = "signoff/nfhd_top.limits.toml"
 design  = "designs/nfhd_top.json"
 
+# Four partitions and 42,000 own cells, read flat by the layout checks
+patience = 3
+
 [vars]
 flow = "build/flow"
 
