@@ -30,7 +30,9 @@ TC1  nfhd_top   4_cts          -306.0    -23.9     -290  \-        \-   \-      
 TR1  nfhd_top   5_1 (GRT)      -464.8    -20.7     -415  0         \-   \-      \-
 R1   nfhd_part  6_final (RCX)  -30.8     -3.42     +2.9  \-        0    39,256  5,224
 S1   nfhd_part  sign-off       -30.8     -3.45     +2.9  \-        0    39,256  5,224
+S1b  nfhd_part  sign-off       -30.8     -3.45     +2.9  \-        0    39,256  5,224
 F1   flat       5_1 top        -78.6     \-        -348  \-        \-   \-      \-
+TR1  nfhd_top   6_final (RCX)  -338.9    -10.8     -398  0         0    \-      \-
 ===  =========  =============  ========  ========  ====  ========  ===  ======  ========
 
 From run C1 on, slack is with the tree built and propagated clocks, at SS and FF together (hold with ``scan_en``
@@ -51,7 +53,7 @@ The records of these runs are:
 - ``cts_part.rst``: scan stitching and runs C1 and C2 of the partition's tree (run P4 is described there).
 - ``route_part.rst``: run R1, the partition's routing.
 - ``layout_top.rst``: runs T3, TC1 and TR1 of the top.
-- ``signoff_part.rst``: run S1.
+- ``signoff_part.rst``: runs S1 and S1b (the same layout, extended bench, verdict OPEN).
 - ``flat_timing.rst``: run F1, with the scripts' tables in ``flat/``.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and

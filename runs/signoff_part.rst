@@ -71,3 +71,18 @@ Own checks on the same layout
 ``make check-physical LEVEL=nfhd_part``: SLVT 7,512 of 39,256 logic cells (19.1%), aspect 1.678, start utilization
 52.99%; passes. ``make scan-flush-nfhd_part`` on ``6_final.v``: four chains of 1,194 and 1,195 flops, all 4,778 scan
 flops on a chain, every bit intact; passes. ``make check-fourstate`` and ``make check-latency`` pass (RTL).
+
+Run S1b: the same layout with the extended bench
+================================================
+
+The partition's sign-off output does not survive a session, and the top's ``levels`` check and the flat timing
+read it, so ``signoff run signoff/nfhd_part.toml -j 4`` ran again on the same layout (``6_final`` of commit
+4f7fa83) at commit 4b34b1e, whose bench catches partition mutant 105 (control 19 of 20). It took 42 minutes beside
+the top's routing and ended::
+
+    SIGNOFF OPEN nfhd_part (not signed off): 25 passed; open: ir, slack, clocks; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults
+
+Every failing item is the pending row of run S1, with the same figures (setup -30.8 ps at SS, clock-pin slew
+213.5 ps, IR 1.07% and 1.03%); ``record`` passes against the row that S1 wrote. Bench (15 items), gatesim (24
+netlist runs of the extended bench), mutants (27 of 30, control 19 of 20) and coverage (100% and 99.3%) pass.
