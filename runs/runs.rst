@@ -31,6 +31,7 @@ TR1  nfhd_top   5_1 (GRT)      -464.8    -20.7     -415  0         \-   \-      
 R1   nfhd_part  6_final (RCX)  -30.8     -3.42     +2.9  \-        0    39,256  5,224
 S1   nfhd_part  sign-off       -30.8     -3.45     +2.9  \-        0    39,256  5,224
 S1b  nfhd_part  sign-off       -30.8     -3.45     +2.9  \-        0    39,256  5,224
+E1   nfhd_part  5_3_eco (RCX)  -109.4    -19.85    +9.8  \-        0    \-      11,004
 F1   flat       5_1 top        -78.6     \-        -348  \-        \-   \-      \-
 TR1  nfhd_top   6_final (RCX)  -338.9    -10.8     -398  0         0    \-      \-
 ===  =========  =============  ========  ========  ====  ========  ===  ======  ========
@@ -55,6 +56,7 @@ The records of these runs are:
 - ``layout_top.rst``: runs T3, TC1 and TR1 of the top.
 - ``signoff_part.rst``: runs S1 and S1b (the same layout, extended bench, verdict OPEN).
 - ``flat_timing.rst``: run F1, with the scripts' tables in ``flat/``.
+- ``eco_part.rst``: run E1, an ECO of the routed partition, not taken into fill.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.
