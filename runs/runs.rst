@@ -31,7 +31,7 @@ TR1  nfhd_top   5_1 (GRT)      -464.8    -20.7     -415  0         \-   \-      
 R1   nfhd_part  6_final (RCX)  -30.8     -3.42     +2.9  \-        0    39,256  5,224
 S1   nfhd_part  sign-off       -30.8     -3.45     +2.9  \-        0    39,256  5,224
 S1b  nfhd_part  sign-off       -30.8     -3.45     +2.9  \-        0    39,256  5,224
-E1   nfhd_part  5_3_eco (RCX)  -109.4    -19.85    +9.8  \-        0    \-      11,004
+E1   nfhd_part  5_3_eco (RCX)  -109.4    -19.85    +9.8  \-        0    \-      5,386
 F1   flat       5_1 top        -78.6     \-        -348  \-        \-   \-      \-
 TR1  nfhd_top   6_final (RCX)  -338.9    -10.8     -398  0         0    \-      \-
 ===  =========  =============  ========  ========  ====  ========  ===  ======  ========
