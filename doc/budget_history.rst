@@ -112,7 +112,51 @@ old and new share, the instance whose boundary path forced the change, and the
 worst slack of that path before and after. Groups that are not listed keep the
 budgets of section 2.
 
-The first flat run (run F1 of the run records) took the routed partition and the top at global routing. Its
-boundary misses come from the clock arrival between the levels: the top's registers are clocked 78 to 237 ps after
-the partitions' registers on average. A budget shift cannot recover that, so every budget still stands as first
-set, and the rebudget follows the next flat run on the top's rebuilt tree.
+The first flat run with both levels routed and extracted is run F2 of the run records (the partition of run S1,
+the top of run TR1). The partition's own slack on each group comes from its sign-off constraints on the same layout
+(SS, func mode, shares of 50%). From the two, each side's use of the period follows: the partition's is the period
+less the share outside less its slack, the top's is the rest of the flat path.
+
+.. list-table:: Rebudget after run F2
+   :header-rows: 1
+   :widths: 14 8 10 10 12 14 14 18
+
+   * - Group
+     - Dir.
+     - Old share
+     - New share
+     - Forced by
+     - Flat slack (SS, func)
+     - Partition slack at the old share
+     - Use of the period
+   * - status_select
+     - in
+     - 50%
+     - 70%
+     - ``u_part2``
+     - +50.7 ps
+     - +214.0 ps (+36.2 ps at the new share)
+     - top about 608 ps, partition about 230 ps
+   * - reset
+     - in
+     - 50%
+     - 65%
+     - ``u_part2``
+     - +88.7 ps
+     - +191.5 ps (+58.1 ps at the new share)
+     - top about 547 ps, partition about 253 ps
+
+Both groups are registered at the pin inside the partition and come from the top's central strip, so the top's
+side needs well over half the period while the partition's uses about a quarter. The new shares give each side what
+it uses with some margin.
+
+The other groups keep the budgets of section 2. ``beat_ready`` misses on both sides at once (flat -37.0 ps at
+``u_part3``; the partition -22.9 ps at its own 50%): the top's side takes about 460 ps and the partition's about
+467 ps, so no share can hold both, and the path needs a design change (the top's ready register beside each
+partition pin, or a register on ``out_ready`` inside the partition with a skid entry more). ``stream_data`` (flat
++169.4 ps, partition +159.1 ps) and the outputs (flat setup +415 ps or more, partition +113.3 ps or more) have room
+on both sides. The hold misses of the outputs come from the clock arrival between the levels, which no budget moves.
+
+The new shares stand in ``constraints/nfhd_part.sdc`` and in the ``[[timing.port]]`` entries of the partition's
+sign-off configuration from the commit that records this table. The partition built in the first pass (runs S1 and
+F2) was made with the old shares; the next partition run is the first on the new ones.

@@ -170,8 +170,10 @@ listed with what was seen. None is fixed yet.
        their registers from 728 ps at SS, while the free registers arrive at 824 to 1,031 ps. Hold fails on 13,439
        endpoints, down to -290 ps before routing.
      - high
-     - Open. Hold repair is left out of the top's first pass; the next pass rebuilds the top's tree.
-     - run TC1 (``runs/layout_top.rst``)
+     - Open. Hold repair is left out of the top's first pass; sign-off run TS1 read hold down to -397.5 ps. The
+       next pass feeds the partitions from the clock root and aligns the register tree to them by one delay chain
+       (run TC2 at the tree stage: -172.2 ps on 7,357 paths), and repairs hold.
+     - run TC1 (``runs/layout_top.rst``); sign-off run TS1
    * - OW-7
      - The enables of the alignment buffers' slot gates come from deep logic, and the gate's clock pin is reached
        about 165 ps before the registers behind it. Setup at the gates' enables fails by up to 378 ps after the
@@ -214,4 +216,14 @@ listed with what was seen. None is fixed yet.
      - Open. A fault of the simulation of the mutant harness, not of the design; a rollback on streams 1 to 7 is
        not judged by the mutant check.
      - a small Verilator and Icarus test of the select (not committed)
+   * - OW-12
+     - ``read_state`` of the rx FIFO has no reset, and Yosys's FSM pass recodes it one-hot. The all-zero code of
+       the recoded register maps to no RTL state and has no way out, so a port can power up never accepting data,
+       however it is reset. The RTL, from any of its four values, recovers.
+     - high
+     - Fixed in the RTL after the freeze: ``(* fsm_encoding = "none" *)`` keeps the two-bit code. ``make
+       check-fsm`` fails where Yosys would recode any register (it named this one) and on
+       ``tests/cases/fsm_recoded.v``. Takes effect with the next synthesis of the top.
+     - sign-off run TS1: ``rtl`` (4 registers), ``gatesim`` on the synthesized netlist, ``power`` and ``ir``
+       (workload hangs from an all-zero start)
 

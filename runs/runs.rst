@@ -34,6 +34,8 @@ S1b  nfhd_part  sign-off       -30.8     -3.45     +2.9  \-        0    39,256  
 E1   nfhd_part  5_3_eco (RCX)  -109.4    -19.85    +9.8  \-        0    \-      5,386
 F1   flat       5_1 top        -78.6     \-        -348  \-        \-   \-      \-
 TR1  nfhd_top   6_final (RCX)  -338.9    -10.8     -398  0         0    \-      \-
+TS1  nfhd_top   sign-off       -174.2    -7.41     -398  \-        245  44,205  7,790
+F2   flat       6_final both   -37.0     \-        -322  \-        \-   \-      \-
 ===  =========  =============  ========  ========  ====  ========  ===  ======  ========
 
 From run C1 on, slack is with the tree built and propagated clocks, at SS and FF together (hold with ``scan_en``
@@ -57,6 +59,8 @@ The records of these runs are:
 - ``signoff_part.rst``: runs S1 and S1b (the same layout, extended bench, verdict OPEN).
 - ``flat_timing.rst``: run F1, with the scripts' tables in ``flat/``.
 - ``eco_part.rst``: run E1, an ECO of the routed partition, not taken into fill.
+- ``signoff_top.rst``: run TS1, the top's full sign-off run.
+- ``flat_timing.rst`` also holds run F2, both levels routed and extracted, with its tables in ``flat/f2/``.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.

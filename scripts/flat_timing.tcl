@@ -374,6 +374,33 @@ proc far_loads {pin instance} {
     return $loads
 }
 
+# Whether loads reach SI pins alone, through buffers
+proc scan_only {loads} {
+    foreach load $loads {
+        if {[get_property $load lib_pin_name] eq "SI"} {
+            continue
+        }
+        set cell [get_cells -of_objects $load]
+        if {![string match BUF* [get_property $cell ref_name]]} {
+            return 0
+        }
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set next {}
+        set connected [[$output net] connected_pin_iterator]
+        while {[$connected has_next]} {
+            set pin [$connected next]
+            if {[$pin is_leaf] && [get_property $pin direction] eq "input"} {
+                lappend next $pin
+            }
+        }
+        $connected finish
+        if {![llength $next] || ![scan_only $next]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set findings {}
 set table    {}
 set worst    [dict create]
@@ -399,8 +426,7 @@ foreach instance $instances {
                 continue
             }
             # Scan data into SI alone is false in the func mode
-            set load_pins [lmap load $loads {get_property $load lib_pin_name}]
-            if {$mode eq "func" && [llength $loads] && [lsearch -not $load_pins SI] < 0} {
+            if {$mode eq "func" && [llength $loads] && [scan_only $loads]} {
                 incr scan
                 continue
             }
