@@ -371,7 +371,7 @@ $(EARLY_VIEWS) &: $(FLOW_DIR)/early.sha256
 ABSTRACT_VIEWS := $(FLOW_DIR)/$(DESIGN_NAME).lef $(FLOW_DIR)/$(DESIGN_NAME)_slow.lib \
                   $(FLOW_DIR)/$(DESIGN_NAME)_typical.lib $(FLOW_DIR)/$(DESIGN_NAME)_fast.lib
 
-$(FLOW_DIR)/abstract.sha256: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/scripts/views.tcl \
+$(FLOW_DIR)/abstract.sha256: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/scripts/abstract.tcl \
                              $(STAGE_INPUTS) FORCE
 	$(write_stamp)
 
@@ -379,7 +379,7 @@ $(ABSTRACT_VIEWS) &: $(FLOW_DIR)/abstract.sha256
 	@mkdir -p $(FLOW_DIR)/logs
 	for corner in slow typical fast; do \
 	  STAGE_INPUT=$(FLOW_DIR)/6_final.odb STAGE_SPEF=$(FLOW_DIR)/6_final.spef FLOW_CORNERS=$$corner \
-	    openroad -no_init -threads $(NUM_CORES) -exit flow/scripts/views.tcl 2>&1 \
+	    openroad -no_init -threads $(NUM_CORES) -exit flow/scripts/abstract.tcl 2>&1 \
 	    | tee $(FLOW_DIR)/logs/abstract_$$corner.log || exit 1; \
 	done
 

@@ -16,7 +16,13 @@ export SCAN_CHAINS            = clk {0 1 2 3}
 export MIN_CLOCK_LAYER        = M4
 export CTS_ROOT_BUFFER        = BUFx12_ASAP7_75t_R
 export CTS_BUFFERS            = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
-export HOLD_SLACK_MARGIN      = 10
+# Buffer of each SRAM's clock pin, delay buffer of the alignment chains, and
+# the tolerance in ps and longest chain of the alignment
+export CTS_SRAM_BUFFER        = BUFx12_ASAP7_75t_R
+export CTS_DELAY_BUFFER       = BUFx4_ASAP7_75t_R
+export CTS_ALIGN_TOLERANCE    = 10
+export CTS_ALIGN_STEPS        = 40
+export HOLD_SLACK_MARGIN      = 15
 
 # ------------------------------------------------------------------------------
 # Routing

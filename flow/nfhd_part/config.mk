@@ -49,4 +49,6 @@ export MACRO_HALO_Y           = 1.08
 
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
-export SETUP_SLACK_MARGIN     = 0
+# Extraction read the scoreboard's header match 10 ps worse than global
+# routing and 30.8 ps short at sign-off
+export SETUP_SLACK_MARGIN     = 20

@@ -16,11 +16,13 @@ export SCAN_CHAINS            = clk {16 17 18} mac_clk {19}
 export MIN_CLOCK_LAYER        = M4
 export CTS_ROOT_BUFFER        = BUFx12_ASAP7_75t_R
 export CTS_BUFFERS            = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
-# Hold repair is left out of this pass: the tree clocks the registers behind
-# the alignment buffers' gates up to 190 ps ahead of the free registers, and
-# 13,439 endpoints down to -290 ps call for a new tree, not buffers. A margin
-# of -1000 ps leaves every hold endpoint to sign-off.
-export HOLD_SLACK_MARGIN      = -1000
+# Buffer of each SRAM's clock pin, delay buffer of the alignment chains, and
+# the tolerance in ps and longest chain of the alignment
+export CTS_SRAM_BUFFER        = BUFx12_ASAP7_75t_R
+export CTS_DELAY_BUFFER       = BUFx4_ASAP7_75t_R
+export CTS_ALIGN_TOLERANCE    = 10
+export CTS_ALIGN_STEPS        = 40
+export HOLD_SLACK_MARGIN      = 10
 
 # ------------------------------------------------------------------------------
 # Routing

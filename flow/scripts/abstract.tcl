@@ -1,14 +1,16 @@
 # ==============================================================================
-# abstract.tcl - abstract LEF and timing view of the block
+# abstract.tcl - abstract LEF, timing view and netlist of the block
 # ==============================================================================
 
 # Driving cells
 # write_timing_model counts the clock port's driving cell into every arc, so
-# the views are written from the constraints without their driving cells.
+# the views are written from the constraints without their driving cells. The
+# constraints are read once, with the tree marked as built.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 
 source flow/scripts/load.tcl
+set ::clock_tree_built 1
 load_design $::env(STAGE_INPUT)
 
 rename set_driving_cell {}
@@ -20,8 +22,8 @@ if {[llength $corners] != 1} {
   error "abstract: one corner a session, not $corners"
 }
 set corner $corners
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+
+# Extracted parasitics of the routed block, else placement estimates
 if {[info exists ::env(STAGE_SPEF)]} {
   read_spef $::env(STAGE_SPEF)
 } else {
@@ -33,4 +35,5 @@ write_timing_model -library_name ${design}_${corner} -cell_name $design \
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $flow_dir/${design}.lef
+  write_verilog $flow_dir/${design}.v
 }

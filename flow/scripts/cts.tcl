@@ -18,12 +18,7 @@ proc root_port {net} {
         return [$bterm getName]
       }
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return ""
     }
@@ -56,6 +51,37 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins held off the tree"
+
+# Hardened blocks' clock pins off the tree
+# Balanced against a block's insertion, the tree builder delays every leaf of
+# the register tree with buffer chains (up to 14 BUFx12 at the top, 200 ps of
+# spread). Each block clock pin leaves the net here; after the tree it takes a
+# buffer of its own from the clock root, and one delay chain ahead of the
+# register tree aligns the registers with the blocks' registers.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set block_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set port [root_port $net]
+    if {$port in $clock_ports} {
+      lappend block_clocks [list $inst $iterm $port]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $block_clocks] block clock pins held off the tree"
 
 # Tree
 estimate_parasitics -placement
@@ -127,6 +153,14 @@ foreach entry $sram_clocks {
   $pin connect $best
   puts [format "cts: %s clock on %s of %s, buffer %.1f um away" [$inst getName] [$best getName] $port \
     [expr {$best_distance / 1000.0}]]
+
+  # A buffer of its own beside the pin (the pins lie on the SRAM's west edge)
+  # keeps the SRAM's clock pin load (25 fF) off the registers' leaf net
+  set box [$pin getBBox]
+  set name [string map {/ _} [$inst getName]]
+  insert_buffer -buffer_cell $::env(CTS_SRAM_BUFFER) -load_pins [list [$inst getName]/clk] \
+    -location [list [expr {[$box xMin] / 1000.0 - 3.0}] [expr {($pin_y) / 1000.0}]] \
+    -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name
 }
 
 # Clock gate ahead of a register
@@ -134,12 +168,7 @@ foreach entry $sram_clocks {
 # register with none on the way gives an empty result.
 proc gate_of {net} {
   for {set depth 0} {$depth < 4096} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return ""
     }
@@ -156,33 +185,161 @@ proc gate_of {net} {
   return ""
 }
 
+# Mean clock arrival of pins at the slow corner
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Input pin of the buffer that drives a load pin
+proc driver_input {load} {
+  set driver [net_driver [[sta::sta_to_db_pin $load] getNet]]
+  if {$driver eq ""} {
+    error "cts: no driver of [get_full_name $load]"
+  }
+  return [get_pins [[$driver getInst] getName]/A]
+}
+
+# Delay buffer ahead of some load pins, beside the first of them
+proc delay_ahead {loads name} {
+  set first [sta::sta_to_db_pin [lindex $loads 0]]
+  lassign [[$first getInst] getLocation] x y
+  insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [lmap pin $loads {get_full_name $pin}] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name net_$name
+  return [driver_input [lindex $loads 0]]
+}
+
+# Free registers by clock port
+set free_registers [dict create]
+foreach leaf $leaves {
+  lassign $leaf net port
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [$iterm getIoType] eq "INPUT"} {
+      dict lappend free_registers $port [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+
+# Blocks' clock feeds
+# Each block clock pin gets a buffer just outside the block, driven from the
+# clock port's net. The block's registers are then clocked at the pin's
+# arrival plus the insertion that its view gives; a chain of delay buffers
+# ahead of the register tree, or ahead of the feeds, brings the two together.
+if {[llength $block_clocks]} {
+  set view [lindex $::env(BLOCK_VIEWS) 0]
+  set file [open ${view}_slow.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text - insertion]} {
+    error "cts: no max_clock_tree_path in ${view}_slow.lib"
+  }
+  puts [format "cts: block insertion %.1f ps at SS from %s" $insertion ${view}_slow.lib]
+  set count 0
+  foreach port [lsort -unique [lmap entry $block_clocks {lindex $entry 2}]] {
+    set root [[$block findBTerm $port] getNet]
+    set tree_loads [lmap iterm [$root getITerms] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set feeds {}
+    foreach entry $block_clocks {
+      lassign $entry inst iterm entry_port
+      if {$entry_port ne $port} {
+        continue
+      }
+      $iterm connect $root
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set box [$inst getBBox]
+      set edges [list [expr {$x - [$box xMin]}] W [expr {[$box xMax] - $x}] E \
+                      [expr {$y - [$box yMin]}] S [expr {[$box yMax] - $y}] N]
+      set side [lindex [lsort -stride 2 -integer -index 0 $edges] 1]
+      switch $side {
+        W {set x [expr {[$box xMin] - 2000}]}
+        E {set x [expr {[$box xMax] + 2000}]}
+        S {set y [expr {[$box yMin] - 2000}]}
+        N {set y [expr {[$box yMax] + 2000}]}
+      }
+      set name clkbuf_block_[$inst getName]
+      insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) \
+        -load_pins [list [$inst getName]/[[$iterm getMTerm] getName]] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name net_$name
+      lappend feeds [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+    set feed_inputs [lmap pin $feeds {driver_input $pin}]
+
+    set registers [dict get $free_registers $port]
+    for {set step 0} {$step <= $::env(CTS_ALIGN_STEPS)} {incr step} {
+      estimate_parasitics -placement
+      set block_arrival [expr {[mean_arrival $feeds] + $insertion}]
+      set register_arrival [mean_arrival $registers]
+      set gap [expr {$block_arrival - $register_arrival}]
+      puts [format "cts: %s: blocks' registers at %.1f ps, free registers at %.1f ps, gap %+.1f ps" $port \
+        $block_arrival $register_arrival $gap]
+      if {abs($gap) <= $::env(CTS_ALIGN_TOLERANCE)} {
+        break
+      }
+      if {$step == $::env(CTS_ALIGN_STEPS)} {
+        error "cts: $port: blocks and registers not aligned after $step delay buffers"
+      }
+      if {$gap > 0} {
+        set tree_loads [list [delay_ahead $tree_loads clkdly_tree_${port}_$count]]
+      } else {
+        set feed_inputs [list [delay_ahead $feed_inputs clkdly_block_${port}_$count]]
+      }
+      incr count
+    }
+  }
+  puts "cts: $count delay buffers between the blocks and the register tree"
+}
+
 # Gated branches against the free tree
 # The registers behind each clock gate, by mean arrival at the slow corner,
-# against the free registers' median.
+# against the free registers' median of the same clock. A branch that is
+# early by more than the tolerance gets delay buffers ahead of its gate.
 estimate_parasitics -placement
-set free {}
+set medians [dict create]
+dict for {port pins} $free_registers {
+  set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  dict set medians $port [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  puts [format "cts: %s: free registers from %.1f to %.1f ps, median %.1f" $port [lindex $arrivals 0] \
+    [lindex $arrivals end] [dict get $medians $port]]
+}
 set branches [dict create]
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
-  set inst [$iterm getInst]
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
     continue
   }
-  set arrival [get_property $pin arrival_max_rise]
   set gate [gate_of [$iterm getNet]]
-  if {$gate eq ""} {
-    lappend free $arrival
-  } else {
-    dict lappend branches [$gate getName] $arrival
+  if {$gate ne ""} {
+    dict lappend branches [$gate getName] $pin
   }
 }
-set free [lsort -real $free]
-puts [format "cts: free registers from %.1f to %.1f ps, median %.1f" [lindex $free 0] [lindex $free end] \
-  [lindex $free [expr {[llength $free] / 2}]]]
-dict for {gate arrivals} $branches {
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  puts [format "cts:   %-44s %4d registers, mean %6.1f ps" $gate [llength $arrivals] $mean]
+set delayed 0
+dict for {gate pins} $branches {
+  set gate_pin [get_pins $gate/CLK]
+  set port [root_port [[sta::sta_to_db_pin $gate_pin] getNet]]
+  if {![dict exists $medians $port]} {
+    puts "cts:   $gate: no free registers of its clock to align with"
+    continue
+  }
+  set target [dict get $medians $port]
+  set loads [list $gate_pin]
+  for {set step 0} {$step <= $::env(CTS_ALIGN_STEPS)} {incr step} {
+    set mean [mean_arrival $pins]
+    if {$target - $mean <= $::env(CTS_ALIGN_TOLERANCE) || $step == $::env(CTS_ALIGN_STEPS)} {
+      break
+    }
+    set loads [list [delay_ahead $loads clkdly_gate_$delayed]]
+    incr delayed
+    estimate_parasitics -placement
+  }
+  puts [format "cts:   %-44s %4d registers, mean %6.1f ps against %6.1f, %d delay buffers" $gate [llength $pins] \
+    $mean $target $step]
 }
+puts "cts: $delayed delay buffers ahead of clock gates"
 
 # Constraints with the built tree
 # The port budgets count from the mean clock arrival, so the SDC is read
@@ -211,14 +368,5 @@ write_db $::env(STAGE_OUTPUT)
 estimate_parasitics -placement
 report_clock_skew
 report_clock_min_period
-puts "cts: hold, flow constraints, corners $corners"
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-set_case_analysis 0 [get_ports scan_en]
-puts "cts: setup, func mode, corners $corners"
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  > $flow_dir/logs/cts_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_stage_figures cts
 report_design_area

@@ -64,6 +64,10 @@ foreach inst [$block getInsts] {
   }
   set iterm [$inst findITerm clk]
   set net [$iterm getNet]
+  # A pin that the tree stage already gave a buffer of its own keeps it
+  if {[llength [$net getITerms]] == 2} {
+    continue
+  }
   set box [$iterm getBBox]
   set x [expr {[$box xMin] / 1000.0 - $::env(ECO_SRAM_CLOCK_OFFSET)}]
   set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
@@ -123,13 +127,7 @@ foreach net [$block getNets] {
 puts "eco: $removed signal wires removed"
 
 global_route -end_incremental -congestion_report_file $flow_dir/logs/eco_congestion.rpt
-detailed_route \
-  -output_drc $flow_dir/logs/eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-if {![design_is_routed]} {
-  error "eco: nets left unrouted"
-}
+route_detailed eco
 global_connect
 
 write_db $::env(STAGE_OUTPUT)

@@ -14,14 +14,5 @@ write_spef $::env(STAGE_OUTPUT)
 foreach corner $corners {
   read_spef -corner $corner $::env(STAGE_OUTPUT)
 }
-puts "extract: hold, flow constraints, corners $corners"
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-set_case_analysis 0 [get_ports scan_en]
-puts "extract: setup, func mode, corners $corners"
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
+report_stage_figures extract
 report_clock_skew
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  > $flow_dir/logs/extract_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators

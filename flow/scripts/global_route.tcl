@@ -36,14 +36,5 @@ write_db $::env(STAGE_OUTPUT)
 
 # Figures
 estimate_parasitics -global_routing
-puts "global_route: hold, flow constraints, corners $corners"
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-set_case_analysis 0 [get_ports scan_en]
-puts "global_route: setup, func mode, corners $corners"
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  > $flow_dir/logs/global_route_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_stage_figures global_route
 report_design_area

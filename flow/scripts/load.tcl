@@ -94,3 +94,43 @@ proc load_parasitics_setup {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
+
+# Output pin of a net's driving cell, or an empty result
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Slack figures of a stage: hold with scan_en free, setup in the func mode,
+# and the worst setup paths into logs/STAGE_paths.rpt
+proc report_stage_figures {stage} {
+  global corners flow_dir
+  puts "$stage: hold, flow constraints, corners $corners"
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  set_case_analysis 0 [get_ports scan_en]
+  puts "$stage: setup, func mode, corners $corners"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    > $flow_dir/logs/${stage}_paths.rpt
+  unset_case_analysis [get_ports scan_en]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Detailed routing of every net that has guides and no wires
+proc route_detailed {stage} {
+  global flow_dir
+  detailed_route \
+    -output_drc $flow_dir/logs/${stage}_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  if {![design_is_routed]} {
+    error "$stage: nets left unrouted"
+  }
+}
+

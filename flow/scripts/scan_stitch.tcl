@@ -27,12 +27,7 @@ proc clock_of {inst} {
         return [$bterm getName]
       }
     }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return ""
     }
