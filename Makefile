@@ -86,7 +86,7 @@ $(TOP_FLOW)/1_synth.v: FORCE
 
 CI_OUT    = build/ci
 CI_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS  = ci-function-part ci-function-top ci-check-place ci-early-part ci-early-top ci-floorplan-part
+CI_STEPS  = ci-function-part ci-function-top ci-check-fsm ci-check-place ci-early-part ci-early-top ci-floorplan-part
 
 # CI takes the partition through global placement. Each step leaves a marker
 # when it passes. An own script whose key stands in signoff/pending counts as
@@ -112,6 +112,10 @@ ci-function-part:
 
 ci-function-top:
 	signoff run signoff/nfhd_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/function_top -j 4
+	@touch $(CI_OUT)/$@.passed
+
+ci-check-fsm:
+	$(MAKE) --no-print-directory check-fsm
 	@touch $(CI_OUT)/$@.passed
 
 ci-check-place: $(PART_FLOW)/3_1_global_place.odb
@@ -145,7 +149,7 @@ ci-floorplan-part: $(PART_FLOW)/3_1_global_place.odb
 SIGNOFF_OUT   = build/signoff_steps
 SIGNOFF_JOBS ?= 8
 SIGNOFF_STEPS = signoff-part signoff-top scan-flush-part scan-flush-top check-fourstate check-latency \
-                check-physical check-scan-paths check-ir flat-timing boundary-skew
+                check-physical check-scan-paths check-fsm check-ir flat-timing boundary-skew
 
 signoff:
 	$(MAKE) --no-print-directory part-gds part-abstract top-gds
@@ -202,6 +206,9 @@ step-check-physical:
 
 step-check-scan-paths:
 	$(call own_check,check-scan-paths,check_scan_paths)
+
+step-check-fsm:
+	$(call own_check,check-fsm,check_fsm)
 
 # IR and flat timing read both sign-off runs
 step-check-ir: | step-signoff-top

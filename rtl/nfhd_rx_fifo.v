@@ -171,6 +171,9 @@ module nfhd_rx_fifo (
     // ------------------------------------------------------------------------
 
     reg  [3:0] read_pointer;
+    // No reset, so every code must be a state: recoded one-hot, its all-zero
+    // power-up code had no way out
+    (* fsm_encoding = "none" *)
     reg  [1:0] read_state;
     reg        discard;
     reg        in_packet;

@@ -19,7 +19,7 @@ PART_VIEW      ?= build/flow/nfhd_part/nfhd_part_slow.lib
 # A file that includes this one keeps its own default goal.
 checks_previous_goal := $(.DEFAULT_GOAL)
 
-.PHONY: check-fourstate check-physical check-ir check-scan-paths checks-selftest
+.PHONY: check-fourstate check-fsm check-physical check-ir check-scan-paths checks-selftest
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -27,6 +27,9 @@ checks_previous_goal := $(.DEFAULT_GOAL)
 
 check-fourstate:
 	FOURSTATE_OUT=$(CHECKS_OUT)/fourstate scripts/check_fourstate.sh
+
+check-fsm:
+	CHECKS_OUT=$(CHECKS_OUT) scripts/check_fsm.sh
 
 check-physical:
 	@failed=0; \
@@ -72,8 +75,8 @@ define run_selftest
 	@grep -E '^FAIL' $(SELFTEST_OUT)/$@.log | sed 's/^/$@: /'
 endef
 
-SELFTESTS := selftest-fourstate selftest-physical-part selftest-physical-top selftest-ir-over selftest-ir-absent \
-             selftest-scan-paths
+SELFTESTS := selftest-fourstate selftest-fsm selftest-physical-part selftest-physical-top selftest-ir-over \
+             selftest-ir-absent selftest-scan-paths
 FIXTURES  := $(addprefix $(SELFTEST_OUT)/,ir_part/ ir_top/ ir_partial/)
 
 .PHONY: $(SELFTESTS)
@@ -90,6 +93,13 @@ selftest-fourstate: SELFTEST_RUN    = FOURSTATE_OUT=$(SELFTEST_OUT)/fourstate sc
                                       +reset_cycles=0 +mac_reset_cycles=0
 selftest-fourstate: SELFTEST_EXPECT = ^FAIL nfhd_part:;^FAIL nfhd_top:
 selftest-fourstate:
+	$(run_selftest)
+
+# FSM recoding: a reset-less state register with conditional steps everywhere
+selftest-fsm: SELFTEST_RUN    = CHECKS_OUT=$(SELFTEST_OUT) FSM_TOP=fsm_recoded FSM_FILES=tests/cases/fsm_recoded.v \
+                                scripts/check_fsm.sh
+selftest-fsm: SELFTEST_EXPECT = ^FAIL fsm_recoded: the FSM pass would recode 1 state register: fsm_recoded/state
+selftest-fsm:
 	$(run_selftest)
 
 # Partition: the placed database, grown by scan swap and repair, in place of
