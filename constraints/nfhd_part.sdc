@@ -71,7 +71,7 @@ set budgets {
     beat_data       output     0.50   {out_valid out_data[*] out_subcarrier[*] out_symbol[*] out_missing[*] out_last}
     beat_ready      input      0.50   {out_ready}
     settings        output     0.50   {cfg_valid cfg_addr[*] cfg_data[*]}
-    status_select   input      0.65   {stat_sel[*]}
+    status_select   input      0.70   {stat_sel[*]}
     status_count    output     0.50   {stat_count[*]}
     reset           input      0.65   {rst_n}
     scan_enable     input      0.50   {scan_en}

@@ -83,7 +83,7 @@ output_pct = [0.0, 50.0]
 [[timing.port]]
 name      = ["stat_sel"]
 modes     = ["func", "shift"]
-input_pct = [0.0, 65.0]
+input_pct = [0.0, 70.0]
 
 [[timing.port]]
 name       = ["stat_count"]
