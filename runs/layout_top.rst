@@ -115,3 +115,11 @@ Slew violators                        7 pins, up to 350 ps against 320 ps (``sta
 ====================================  ============
 
 The sign-off run of this layout is recorded in ``signoff_top.rst``.
+
+Scan flush on the final netlist
+===============================
+
+``make scan-flush-nfhd_top`` on the routed top's ``6_final.v`` with the routed partition in all four instances
+passed: 20 chains, every one of the 4 x 4,778 partition flops and 11,591 top flops on a chain and every shifted
+bit intact (build 311 s, shift 6 s). ``make check-scan-paths`` passed on the same netlist (11,595 enable pins at
+even parity, 20 ``scan_in`` ports reaching SI alone).

@@ -57,7 +57,7 @@ The records of these runs are:
 - ``route_part.rst``: run R1, the partition's routing.
 - ``layout_top.rst``: runs T3, TC1 and TR1 of the top.
 - ``signoff_part.rst``: runs S1 and S1b (the same layout, extended bench, verdict OPEN).
-- ``flat_timing.rst``: run F1, with the scripts' tables in ``flat/``.
+- ``flat_timing.rst``: run F1, with the scripts' tables in ``flat/f1/``.
 - ``eco_part.rst``: run E1, an ECO of the routed partition, not taken into fill.
 - ``signoff_top.rst``: run TS1, the top's full sign-off run.
 - ``flat_timing.rst`` also holds run F2, both levels routed and extracted, with its tables in ``flat/f2/``.

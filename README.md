@@ -10,15 +10,20 @@ The partition `nfhd_part` serves one port and is hardened once and placed four t
 
 ![Placed top: four partitions around the strip of FIFOs, alignment SRAMs and sequencer](runs/nfhd_top_place.png)
 
-The design is **not signed off**. This is the first full pass: both levels are placed, stitched and given clock
-trees at full size; the partition is routed to GDS with its hand-off views and has had a full sign-off run (run S1:
-SIGNOFF FAIL on setup -30.8 ps, clock-pin slew and IR drop, every other check passing); the top is globally routed
-and in detailed routing. Every open item stands in
-`signoff/pending`, and the weaknesses found so far are listed in the design review (`doc/design_review.rst`,
-section 2). The runs are recorded in `runs/runs.rst`.
+![Routed top: the strip between the four partitions, wires on M4 to M7](runs/nfhd_top_route.png)
+
+The design is **not signed off**. The first full pass has taken both levels to GDS and through a full sign-off
+run each: the partition (run S1b: SIGNOFF OPEN, every failing item pending: setup -30.8 ps, clock-pin slew and
+IR drop) and the top (run TS1: SIGNOFF FAIL, 19 checks passing, hold unrepaired in this pass, a recoded FIFO state
+register, the early partition LEF, grid via stacks). Flat timing of both routed levels (run F2) led to the
+rebudget in the budget history. The next pass's flow, RTL fix and budgets are committed and its partition run is
+under way; every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
+weaknesses found so far are listed in the design review (`doc/design_review.rst`, section 2). The runs are
+recorded in `runs/runs.rst`.
 
 RTL freeze: commit 89d1adc. Later RTL changes name their reason (a report, a review finding or a failing test) in
-the commit.
+the commit: 1be7209 keeps the rx FIFO's reset-less `read_state` in its own code, after sign-off run TS1 found
+that synthesis recoded it with a power-up state that reset does not leave (OW-12).
 
 ## Targets and results
 
@@ -31,16 +36,18 @@ parasitics), not from sign-off.
 | Setup at SS, `func`, partition | WNS >= 0 at 889 ps | -30.8 ps, 317 endpoints (open) | sign-off run S1, 4f7fa83 |
 | Hold at SS, TT and FF, both modes, partition | >= 0 | +13.4, +10.4, +2.9 ps | sign-off run S1, 4f7fa83 |
 | Clock-pin slew, partition | <= 60 ps at TT (sign-off) | 213.5 ps on 9 pins beside the banks (open) | sign-off run S1, 4f7fa83 |
-| Flat boundary slack, SS func | >= 0 | setup -78.6 ps, hold -348.0 ps (top at global route) | run F1, 4f7fa83 |
-| Setup at SS, `func`, top | WNS >= 0 at 889 ps | -464.8 ps at global route (`u_partN/scan_in` arcs, gate enables) | run TR1, 9c832e8 |
-| Hold at SS and FF, top | >= 0 | -414.8 ps at global route, not repaired in this pass (open) | run TR1, 9c832e8 |
+| Flat boundary slack, SS func | >= 0 | setup -37.0 ps (`beat_ready`, `u_part3`), hold -322.4 ps (open) | run F2, bef1d8b |
+| Setup at SS, `func`, top | WNS >= 0 at 889 ps | -174.2 ps, 108 endpoints, slot gate enables (open) | sign-off run TS1, a5f0b62 |
+| Hold at SS, TT and FF, top | >= 0 | func -341.7, -244.3, -184.8 ps; shift to -397.5 ps; not repaired in this pass (open) | sign-off run TS1, a5f0b62 |
+| Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | 120.3 ps on 22 pins; 222.9 ps at SS (open) | sign-off run TS1, a5f0b62 |
 | Routing overflow before detailed routing | 0 | 0 at both levels | runs R1, TR1 |
 | Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S1, 4f7fa83 |
+| Router markers, DRC, LVS, top | 0 | 0 router markers, LVS clean; DRC 245 markers in the grid's via stacks (open) | sign-off run TS1, a5f0b62 |
 | Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, ca4c2b7 |
 | Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port, also across a tile edge | `make check-latency`, ca4c2b7 |
 | Partition outline | about 5:3, 53% start | 175.824 x 104.76 um core (1.678:1), 52.97% | `make check-physical`, 8f473b0 |
 | Top outline | 2x2, strip between the rows | 366.336 x 315.36 um, strip 101.52 um | flow, 8f473b0 |
-| SLVT share | <= 25% | partition 19.1% routed, top 17.2% placed | `make check-physical`, 4f7fa83 |
+| SLVT share | <= 25% | partition 19.1%, top 18.0%, both routed | `make check-physical`, a5f0b62 |
 | Top column channel | <= 12 um | 10.368 um | `make check-physical`, 8f473b0 |
 | Partition cells | ceiling 50,000 (plan 25,000) | 35,210 after synthesis | runs/synthesis.rst |
 | Top own cells | ceiling 33,000 (plan 16,500) | 39,562 after synthesis (open) | runs/synthesis.rst |
@@ -48,8 +55,8 @@ parasitics), not from sign-off.
 | Mutants, top | 85% of 30, 70% of 20 control | 97% (29 of 30), control 90% | signoff `mutants`, e911915 |
 | Mutants, partition | 85% of 30, 70% of 20 control | 90% (27 of 30), control 95% | signoff `mutants`, e911915 |
 | Four-state outputs after reset | no X or Z on a control output | 0 unknown at both levels | `make check-fourstate`, 33bbdb4 |
-| Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | partition 1.07% VDD, 1.03% VSS (open); top not measured | sign-off run S1, 4f7fa83 |
-| Scan chains | every flop on a chain, flush intact | partition 4 chains, 4,778 of 4,778 flops, flush passes on the routed netlist | `make scan-flush`, 4f7fa83 |
+| Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | partition 1.07% VDD, 1.03% VSS (open); top not measured: its run stopped on OW-12 (open) | sign-off runs S1, TS1 |
+| Scan chains | every flop on a chain, flush intact | partition 4 chains, top 16 partition and 4 own chains, every flop on a chain; flush passes on both routed netlists | `make scan-flush`, a5f0b62 |
 | Power, partition workload | (no limit) | 60.7 mW at TT, 49.5 mW of it the banks | sign-off run S1, 4f7fa83 |
 | Signal layers | M1 to M6 (partition), M1 to M7 (top) | flow settings | flow/*/config.mk |
 
@@ -65,7 +72,7 @@ The repository holds one design and what builds it:
 | `tests/cases/` | bench cases, generated by `model/gen_cases.py` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS settings and the OpenROAD stages of each level |
-| `scripts/` | the project's own checks: placement, floorplan, physical figures, four-state, latency, scan flush, IR, flat timing and boundary skew |
+| `scripts/` | the project's own checks: placement, floorplan, physical figures, four-state, FSM recoding, scan paths, latency, scan flush, IR, flat timing and boundary skew |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface specification, design review, budget history |
 | `runs/` | the run table, run records and layout pictures |
