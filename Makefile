@@ -266,8 +266,11 @@ ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(FLOW_DIR)/synth.sha256: $(VERILOG_FILES) $(SDC_FILE) $(CONFIG) FORCE
 	$(write_stamp)
 
+# The two steps run one after the other: under make -j the second one would
+# not wait for the first one's RTLIL
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.sha256
-	$(ORFS_SYNTH) do-yosys-canonicalize do-yosys
+	$(ORFS_SYNTH) do-yosys-canonicalize
+	$(ORFS_SYNTH) do-yosys
 	cp $(SYNTH_DIR)/1_2_yosys.v $@
 
 # OpenROAD stages
