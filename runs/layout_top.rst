@@ -123,3 +123,27 @@ Scan flush on the final netlist
 passed: 20 chains, every one of the 4 x 4,778 partition flops and 11,591 top flops on a chain and every shifted
 bit intact (build 311 s, shift 6 s). ``make check-scan-paths`` passed on the same netlist (11,595 enable pins at
 even parity, 20 ``scan_in`` ports reaching SI alone).
+
+Run TC2: the next pass's tree on this placement
+===============================================
+
+The tree stage of the next pass (``flow/scripts/cts.tcl`` from commit 71a592e) ran on this pass's stitched
+placement in the next-pass worktree's own build folder, at three threads, to judge it before the top is laid out
+again. It holds the four partition clock pins off the tree, builds the register tree, feeds each partition from
+the clock root through a BUFx12 beside its pin, and adds one chain of BUFx4 ahead of the register tree until the
+free registers meet the partitions' registers (early view insertion 485.2 ps) within 10 ps::
+
+    cts: clk: blocks' registers at 948.6 ps, free registers at 766.1 ps, gap +182.6 ps
+    ...
+    cts: clk: blocks' registers at 900.1 ps, free registers at 890.5 ps, gap +9.6 ps
+    cts: 8 delay buffers between the blocks and the register tree
+    cts: clk: free registers from 854.8 to 1013.5 ps, median 887.0
+    cts: 24 delay buffers ahead of clock gates
+
+Every gated branch of the alignment buffers now lies within 60 ps of the free median (record gates 880 to
+944 ps, slot gates 883 to 886 ps), where run TC1 clocked them from 728 ps. Before hold repair the stage read hold
+-172.2 ps on 7,357 failing paths (TNS -172.5 ns) and setup -180.9 ps, against -290.1 ps on 13,439 endpoints and
+-306.0 ps in run TC1. The paths left are chain links between branches, SRAM inputs behind the SRAMs' own clock
+buffers, the ``rx`` data inputs into the FIFO words and partition outputs into the slot beats, which hold repair
+takes in the next pass. When one delay buffer went ahead of the four feeds, and so took their long branches off
+the root net, the registers' arrival fell from 952 to 757 ps: the shared root net had weighed about 195 ps.

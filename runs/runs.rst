@@ -27,6 +27,7 @@ C2   nfhd_part  4_cts          -25.6     -3.84     +2.5  \-        \-   \-      
 R1   nfhd_part  5_1 (GRT)      -20.4     -2.13     +5.5  0         \-   \-      5,298
 T3   nfhd_top   3_place        -3.1      -0.006    \-    \-        \-   41,874  \-
 TC1  nfhd_top   4_cts          -306.0    -23.9     -290  \-        \-   \-      \-
+TC2  nfhd_top   4_cts (next)   -180.9    -9.30     -172  \-        \-   \-      \-
 TR1  nfhd_top   5_1 (GRT)      -464.8    -20.7     -415  0         \-   \-      \-
 R1   nfhd_part  6_final (RCX)  -30.8     -3.42     +2.9  \-        0    39,256  5,224
 S1   nfhd_part  sign-off       -30.8     -3.45     +2.9  \-        0    39,256  5,224
@@ -55,7 +56,7 @@ The records of these runs are:
 - ``place_layers.rst``: runs P3 and T2.
 - ``cts_part.rst``: scan stitching and runs C1 and C2 of the partition's tree (run P4 is described there).
 - ``route_part.rst``: run R1, the partition's routing.
-- ``layout_top.rst``: runs T3, TC1 and TR1 of the top.
+- ``layout_top.rst``: runs T3, TC1, TR1 and TC2 of the top (TC2: the next pass's tree on this placement).
 - ``signoff_part.rst``: runs S1 and S1b (the same layout, extended bench, verdict OPEN).
 - ``flat_timing.rst``: run F1, with the scripts' tables in ``flat/f1/``.
 - ``eco_part.rst``: run E1, an ECO of the routed partition, not taken into fill.
