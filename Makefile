@@ -12,7 +12,7 @@ NUM_CORES   ?= 6
 export FLOW_HOME NUM_CORES
 
 FLOW_STAGES := synth floorplan pins macros taps pdn scan_swap global_place place scan_stitch cts \
-               global_route route eco final extract gds early abstract image
+               global_route route eco final extract gds abstract image
 PART_FLOW   := build/flow/nfhd_part
 TOP_FLOW    := build/flow/nfhd_top
 
@@ -53,19 +53,18 @@ $(addprefix part-,$(FLOW_STAGES)): part-%:
 top-synth:
 	$(MAKE) --no-print-directory LEVEL=nfhd_top synth
 
-# The top is laid out on the partition's views from its tree, so that it can
-# start while the partition routes; its parasitics, GDS and sign-off read the
-# routed partition's views and GDS.
-TOP_EARLY_STAGES := floorplan pins macros taps pdn scan_swap global_place place scan_stitch cts \
-                    global_route route eco final
+# The top is laid out on the routed partition's abstract and timing views, so
+# that its obstructions, pins and clock latency are those of the hand-off
+TOP_LAYOUT_STAGES := floorplan pins macros taps pdn scan_swap global_place place scan_stitch cts \
+                     global_route route eco final extract abstract image
 
-$(addprefix top-,$(TOP_EARLY_STAGES)): top-%:
-	$(MAKE) --no-print-directory LEVEL=nfhd_part early
+$(addprefix top-,$(TOP_LAYOUT_STAGES)): top-%:
+	$(MAKE) --no-print-directory LEVEL=nfhd_part abstract
 	$(MAKE) --no-print-directory LEVEL=nfhd_top $*
 
-$(filter-out top-synth $(addprefix top-,$(TOP_EARLY_STAGES)),$(addprefix top-,$(FLOW_STAGES))): top-%:
-	$(MAKE) --no-print-directory LEVEL=nfhd_part early abstract gds
-	$(MAKE) --no-print-directory LEVEL=nfhd_top $*
+top-gds:
+	$(MAKE) --no-print-directory LEVEL=nfhd_part abstract gds
+	$(MAKE) --no-print-directory LEVEL=nfhd_top gds
 
 # Databases that other targets read, brought up to date by their level
 $(PART_FLOW)/2_floorplan.odb: FORCE
@@ -289,8 +288,7 @@ endef
 
 BLOCK_LEFS   := $(foreach view,$(BLOCK_VIEWS),$(view).lef)
 BLOCK_FILES  := $(BLOCK_LEFS) $(foreach view,$(BLOCK_VIEWS),$(view)_slow.lib $(view)_fast.lib)
-EARLY_FILES  := $(foreach view,$(BLOCK_VIEWS_EARLY),$(view).lef $(view)_slow.lib $(view)_fast.lib)
-STAGE_INPUTS := flow/scripts/load.tcl $(CONFIG) $(SDC_FILE) $(if $(BLOCK_VIEWS_EARLY),$(EARLY_FILES),$(BLOCK_FILES))
+STAGE_INPUTS := flow/scripts/load.tcl $(CONFIG) $(SDC_FILE) $(BLOCK_FILES)
 
 $(eval $(call stage,floorplan,2_1_floorplan.odb,1_synth.v))
 $(eval $(call stage,pins,2_2_pins.odb,2_1_floorplan.odb))
@@ -314,16 +312,6 @@ $(eval $(call stage,eco,5_3_eco.odb,5_2_route.odb))
 $(FLOW_DIR)/eco.sha256: $(ECO_CONFIG)
 endif
 $(eval $(call stage,final,6_final.odb,$(if $(filter $(LEVEL),$(FINAL_AFTER_ECO)),5_3_eco.odb,5_2_route.odb)))
-
-# Layout stages of a level with blocks read the blocks' early views
-ifneq ($(BLOCK_VIEWS_EARLY),)
-$(addprefix $(FLOW_DIR)/,2_1_floorplan.odb 2_2_pins.odb 2_3_macros.odb 2_4_taps.odb 2_5_pdn.odb 2_6_scan_swap.odb \
-    3_1_global_place.odb 3_2_place.odb 3_3_scan_stitch.odb 4_cts.odb 5_1_global_route.odb 5_2_route.odb \
-    5_3_eco.odb 6_final.odb): private export BLOCK_VIEWS = $(BLOCK_VIEWS_EARLY)
-endif
-
-# Parasitics and timing of the routed level read the blocks' final views
-STAGE_INPUTS := flow/scripts/load.tcl $(CONFIG) $(SDC_FILE) $(BLOCK_FILES) $(BACKEND)
 
 $(eval $(call stage,extract,6_final.spef,6_final.odb))
 
@@ -361,21 +349,6 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.sha256
 	  -rd in_def=$(abspath $(FLOW_DIR)/6_final.def) -rd in_files="$(abspath $(GDS_INPUTS))" \
 	  -rd seal_file="" -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(FLOW_DIR)/klayout.lyt) \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee -a $(FLOW_DIR)/logs/gds.log
-
-# Early views of the partition from its tree, for the top's placement
-EARLY_VIEWS := $(FLOW_DIR)/early/$(DESIGN_NAME).lef $(FLOW_DIR)/early/$(DESIGN_NAME)_slow.lib \
-               $(FLOW_DIR)/early/$(DESIGN_NAME)_fast.lib
-
-$(FLOW_DIR)/early.sha256: $(FLOW_DIR)/4_cts.odb flow/scripts/abstract.tcl $(STAGE_INPUTS) FORCE
-	$(write_stamp)
-
-$(EARLY_VIEWS) &: $(FLOW_DIR)/early.sha256
-	@mkdir -p $(FLOW_DIR)/early/logs
-	for corner in slow fast; do \
-	  STAGE_INPUT=$(FLOW_DIR)/4_cts.odb FLOW_DIR=$(FLOW_DIR)/early FLOW_CORNERS=$$corner \
-	    openroad -no_init -threads $(NUM_CORES) -exit flow/scripts/abstract.tcl 2>&1 \
-	    | tee $(FLOW_DIR)/early/logs/abstract_$$corner.log || exit 1; \
-	done
 
 # Hand-off views of the routed partition, one session for each corner
 ABSTRACT_VIEWS := $(FLOW_DIR)/$(DESIGN_NAME).lef $(FLOW_DIR)/$(DESIGN_NAME)_slow.lib \
@@ -431,7 +404,6 @@ eco:          $(if $(ECO_CONFIG),$(FLOW_DIR)/5_3_eco.odb,$(FLOW_DIR)/5_2_route.o
 final:        $(FLOW_DIR)/6_final.odb
 extract:      $(FLOW_DIR)/6_final.spef
 gds:          $(FLOW_DIR)/6_final.gds
-early:        $(EARLY_VIEWS)
 abstract:     $(ABSTRACT_VIEWS)
 image:        $(FLOW_DIR)/$(DESIGN_NAME).png
 

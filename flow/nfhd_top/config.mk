@@ -34,9 +34,7 @@ export ADDITIONAL_LIBS        = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Partition views: early ones from its tree for floorplan and placement, the
-# routed partition's for the tree, routing and sign-off
-export BLOCK_VIEWS_EARLY      = build/flow/nfhd_part/early/nfhd_part
+# Views of the routed partition, from floorplan to sign-off
 export BLOCK_VIEWS            = build/flow/nfhd_part/nfhd_part
 
 # Two partition rows with a 100 um strip between them, two columns 10 um apart

@@ -23,12 +23,8 @@ if {[llength $corners] != 1} {
 }
 set corner $corners
 
-# Extracted parasitics of the routed block, else placement estimates
-if {[info exists ::env(STAGE_SPEF)]} {
-  read_spef $::env(STAGE_SPEF)
-} else {
-  estimate_parasitics -placement
-}
+# Extracted parasitics of the routed block
+read_spef $::env(STAGE_SPEF)
 
 write_timing_model -library_name ${design}_${corner} -cell_name $design \
   $flow_dir/${design}_${corner}.lib

@@ -91,7 +91,7 @@ sign-off. `make model` also needs Rumur (Debian package `rumur`). No file of the
 |---|---|
 | `make ci` | the test command: sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks on both levels, `check-fsm`, the partition's flow through global placement with `check_place` and `check_floorplan`, and `signoff run --early` on the placed partition and on the top's netlist |
 | `make signoff` | both levels from the netlist to GDS with the partition's hand-off views, then `signoff run` on each level and the project's own checks; fails where one of them fails (it takes hours) |
-| `make part-STAGE`, `make top-STAGE` | a level up to a stage: synth, floorplan, pins, macros, taps, pdn, scan_swap, global_place, place, scan_stitch, cts, global_route, route, eco, final, extract, gds, early, abstract, image (eco only where `flow/LEVEL/eco.mk` exists) |
+| `make part-STAGE`, `make top-STAGE` | a level up to a stage: synth, floorplan, pins, macros, taps, pdn, scan_swap, global_place, place, scan_stitch, cts, global_route, route, eco, final, extract, gds, abstract, image (eco only where `flow/LEVEL/eco.mk` exists) |
 | `make check-fourstate`, `check-latency`, `check-fsm`, `check-physical`, `check-scan-paths`, `check-ir`, `scan-flush`, `flat-timing`, `boundary-skew` | the project's own checks, each with a self-test that shows it failing on a bad input (`checks-selftest`, `check-latency-bad`, `scan-flush-selftest`, `flat-timing-selftest`) |
 | `make part-image`, `make top-image` | the pictures in `runs/` |
 | `make model` | the Murphi models (outside CI; about four minutes) |
