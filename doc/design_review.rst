@@ -122,7 +122,7 @@ Open weaknesses
 ===============
 
 The weaknesses below were found after the review, by bench runs, an instrumented simulation and synthesis. Each is
-listed with what was seen. None is fixed yet.
+listed with what was seen and what has been done since.
 
 .. list-table::
    :header-rows: 1
@@ -146,14 +146,25 @@ listed with what was seen. None is fixed yet.
        counted as a duplicate where the reference model counts it late. The beats were correct, and only counters
        3 and 4 differed by one.
      - low
-     - Open. The interface specification does not yet state the outcome for that window.
-     - a reorder draw with another seed on port 3 (not in the committed bench)
+     - Closed. The interface specification (section "Writes, release and readout") now states the RTL's rule: the
+       full tile's PRBs stay in its map until the release, so a header matched before it counts as a duplicate and
+       one matched after it as late, with the beats the same. At the ports a header of a later packet is late, one
+       behind an older open tile or directly behind the completing section in held beats is a duplicate, and other
+       headers of the same packet may go either way. The model follows this and checks the undecided case as
+       either count. The reproduction (held beats) failed on the earlier model with counters 3 and 4 off by one.
+     - bench run test=reorder: a packet held behind a readout stall, a full tile 1 behind tile 0, and a later
+       packet after the release, with counters 3 and 4 checked after them; passes
    * - OW-3
      - In a scenario of headers waiting behind a deadline release, ``third_tile`` counted 2 stalls where the model
        counted 4.
      - low
-     - Open, not investigated. The scenario is not in the committed bench.
-     - a trial bench scenario
+     - Closed, the RTL is right. Tiles 0 and 1 opened together leave at their deadlines a cycle apart while the
+       third tile's header waits, so the next header waits only for a slot in readout, which the RTL does not count.
+       The model released a tile by its deadline only when a header stalled and so counted that header too (3
+       against the RTL's 2 in the rebuilt scenario). The interface specification now counts only waits while both
+       slots hold open tiles, the case tells the model where a deadline has passed, and ``third_tile`` is checked
+       exactly in every run, where it was checked from the model's figure up to 200 above.
+     - bench run test=tiles, last scenario; passes
    * - OW-4
      - The latency from a tile's last input beat to its first ``eq_*`` beat is exactly 20 cycles, so the budget's
        3 cycles of margin are used up.
@@ -205,7 +216,9 @@ listed with what was seen. None is fixed yet.
        680,000 ``clk`` cycles, against the mutant check's 16 s of CPU a run and the bench's 40 s for all runs.
        The saturation is not covered by a test, and the mutant that removes it survives.
      - low
-     - Open.
+     - Open. The bench may not reach inside the design, so the counter cannot be preloaded. Even with
+       ``mac_clk`` faster than the partition, 65,536 late sections of 29 bytes need about 237,600 ``clk`` cycles,
+       about 12 s at the bench's 20,000 cycles a second, and the twelve runs already take 24 to 32 s of the 40 s.
      - mutant check of ``nfhd_part`` (survivor 94)
    * - OW-11
      - In the netlist that the mutant check simulates, Yosys writes the stream-row select of the packet map's
@@ -213,9 +226,13 @@ listed with what was seen. None is fixed yet.
        stream's whole row for streams 1 to 7, not only the packet's PRBs. Icarus reads the same select as the RTL
        means. The unmutated harness passes every run; the bench's rollback test uses stream 0, where both agree.
      - low
-     - Open. A fault of the simulation of the mutant harness, not of the design; a rollback on streams 1 to 7 is
-       not judged by the mutant check.
-     - a small Verilator and Icarus test of the select (not committed)
+     - Open in the mutant check. Bench run test=reorder now rolls back packets of streams 3 and 5, the second
+       over PRBs of an earlier packet in both tiles, and the RTL passes. The partition's netlist, read and written
+       by Yosys as the mutant check does and simulated by Verilator with no mutant, fails that run with 386 of
+       11,520 beats wrong (stream 5's PRBs 0 to 7 flagged), so the mutant check will fail. The same flow passes
+       when the rollback is written as a loop over the eight streams with constant bases.
+     - a small Verilator and Icarus test of the select (not committed); bench run test=reorder; the netlist runs
+       of test=reorder, as built and with the loop (not committed)
    * - OW-12
      - ``read_state`` of the rx FIFO has no reset, and Yosys's FSM pass recodes it one-hot. The all-zero code of
        the recoded register maps to no RTL state and has no way out, so a port can power up never accepting data,
@@ -227,3 +244,29 @@ listed with what was seen. None is fixed yet.
      - sign-off run TS1: ``rtl`` (4 registers), ``gatesim`` on the synthesized netlist, ``power`` and ``ir``
        (workload hangs from an all-zero start)
 
+Revised entry rule
+==================
+
+A revision that kept each entry until its tiles were released was reviewed after the first full pass and withdrawn.
+The cases of that review were run on the built design, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Case
+     - Outcome on the built design
+     - Run
+   * - RR-1
+     - Stream 3 sends PRBs 0 to 15 of tile 0 in a packet that ends with ``in_error``, then its good copy.
+     - The good copy is accepted and the tile leaves full. Stream 5 does the same over PRBs of an earlier packet.
+     - bench run test=reorder; passes
+   * - RR-2
+     - Shuffled 1-PRB and 2-PRB sections of tiles 0 and 1, at 24 and at 48 entries.
+     - The same beats in the same cycles: test=reorder 56,488 cycles and test=tiles 43,033 at both sizes, and
+       test=workload 50,899 cycles and 4.264 samples per cycle at both. Reorder depth is the two tile slots.
+     - scratch runs with ``SB_ENTRIES`` set to 48 in a copy of the RTL (not committed)
+   * - RR-3
+     - One section ID over two adjacent PRB ranges (0 to 15, then 16 to 31) in one packet.
+     - Both sections are accepted, since duplicates are found by stream, tile key and PRB mask.
+     - bench run test=reorder; passes

@@ -368,9 +368,10 @@ A section's PRBs lie in at most two tiles. At its header the scoreboard applies 
 1. A PRB whose tile is not newer than R is late and is dropped. If every PRB is late, the section is dropped
    and counts once in ``late``.
 2. A tile of the section that is newer than R and not open needs a free slot. While none is free the header
-   waits and holds the input. The packet counts once in ``third_tile`` when it first waits for this reason.
-   When a tile opens, its PRB map is cleared and its deadline timer starts. A waiting header opens nothing and is
-   matched again in every cycle, so it becomes late if its tile is released meanwhile.
+   waits and holds the input. The packet counts once in ``third_tile`` when it first waits while both slots
+   hold open tiles. A wait for a slot whose tile is still being read out is ordinary back-pressure and is not
+   counted. When a tile opens, its PRB map is cleared and its deadline timer starts. A waiting header opens
+   nothing and is matched again in every cycle, so it becomes late if its tile is released meanwhile.
 3. A PRB already in its tile's map, or in the PRB mask of a section in flight of the same stream and tile, is a
    duplicate and is dropped. A section with any duplicate PRB counts once in ``duplicate``.
 4. A section with PRBs left takes the lowest free entry until its last group is written or dropped. While no
@@ -390,7 +391,28 @@ that is when every enabled stream has every PRB of the tile, or when its timer r
 never leaves before an older one, even when it is full or past its deadline first. A release by the deadline counts
 once in ``deadline``, and R then becomes the released tile's key. A PRB whose last group is written in the cycle of
 its tile's release counts in the released map. The deadline counts ``clk`` cycles, whatever back-pressure holds the
-data.
+data, so two tiles opened a few cycles apart leave by their deadlines a few cycles apart, also while a header waits
+for a slot.
+
+A full tile is released in the cycle after its last PRB is written, or after the older tile when that is still open,
+and until then its PRBs are in its map. A header matched before the release therefore finds them present and counts
+in ``duplicate``, and one matched after it counts in ``late`` when all its PRBs are late. At the ports this gives the
+outcomes below. The section's PRBs of the full tile are dropped in every case, so the beats are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header
+     - Counted in
+   * - Of a later packet, the full tile being the oldest open tile
+     - ``late``, because a packet's end is applied only after its writes
+   * - Any packet, while the full tile waits behind an older open tile
+     - ``duplicate``
+   * - Of the same packet, directly after the section that completes the tile, with the beats arriving back to back
+       (as after a held input)
+     - ``duplicate``
+   * - Of the same packet, otherwise
+     - ``duplicate`` or ``late``, depending on when its beat arrives
 
 A released tile is read out in pairs k = 0 to 6n - 1, where n is its number of PRBs, and each pair gives two beats.
 A read takes all eight banks, so reads and writes cannot share a cycle. A read wins, and it is issued only while the
@@ -600,6 +622,8 @@ Where two requests meet on one address or resource, the outcome is as listed bel
      - The header waits one cycle and is matched against the new R. PRBs of the released tile or older are late
    * - A PRB's last group and its tile's release in one cycle
      - The PRB counts as present in the released tile
+   * - A header between a tile's full map and its release
+     - A duplicate, as in section "Writes, release and readout"
    * - A packet ending with an error, then the same PRB in the next packet
      - The next packet's PRB is accepted, because its header is matched after the rollback
    * - Deadline during a section

@@ -143,10 +143,6 @@ class Case:
         self.slack = {}
         self.control(OP_WATCHDOG, watchdog)
 
-        # A header also waits for a slot whose tile is still being read out, which the
-        # model leaves out, so third_tile is checked from the model's figure upwards
-        self.relax(6, 200)
-
     # Script words
 
     def op(self, thread, opcode, argument=0):
@@ -165,7 +161,7 @@ class Case:
         self.frames.append(Frame(data, error, patch))
         return len(self.frames) - 1
 
-    def send(self, port, data, error=False, expire_in_section=None, slow=None, model_only=False):
+    def send(self, port, data, error=False, expire_in_section=None, slow=None, model_only=False, held=False):
         index = self.add_frame(data, error)
         if slow is not None:
             gap, first_byte, last_byte = slow
@@ -175,12 +171,12 @@ class Case:
             frame.slow_last = last_byte // 8
         if not model_only:
             self.op(port, OP_SEND, index)
-        self.receive(port, data, error, index, expire_in_section)
+        self.receive(port, data, error, index, expire_in_section, held)
         return index
 
-    def receive(self, port, data, error, tag, expire_in_section=None):
+    def receive(self, port, data, error, tag, expire_in_section=None, held=False):
         partition = self.partitions[port]
-        partition.receive(data, error, tag, expire_in_section)
+        partition.receive(data, error, tag, expire_in_section, held)
         self.collect(port)
 
     def collect(self, port):
@@ -232,13 +228,10 @@ class Case:
             counters = self.partitions[port].counters
             values = [counters[name] for name in model.COUNTER_NAMES[:8]]
             values += [self.sequencer.old[port], self.sequencer.zero_filled[port]]
+            either = self.partitions[port].either
             for select, value in enumerate(values):
-                self.check_stat(port, select, value, value + self.slack.get((port, select), 0))
-
-    def relax(self, select, extra):
-        # Counts that depend on timing get a range above the model's figure
-        for port in range(PORTS):
-            self.slack[(port, select)] = self.slack.get((port, select), 0) + extra
+                extra = either.get(model.COUNTER_NAMES[select], 0)
+                self.check_stat(port, select, value, value + extra + self.slack.get((port, select), 0))
 
     def check_stat(self, port, select, low, high=None):
         high = low if high is None else min(high, 0xFFFF)
@@ -329,9 +322,10 @@ class Stream:
                               absolute, sections, sequence=self.sequence, **options)
         return built
 
-    def send(self, stream, absolute, sections, error=False, expire_in_section=None, slow=None, **options):
+    def send(self, stream, absolute, sections, error=False, expire_in_section=None, slow=None, held=False,
+             **options):
         built = self.frame(stream, absolute, sections, **options)
-        return self.case.send(self.port, built.data, error, expire_in_section, slow)
+        return self.case.send(self.port, built.data, error, expire_in_section, slow, held=held)
 
     def tile(self, absolute, tile, streams=range(STREAMS), style='random', carrier=None, exponents=None):
         carrier = carrier or self.case.partitions[self.port].carrier_prbs
@@ -1005,6 +999,55 @@ def build_reorder():
         source.tile(absolute, 0)
         source.tile(absolute, 1, streams=range(STREAMS - 1))
         source.send(STREAMS - 1, absolute, [source.section(STREAMS - 1, prb, 1) for prb in range(16, carrier)])
+
+    # Headers between a full map and its release. With eq_ready low the readout of tile 1 stops,
+    # so the last packet's first header waits for its slot and the beats behind it are then taken
+    # back to back. Its next section completes tile 0, and the repeat right behind that is matched
+    # before the release.
+    case.barrier()
+    case.control(OP_EQ_READY, 0)
+    for port in ACTIVE:
+        source = streams[port]
+        absolute = symbol + 10
+        source.symbol(absolute)
+        source.tile(absolute + 1, 0, streams=range(STREAMS - 1))
+        source.send(7, absolute + 1, [source.section(7, 0, 15)])
+        source.send(7, absolute + 1, [source.section(7, 16, 1), source.section(7, 15, 1), source.section(7, 15, 1),
+                                      source.section(7, 17, 15)], held=True)
+    case.control(OP_WAIT_STALL, 0xA | (300 << 8))
+    case.control(OP_EQ_READY, 1)
+    for port in ACTIVE:
+        source = streams[port]
+        absolute = symbol + 11
+        source.tile(absolute, 1, streams=range(STREAMS - 1))
+
+        # A full tile 1 waits behind tile 0, so its PRBs are duplicates until both leave
+        absolute = symbol + 12
+        source.tile(absolute, 0, streams=range(STREAMS - 1))
+        source.tile(absolute, 1)
+        source.send(3, absolute, [source.section(3, 20, 1)])
+        source.tile(absolute, 0, streams=[7])
+        source.send(3, absolute, [source.section(3, 20, 1)])
+    case.barrier()
+    for port in ACTIVE:
+        counters = case.partitions[port].counters
+        case.check_stat(port, 3, counters['duplicate'])
+        case.check_stat(port, 4, counters['late'])
+
+    # Rollbacks on streams 3 and 5 and the good copies, the second on top of PRBs of an earlier
+    # packet, and one section ID over two adjacent PRB ranges
+    for port in ACTIVE:
+        source = streams[port]
+        absolute = symbol + 13
+        source.tile(absolute, 0, streams=(0, 1, 2, 4, 7))
+        source.send(3, absolute, [source.section(3, 0, 16)], error=True)
+        source.send(3, absolute, [source.section(3, 0, 16)])
+        source.send(5, absolute, [source.section(5, 0, 8), source.section(5, 16, 8)])
+        source.send(5, absolute, [source.section(5, 8, 8), source.section(5, 24, 8)], error=True)
+        source.send(5, absolute, [source.section(5, 8, 8), source.section(5, 24, 8)])
+        source.send(6, absolute, [source.section(6, 0, 16, section_id=0x123),
+                                  source.section(6, 16, 16, section_id=0x123)])
+        source.tile(absolute, 1, streams=(0, 1, 2, 3, 4, 7))
     case.finish()
     case.write()
     return case
@@ -1065,6 +1108,22 @@ def build_tiles():
         source.tile(symbol + 4, 0, streams=range(1, STREAMS))
         source.tile(symbol + 4, 1)
         source.tile(symbol + 4, 2)
+
+    # Headers behind a deadline release. Tiles 0 and 1 open together, so tile 1 leaves at its
+    # deadline right after tile 0 while the third tile's header waits for tile 0's readout. The
+    # next header then waits only for a slot in readout, and the one after it for an open tile.
+    case.barrier()
+    for port in ACTIVE:
+        source = streams[port]
+        configure(case, port, [(REG_DEADLINE, 2000)])
+        source.tile(symbol + 5, 0, streams=[0])
+        source.tile(symbol + 5, 1, streams=[0])
+        source.tile(symbol + 5, 2, streams=[0])
+
+        # The model keeps no time, so it is told of tile 1's deadline
+        case.expire(port)
+        source.tile(symbol + 6, 0, streams=[0])
+        source.tile(symbol + 6, 1, streams=[0])
     case.finish()
     case.write()
     return case

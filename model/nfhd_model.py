@@ -324,6 +324,9 @@ class Partition:
         self.comp = [COMP_BFP9] * STREAMS
         self.scale = [0] * STREAMS
         self.counters = dict((name, 0) for name in COUNTER_NAMES[:8])
+        self.either = dict(duplicate=0, late=0)
+        self.held = False
+        self.completed = {}
         self.open_tiles = []
         self.last_released = None
         self.released = []
@@ -357,12 +360,14 @@ class Partition:
         if by_deadline:
             self.counters['deadline'] += 1
 
-    def _release_full(self):
+    def _release_full(self, completion=None):
         while self.open_tiles:
             oldest = self._oldest_open()
             if not oldest.full():
                 return
             self._release(oldest, False)
+            if completion is not None:
+                self.completed[oldest.key] = completion
 
     def expire_oldest(self):
         oldest = self._oldest_open()
@@ -382,9 +387,12 @@ class Partition:
 
     # Frames
 
-    def receive(self, data, error=False, frame_tag=None, expire_in_section=None):
-        # expire_in_section: index of a section during which its first tile reaches its deadline
+    def receive(self, data, error=False, frame_tag=None, expire_in_section=None, held=False):
+        # expire_in_section: index of a section during which its first tile reaches its deadline.
+        # held: the frame's beats reach the partition back to back, as after a stalled input.
         self.frame_tag = frame_tag
+        self.held = held
+        self.completed = {}
         length = len(data)
         position = 12
         if length < 14:
@@ -499,10 +507,27 @@ class Partition:
                  stalled, body_offset, expire):
         prbs = list(range(start_prb, start_prb + num_prb))
 
-        # Late PRBs
+        # Late PRBs. A tile completed earlier in this packet is released in the cycle after its last
+        # write, so a header that follows at once in beats that were held back is matched before
+        # the release and finds a duplicate. Other headers of the packet may fall on either side.
         live = [prb for prb in prbs if self._newer_than_released((symbol, prb // TILE_PRBS))]
+        window = [prb for prb in prbs if (symbol, prb // TILE_PRBS) in self.completed]
+        held_duplicate = False
+        either = False
+        if window:
+            completion = self.completed[(symbol, window[0] // TILE_PRBS)]
+            if self.held and body_offset - 4 == completion + 1:
+                held_duplicate = True
+            else:
+                either = True
         if not live:
-            self.counters['late'] += 1
+            if held_duplicate:
+                self.counters['duplicate'] += 1
+            elif either:
+                self.either['duplicate'] += 1
+                self.either['late'] += 1
+            else:
+                self.counters['late'] += 1
             return stalled
 
         # Slots
@@ -530,8 +555,10 @@ class Partition:
                 duplicate = True
             else:
                 accepted.append(prb)
-        if duplicate:
+        if duplicate or held_duplicate:
             self.counters['duplicate'] += 1
+        elif either:
+            self.either['duplicate'] += 1
 
         # Writes
         size = prb_bytes(code)
@@ -550,9 +577,10 @@ class Partition:
             if tile is expiring:
                 tile.uncertain[stream] |= 1 << local
             written.append((tile, stream, local))
+            last_byte = body_offset + (index + 1) * size - 1
             if tile.full() and tile is self._oldest_open():
-                self.completions.append((tile.key, self.frame_tag, body_offset + (index + 1) * size - 1))
-            self._release_full()
+                self.completions.append((tile.key, self.frame_tag, last_byte))
+            self._release_full(last_byte)
         if expiring is not None and not expiring.released:
             # Deadline somewhere inside the section: PRBs of this section in the tile may be missing
             for prb in prbs:
