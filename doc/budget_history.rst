@@ -160,3 +160,46 @@ on both sides. The hold misses of the outputs come from the clock arrival betwee
 The new shares stand in ``constraints/nfhd_part.sdc`` and in the ``[[timing.port]]`` entries of the partition's
 sign-off configuration from the commit that records this table. The partition built in the first pass (runs S1 and
 F2) was made with the old shares; the next partition run is the first on the new ones.
+
+4. The one constraint set
+=========================
+
+The partition has one constraint set for all four instances. It is ``constraints/nfhd_part.sdc``, which holds the
+clock, uncertainty, derates, port environment and the budget table of the groups above, and the two mode files
+``constraints/nfhd_part_func.sdc`` and ``constraints/nfhd_part_shift.sdc``, which set ``scan_en`` by case analysis
+and the mode's period and then read it. The last commit that changed these files is 3cab601, the rebudget after
+run F2, which changed the ``[[timing.port]]`` entries of the partition's sign-off configuration with them. Neither
+these files, the top's constraints nor the flat timing scripts name one instance alone.
+
+Flat timing applies this set to the four instances in one way. ``make flat-timing`` (``scripts/sta.mk``) runs
+``scripts/flat_timing.tcl`` once for each corner (SS, FF) and mode (func, shift), each time with one partition
+netlist and one partition SPEF, and then judges the four runs together. Each run does the following.
+
+#. It reads the top's netlist and then the partition's and links ``nfhd_top``, so that ``u_part0`` to ``u_part3``
+   all link the one ``nfhd_part`` module. It stops when an instance holds no cells of that module or a cell has no
+   Liberty view.
+#. It reads the top's SPEF, and then the partition's SPEF once for each instance under the instance's path
+   (``read_spef -path``). An unannotated or partly annotated driver is a finding.
+#. It reads the top's constraints of the mode (``constraints/nfhd_top_func.sdc`` or ``_shift.sdc``) with
+   propagated clocks. The partition's input and output delays are not applied. From ``constraints/nfhd_part.sdc``
+   the script reads the budget table alone, in a safe interpreter, for the port groups.
+#. It adds two settings, both for every instance alike: the bank SRAMs' 10% derate, which the top's constraints
+   do not name, and in the func mode a false path to every SI pin, since with the instances flat the paths that
+   the top's constraints make false at ``u_part*/scan_in[*]`` end at the SI pins inside each instance.
+#. For each instance and group it takes the worst setup and hold slack at the loads on the far side of each pin,
+   inside the instance for an input and outside it for an output. Pins whose loads are held constant are left out,
+   and so are pins whose loads reach SI pins alone through buffers in the func mode. A negative slack, or a group
+   without a timed path, is a finding.
+
+The four instances therefore share the netlist, the parasitics of the partition, the constraints and the two added
+settings, and differ only in the top's wires and clock tree around them. Because the partition's budgets are not
+applied, a flat slack measures both sides of a boundary path against the whole period. Section 3 reads each side's
+use of the period from that slack and the partition's own slack at its share.
+
+5. Final figures of the closed levels
+=====================================
+
+The final figures of the closed levels against each budget follow from the closed levels' runs: the partition's
+sign-off run on its final layout, the top's sign-off run, and a flat timing run on both. They are not yet measured.
+For each group of section 2 this section will give the share that then stands, the partition's own worst slack at
+that share, and the worst flat slack of each instance at SS and FF in both modes.
