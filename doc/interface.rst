@@ -23,9 +23,14 @@ Ports
 Partition ports
 ---------------
 
-The partition ``nfhd_part`` has the ports below. All are in ``clk``. Every one is registered next to its pin, and
-every output comes straight from a flop. The exceptions are the scan ports and ``out_ready``, which drives the
-output register's enable through one gate.
+The partition ``nfhd_part`` has the ports below. All are in ``clk``. Every one except the scan ports is registered
+next to its pin with no logic between pin and flop, and every output comes straight from a flop.
+
+The output beats use a handshake of their own, because ``out_ready`` reaches the output register only through its
+pin register. A beat is presented with ``out_valid`` high for exactly one cycle, and only in a cycle n for which
+``out_ready`` was high in cycle n - 2. The receiver takes every beat presented, so ``out_ready`` high in cycle n
+promises room for one beat in cycle n + 2. A beat that finds ``out_ready`` low waits in the partition with
+``out_valid`` low, and its payload at ``out_*`` is not defined while ``out_valid`` is low. Beats leave in order.
 
 ==================  ===  =====  =====================================================
 Port                Dir  Width  Description
@@ -42,7 +47,7 @@ Port                Dir  Width  Description
 ``in_last``         in   1      Last beat of the frame
 ``in_error``        in   1      Frame is bad, read only with ``in_last``
 ``out_valid``       out  1      Output beat valid
-``out_ready``       in   1      Output beat accepted
+``out_ready``       in   1      Room for an output beat two cycles later
 ``out_data``        out  256    I/Q of streams 0 to 7, stream s in bits 32s+31 to 32s
 ``out_subcarrier``  out  12     Subcarrier of the beat, 0 to 3,275
 ``out_symbol``      out  8      Symbol number of the beat

@@ -45,27 +45,78 @@ module nfhd_align_buffer (
     localparam RECORDS     = 24;
     localparam RECORD_BITS = 32;
 
-    wire reset = !rst_n;
+    localparam SLOTS       = 5;
+
+    // Local reset register, which also holds the clock gates open, so that
+    // the gate enables stay off the reset tree.
+    reg reset;
+
+    always @(posedge clk) begin
+        reset <= !rst_n;
+    end
 
     // ------------------------------------------------------------------------
-    // Capture registers at the partition pins
+    // Capture slots at the partition pins
     // ------------------------------------------------------------------------
 
-    // Two capture slots take the pins as they stand, one slot at each edge.
-    // A slot holds a beat if out_valid and our own out_ready were both high
-    // when it loaded, until the beat has been written to the SRAM.
-    wire [1:0]             slot_valid;
-    wire [1:0]             slot_ready;
-    reg  [1:0]             slot_done;
-    wire [2*BEAT_BITS-1:0] slot_beats;
-    reg                    current_slot;
-    reg                    older_slot;
+    // Slot index modulo SLOTS, for sums below twice SLOTS
+    function [2:0] ring;
+        input [3:0] position;
+        begin
+            ring = (position >= SLOTS) ? position[2:0] - SLOTS[2:0] : position[2:0];
+        end
+    endfunction
 
-    wire [1:0] holding = slot_valid & slot_ready & ~slot_done;
+    // A beat can reach the pins two cycles after part_ready was high. One slot
+    // is armed in ring order for each such cycle, whether a beat comes or not,
+    // so the ring order is the arrival order and an empty slot is skipped.
+    reg  [2:0]                 arm_pointer;
+    reg  [1:0]                 ready_delay;
+    reg  [SLOTS-1:0]           slot_arm;
+    reg  [SLOTS-1:0]           slot_done;
+    wire [SLOTS-1:0]           slot_valid;
+    wire [SLOTS*BEAT_BITS-1:0] slot_beats;
 
-    wire                 source_index = (holding == 2'b11) ? older_slot : holding[1];
-    wire                 source_valid = |holding;
-    wire [BEAT_BITS-1:0] source_beat  = slot_beats[BEAT_BITS*source_index +: BEAT_BITS];
+    wire [SLOTS-1:0] holding = slot_valid & ~slot_done;
+
+    // Oldest held beat, searched from the slot armed longest ago
+    wire [2*SLOTS-1:0] holding_twice  = {holding, holding};
+    wire [SLOTS-1:0]   holding_by_age = holding_twice[{1'b0, arm_pointer} +: SLOTS];
+    reg  [SLOTS-1:0]   first_by_age;
+
+    always @* begin : oldest
+        integer k;
+        reg     seen;
+
+        seen = 1'b0;
+        for (k = 0; k < SLOTS; k = k + 1) begin
+            first_by_age[k] = holding_by_age[k] & !seen;
+            seen            = seen | holding_by_age[k];
+        end
+    end
+
+    // One-hot source slot, and the beat selected by AND-OR
+    wire [2*SLOTS-1:0]   first_twice = {first_by_age, first_by_age};
+    wire [SLOTS-1:0]     source_select;
+    reg  [BEAT_BITS-1:0] source_beat;
+
+    genvar i;
+    generate
+        for (i = 0; i < SLOTS; i = i + 1) begin : g_source
+            assign source_select[i] = first_twice[i + SLOTS - arm_pointer];
+        end
+    endgenerate
+
+    always @* begin : source_mux
+        integer k;
+
+        source_beat = {BEAT_BITS{1'b0}};
+        for (k = 0; k < SLOTS; k = k + 1) begin
+            source_beat = source_beat | ({BEAT_BITS{source_select[k]}} & slot_beats[BEAT_BITS*k +: BEAT_BITS]);
+        end
+    end
+
+    wire source_valid = |holding;
 
     wire [255:0] source_data        = source_beat[255:0];
     wire [11:0]  source_subcarrier  = source_beat[267:256];
@@ -93,11 +144,10 @@ module nfhd_align_buffer (
     reg [4:0]  tail_index;
 
     // Each slot is compared with the tail record before the slot is chosen
-    wire [1:0] slot_continues;
+    wire [SLOTS-1:0] slot_continues;
 
-    genvar i;
     generate
-        for (i = 0; i < 2; i = i + 1) begin : g_continue
+        for (i = 0; i < SLOTS; i = i + 1) begin : g_continue
             wire [27:0] key = slot_beats[BEAT_BITS*i + 256 +: 28];
 
             assign slot_continues[i] = (key == {tail_missing, tail_symbol, tail_next});
@@ -106,7 +156,7 @@ module nfhd_align_buffer (
 
     // A beat joins the tail record only while at least two beats are held, so
     // the head can never leave the tail record in the cycle that it grows.
-    wire continuation = (beat_count >= 9'd2) & slot_continues[source_index] & (tail_offset != 4'd15);
+    wire continuation = (beat_count >= 9'd2) & |(slot_continues & source_select) & (tail_offset != 4'd15);
 
     // A full record store stops every write, also one that would continue
     // the tail record, to keep the continuation test off the write path.
@@ -118,43 +168,49 @@ module nfhd_align_buffer (
     // Capture slot control and ready
     // ------------------------------------------------------------------------
 
-    wire [1:0] written    = {write_beat & source_index, write_beat & !source_index};
-    wire [1:0] kept       = holding & ~written;
-    wire       load_index = kept[current_slot] ? !current_slot : current_slot;
-    wire       load_any   = !(kept == 2'b11);
-    wire [1:0] load       = {2{load_any}} & {load_index, !load_index};
-    wire [1:0] kept_count = {1'b0, kept[0]} + {1'b0, kept[1]};
+    wire [SLOTS-1:0] written;
+    wire [SLOTS-1:0] arm_next;
+    wire [2:0]       arm_pointer_next = ring({1'b0, arm_pointer} + {3'd0, ready_delay[1]});
 
-    // A beat may still arrive at the next edge while part_ready is high, and
-    // the one after it must find a slot without counting on a write.
-    wire ready_next = (kept_count + {1'b0, part_ready}) <= 2'd1;
+    generate
+        for (i = 0; i < SLOTS; i = i + 1) begin : g_slot_control
+            assign written[i]  = write_beat & source_select[i];
+            assign arm_next[i] = ready_delay[0] & (arm_pointer_next == i);
+        end
+    endgenerate
+
+    // The beat that part_ready lets through lands three armed slots on at
+    // most. That slot must be free once this cycle's write is done, and no
+    // later write is counted.
+    wire [2:0]       ready_slot = ring({1'b0, arm_pointer} + {3'd0, ready_delay[1]} + {3'd0, ready_delay[0]} + {3'd0, part_ready});
+    wire [SLOTS-1:0] kept       = holding & ~written;
+    wire             ready_next = !kept[ready_slot];
 
     always @(posedge clk) begin
         if (reset) begin
-            slot_done    <= 2'b11;
-            current_slot <= 1'b0;
-            older_slot   <= 1'b0;
-            part_ready   <= 1'b0;
+            slot_done   <= {SLOTS{1'b1}};
+            slot_arm    <= {SLOTS{1'b0}};
+            arm_pointer <= 3'd0;
+            ready_delay <= 2'd0;
+            part_ready  <= 1'b0;
         end else begin
-            slot_done    <= (slot_done | written) & ~load;
-            current_slot <= load_index;
-            part_ready   <= ready_next;
-            if (load_any & kept[!load_index]) begin
-                older_slot <= !load_index;
-            end
+            slot_done   <= (slot_done | written) & ~slot_arm;
+            slot_arm    <= arm_next;
+            arm_pointer <= arm_pointer_next;
+            ready_delay <= {ready_delay[0], part_ready};
+            part_ready  <= ready_next;
         end
     end
 
     generate
-        for (i = 0; i < 2; i = i + 1) begin : g_slot
+        for (i = 0; i < SLOTS; i = i + 1) begin : g_slot
             wire                 slot_clk;
             reg  [BEAT_BITS-1:0] beat;
             reg                  beat_valid;
-            reg                  beat_ready;
 
             nfhd_clock_gate u_gate (
                 .clk      (clk),
-                .enable   (load[i]),
+                .enable   (slot_arm[i]),
                 .scan_en  (scan_en),
                 .in_reset (reset),
                 .gclk     (slot_clk)
@@ -163,12 +219,10 @@ module nfhd_align_buffer (
             always @(posedge slot_clk) begin
                 beat       <= {part_missing, part_symbol, part_subcarrier, part_data};
                 beat_valid <= part_valid;
-                beat_ready <= part_ready;
             end
 
             assign slot_beats[BEAT_BITS*i +: BEAT_BITS] = beat;
             assign slot_valid[i]                        = beat_valid;
-            assign slot_ready[i]                        = beat_ready;
         end
     endgenerate
 
@@ -199,10 +253,17 @@ module nfhd_align_buffer (
 
     assign old_drop = drop & port_enabled;
 
-    wire [3:0]  head_last_offset = records[RECORD_BITS*head_index +: 4];
-    wire [7:0]  next_symbol      = records[RECORD_BITS*head_next_index + 24 +: 8];
-    wire [11:0] next_first       = records[RECORD_BITS*head_next_index + 12 +: 12];
-    wire [7:0]  next_missing     = records[RECORD_BITS*head_next_index + 4 +: 8];
+    // Record reads, the tail record from its registers
+    wire [RECORD_BITS-1:0] tail_record = {tail_symbol, tail_first, tail_missing, tail_offset};
+    wire [RECORD_BITS-1:0] head_record = (head_index == tail_index) ? tail_record
+                                                                    : records[RECORD_BITS*head_index +: RECORD_BITS];
+    wire [RECORD_BITS-1:0] next_record = (head_next_index == tail_index) ? tail_record
+                                                                         : records[RECORD_BITS*head_next_index +: RECORD_BITS];
+
+    wire [3:0]  head_last_offset = head_record[3:0];
+    wire [7:0]  next_symbol      = next_record[31:24];
+    wire [11:0] next_first       = next_record[23:12];
+    wire [7:0]  next_missing     = next_record[11:4];
     wire        head_leaves      = pop & (head_offset == head_last_offset);
 
     // Count arithmetic is prepared from flops, so that the read decision
@@ -245,6 +306,29 @@ module nfhd_align_buffer (
 
     wire [RECORD_BITS-1:0] record_word = continuation ? {tail_symbol, tail_first, tail_missing, tail_offset + 4'd1}
                                                       : {source_symbol, source_subcarrier, source_missing, 4'd0};
+    wire [4:0]             record_index = continuation ? tail_index : record_write_index;
+
+    // A record is stored a cycle after its beat, so that each gate opens on a
+    // register. Until then the tail registers hold the newer copy, and reads
+    // of the tail record take them.
+    reg  [RECORD_BITS-1:0] record_pending;
+    reg  [RECORDS-1:0]     record_arm;
+
+    always @(posedge clk) begin
+        record_pending <= record_word;
+    end
+
+    always @(posedge clk) begin : record_arms
+        integer r;
+
+        if (reset) begin
+            record_arm <= {RECORDS{1'b0}};
+        end else begin
+            for (r = 0; r < RECORDS; r = r + 1) begin
+                record_arm[r] <= write_beat & (record_index == r[4:0]);
+            end
+        end
+    end
 
     generate
         for (i = 0; i < RECORDS; i = i + 1) begin : g_record
@@ -253,14 +337,14 @@ module nfhd_align_buffer (
 
             nfhd_clock_gate u_gate (
                 .clk      (clk),
-                .enable   (write_beat && (continuation ? (tail_index == i) : (record_write_index == i))),
+                .enable   (record_arm[i]),
                 .scan_en  (scan_en),
                 .in_reset (reset),
                 .gclk     (record_clk)
             );
 
             always @(posedge record_clk) begin
-                word <= record_word;
+                word <= record_pending;
             end
 
             assign records[RECORD_BITS*i +: RECORD_BITS] = word;
@@ -355,13 +439,13 @@ module nfhd_align_buffer (
     wire       head_older_next    = head_behind | (head_same_symbol & head_before);
     wire       head_newer_next    = !head_behind & !head_match_next & !head_older_next;
 
-    // Both capture slots are compared before the source slot is chosen
-    wire [1:0] slot_match;
-    wire [1:0] slot_older;
-    wire [1:0] slot_newer;
+    // Every capture slot is compared before the source slot is chosen
+    wire [SLOTS-1:0] slot_match;
+    wire [SLOTS-1:0] slot_older;
+    wire [SLOTS-1:0] slot_newer;
 
     generate
-        for (i = 0; i < 2; i = i + 1) begin : g_compare
+        for (i = 0; i < SLOTS; i = i + 1) begin : g_compare
             wire [11:0] subcarrier   = slot_beats[BEAT_BITS*i + 256 +: 12];
             wire [7:0]  symbol       = slot_beats[BEAT_BITS*i + 268 +: 8];
             wire [7:0]  distance     = symbol - expected_symbol;
@@ -376,9 +460,9 @@ module nfhd_align_buffer (
         end
     endgenerate
 
-    wire       source_match       = slot_match[source_index];
-    wire       source_older       = slot_older[source_index];
-    wire       source_newer       = slot_newer[source_index];
+    wire       source_match       = |(slot_match & source_select);
+    wire       source_older       = |(slot_older & source_select);
+    wire       source_newer       = |(slot_newer & source_select);
 
     always @(posedge clk) begin
         if (reset) begin

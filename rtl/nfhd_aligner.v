@@ -344,6 +344,25 @@ module nfhd_aligner (
         end
     end
 
+    // The entry at the write index takes every channel beat, pushed or not,
+    // so that its gate opens on a register set a cycle ahead. A beat that is
+    // not pushed finds the queue empty, so the entry it overwrites is free.
+    wire [1:0] overflow_write_next = (overflow_push & (overflow_write_index == 2'd2)) ? 2'd0 :
+                                     overflow_write_index + {1'b0, overflow_push};
+    reg  [2:0] overflow_arm;
+
+    always @(posedge clk) begin : overflow_arms
+        integer e;
+
+        if (reset) begin
+            overflow_arm <= 3'd0;
+        end else begin
+            for (e = 0; e < 3; e = e + 1) begin
+                overflow_arm[e] <= sequenced_valid & (overflow_write_next == e[1:0]);
+            end
+        end
+    end
+
     generate
         for (q = 0; q < 3; q = q + 1) begin : g_overflow
             wire                 overflow_clk;
@@ -351,7 +370,7 @@ module nfhd_aligner (
 
             nfhd_clock_gate u_gate (
                 .clk      (clk),
-                .enable   (overflow_push && (overflow_write_index == q)),
+                .enable   (overflow_arm[q]),
                 .scan_en  (scan_en),
                 .in_reset (reset),
                 .gclk     (overflow_clk)

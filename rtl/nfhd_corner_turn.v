@@ -51,10 +51,11 @@ module nfhd_corner_turn (
     reg         stage1_valid;
     reg         stage2_valid;
     reg         second_valid;
+    reg         first_waiting;
 
     // A pair is read only when every register behind the banks is empty, so
     // its two beats always find room and the SRAM output never has to hold.
-    wire read_request = read_active & ~stage1_valid & ~stage2_valid & ~out_valid & ~second_valid;
+    wire read_request = read_active & ~stage1_valid & ~stage2_valid & ~out_valid & ~second_valid & ~first_waiting;
     wire read_grant   = read_request;
     wire read_last    = (read_prb == read_last_prb) & (read_sub == 3'd5);
     wire finish       = read_grant & read_last;
@@ -399,9 +400,13 @@ module nfhd_corner_turn (
         second_last       <= stage2_last;
     end
 
-    // out_ready reaches the register enable through one gate. A pair lands
-    // only while both registers are empty, so the two loads never meet.
-    wire load_second = second_valid & (out_ready | ~out_valid);
+    // out_ready arrives here registered at the pin, so it is a cycle old. A
+    // beat is presented for one cycle, and only after a cycle in which that
+    // registered ready was high, because the top takes every beat presented.
+    // A pair lands only while both registers are empty, so the two loads never
+    // meet.
+    wire present_first = first_waiting & out_ready;
+    wire load_second   = second_valid & ~first_waiting & out_ready;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -415,11 +420,19 @@ module nfhd_corner_turn (
 
     always @(posedge clk) begin
         if (!rst_n) begin
+            first_waiting <= 1'b0;
+        end else if (stage2_valid) begin
+            first_waiting <= ~out_ready;
+        end else if (present_first) begin
+            first_waiting <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
             out_valid <= 1'b0;
-        end else if (stage2_valid | load_second) begin
-            out_valid <= 1'b1;
-        end else if (out_ready) begin
-            out_valid <= 1'b0;
+        end else begin
+            out_valid <= out_ready & (stage2_valid | first_waiting | second_valid);
         end
     end
 

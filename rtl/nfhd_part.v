@@ -120,6 +120,16 @@ module nfhd_part #(
     end
 
     // ------------------------------------------------------------------------
+    // Output ready register
+    // ------------------------------------------------------------------------
+
+    reg out_ready_pin;
+
+    always @(posedge clk) begin
+        out_ready_pin <= out_ready;
+    end
+
+    // ------------------------------------------------------------------------
     // Front end
     // ------------------------------------------------------------------------
 
@@ -353,7 +363,7 @@ module nfhd_part #(
         .free_valid     (free_valid),
         .free_slot      (free_slot),
         .out_valid      (out_valid),
-        .out_ready      (out_ready),
+        .out_ready      (out_ready_pin),
         .out_data       (out_data),
         .out_subcarrier (out_subcarrier),
         .out_symbol     (out_symbol),
