@@ -15,7 +15,8 @@ timing are given in the Narbonne-FHD specification.
 
 All streams use valid/ready handshakes. A transfer happens in a cycle in which valid and ready are both high. A
 sender keeps valid high and its payload unchanged until the transfer, and never makes valid wait for ready. A
-receiver may raise or drop ready at any time. Bits are numbered from 0 at the least significant end.
+receiver may raise or drop ready at any time. The partition's output beats are the one exception, described with
+the partition ports. Bits are numbered from 0 at the least significant end.
 
 Ports
 =====
@@ -482,9 +483,9 @@ Alignment and sequencer
 Alignment buffer
 ----------------
 
-Each port's beats enter a capture register at the partition's pins and are stored in a ring of 256 beats in one
-SRAM. A beat is taken from ``out_*`` only while the ring has room. A sequencer read wins the SRAM over a write, and
-the capture register then holds with ``out_ready`` low. The flags, symbol and first subcarrier of each PRB are kept
+Each port's beats enter one of five capture slots at the partition's pins and are stored in a ring of 256 beats in
+one SRAM. ``out_ready`` is raised only while the slot that the next beat would land in will be free, and the ring
+has room. A sequencer read wins the SRAM over a write, and the beats then wait in the capture slots. The flags, symbol and first subcarrier of each PRB are kept
 once in 24 records, which is enough for any 256 beats.
 
 Sequencer
@@ -616,7 +617,7 @@ Where two requests meet on one address or resource, the outcome is as listed bel
    * - Bank read and group write in one cycle
      - The read wins and the write waits, holding the input by back-pressure
    * - Sequencer read and buffer write on the alignment SRAM
-     - The read wins, and the capture register holds with ``out_ready`` low
+     - The read wins, and the partition's beats wait in the capture slots
    * - Setting writes from several ports in one cycle
      - Applied in port order, the highest port's value stands for each address
    * - Two sections with the same PRB
