@@ -875,9 +875,12 @@ module nfhd_hdr_parser (
         packet_kill <= 1'b1;
       if (section_trunc)
         packet_error <= 1'b1;
+      // The verdict is loaded in every cycle of a waiting header, so that
+      // sec_ready stays out of it. Groups are taken only once sec_valid
+      // falls, which leaves the verdict of the accepting cycle.
       if (take_section)
         section_kill <= 1'b1;
-      else if (sec_accept)
+      else if (sec_valid)
         section_kill <= sec_drop;
 
       // packet end
@@ -913,6 +916,9 @@ module nfhd_hdr_parser (
                           {6'd0, found_method != METHOD_PLAIN};
     end
 
+    // The section fields settle in the decode cycle, one cycle before
+    // sec_valid, and hold until the header is taken. The scoreboard compares
+    // them against its entries in that cycle.
     if (section_open) begin
       sec_stream       <= packet_stream;
       sec_symbol       <= packet_symbol;
@@ -927,7 +933,7 @@ module nfhd_hdr_parser (
       decode_form      <= section_form;
     end
 
-    if (sec_accept)
+    if (sec_valid)
       section_entry <= sec_entry;
 
     if (send_group) begin

@@ -96,6 +96,7 @@ module nfhd_scoreboard #(
     reg  [7:0]   slot_symbol_q   [0:1];
     reg  [4:0]   slot_tile_q     [0:1];
     reg  [3:0]   slot_last_q     [0:1];
+    reg  [15:0]  slot_prbs       [0:1];
     reg  [15:0]  slot_age        [0:1];
     reg  [15:0]  deadline_limit;
     reg  [127:0] slot_map_q      [0:1];
@@ -128,7 +129,7 @@ module nfhd_scoreboard #(
 
         for (i = 0; i < 2; i = i + 1) begin
             for (s = 0; s < 128; s = s + 1) begin
-                required[i][s] = cfg_stream_enable[s / 16] & ((s % 16) <= slot_last_q[i]);
+                required[i][s] = cfg_stream_enable[s / 16] & slot_prbs[i][s % 16];
             end
             slot_full[i]    = &(slot_map_q[i] | ~required[i]);
             slot_expired[i] = slot_age[i] >= deadline_limit;
@@ -173,30 +174,143 @@ module nfhd_scoreboard #(
     // Header match
     // ------------------------------------------------------------------------
 
-    // Section geometry
-    wire [4:0] first_tile  = sec_start_prb[8:4];
-    wire [4:0] second_tile = first_tile + 5'd1;
-    wire [4:0] before_tile = first_tile - 5'd1;
-    wire [4:0] end_offset  = {1'b0, sec_start_prb[3:0]} + sec_num_prb - 5'd1;
-    wire       spans       = end_offset[4];
+    // The section fields settle one cycle before sec_valid rises and hold
+    // while it waits, so every compare below is taken a cycle ahead from the
+    // fields on the port into registers beside the match. An entry or slot
+    // opened by the header just before, and a release in that cycle, are
+    // covered by the bypass terms.
 
-    reg [15:0] first_mask;
-    reg [15:0] second_mask;
+    // Incoming geometry
+    wire [4:0] next_first  = sec_start_prb[8:4];
+    wire [4:0] next_second = next_first + 5'd1;
+    wire [4:0] next_end    = {1'b0, sec_start_prb[3:0]} + sec_num_prb - 5'd1;
+    wire       next_spans  = next_end[4];
+
+    reg [15:0] next_first_mask;
+    reg [15:0] next_second_mask;
 
     always @* begin : section_masks
         integer i;
 
         for (i = 0; i < 16; i = i + 1) begin
-            first_mask[i]  = (i >= sec_start_prb[3:0]) & (spans | (i <= end_offset[3:0]));
-            second_mask[i] = spans & (i <= end_offset[3:0]);
+            next_first_mask[i]  = (i >= sec_start_prb[3:0]) & (next_spans | (i <= next_end[3:0]));
+            next_second_mask[i] = next_spans & (i <= next_end[3:0]);
         end
     end
 
-    // Late tiles
-    wire first_late  = released_any & ~newer(sec_symbol, first_tile, released_symbol, released_tile);
-    wire second_late = released_any & ~newer(sec_symbol, second_tile, released_symbol, released_tile);
+    // Incoming against the entries
+    // The neighbours of each entry's tile are formed on the entry side, so
+    // that the incoming tile reaches the compares without an adder.
+    reg [SB_ENTRIES-1:0] next_on_first;
+    reg [SB_ENTRIES-1:0] next_on_before;
+    reg [SB_ENTRIES-1:0] next_on_second;
+    reg                  next_same;
+    reg [4:0]            entry_above;
+    reg [4:0]            entry_below;
 
-    // Open tiles
+    always @* begin : entry_compare
+        integer e;
+
+        for (e = 0; e < SB_ENTRIES; e = e + 1) begin
+            entry_above = entry_tile[5 * e +: 5] + 5'd1;
+            entry_below = entry_tile[5 * e +: 5] - 5'd1;
+            next_same = (entry_stream[3 * e +: 3] == sec_stream) & (entry_symbol[8 * e +: 8] == sec_symbol);
+            next_on_first[e]  = next_same & (entry_tile[5 * e +: 5] == next_first);
+            next_on_before[e] = next_same & (entry_above == next_first);
+            next_on_second[e] = next_same & (entry_below == next_first);
+        end
+    end
+
+    // Incoming against the slot keys
+    reg [1:0] next_hit_first;
+    reg [1:0] next_hit_second;
+    reg [1:0] next_slot_late_first;
+    reg [1:0] next_slot_late_second;
+
+    always @* begin : slot_compare
+        integer i;
+
+        for (i = 0; i < 2; i = i + 1) begin
+            next_hit_first[i]        = (slot_symbol_q[i] == sec_symbol) & (slot_tile_q[i] == next_first);
+            next_hit_second[i]       = (slot_symbol_q[i] == sec_symbol) & (slot_tile_q[i] == next_second);
+            next_slot_late_first[i]  = ~newer(sec_symbol, next_first, slot_symbol_q[i], slot_tile_q[i]);
+            next_slot_late_second[i] = ~newer(sec_symbol, next_second, slot_symbol_q[i], slot_tile_q[i]);
+        end
+    end
+
+    // Current header
+    reg  [2:0]   header_stream;
+    reg  [7:0]   header_streams;
+    reg  [7:0]   header_symbol;
+    reg  [4:0]   first_tile;
+    reg  [4:0]   second_tile;
+    reg          spans;
+    reg  [15:0]  first_mask;
+    reg  [15:0]  second_mask;
+
+    // Match terms
+    reg  [15:0]  first_covered_old;
+    reg  [15:0]  second_covered_old;
+    reg  [1:0]   slot_hit_first;
+    reg  [1:0]   slot_hit_second;
+    reg  [1:0]   slot_late_first;
+    reg  [1:0]   slot_late_second;
+    reg          released_late_first;
+    reg          released_late_second;
+
+    // Bypass terms, incoming against the current header
+    reg          bypass_first;
+    reg          bypass_before;
+    reg          bypass_second;
+    reg          bypass_same_tile;
+    reg          bypass_tile_above;
+    reg          bypass_tile_below;
+
+    wire         next_same_symbol = (header_symbol == sec_symbol);
+    wire         next_same_header = next_same_symbol & (header_stream == sec_stream);
+
+    // State changed at the last edge
+    reg          taken;
+    reg  [31:0]  taken_keep;
+    reg  [1:0]   slot_seen;
+    reg  [1:0]   slot_second;
+    reg          release_seen;
+    reg          release_seen_slot;
+
+    always @(posedge clk) begin
+        header_stream        <= sec_stream;
+        header_streams       <= 8'd1 << sec_stream;
+        header_symbol        <= sec_symbol;
+        first_tile           <= next_first;
+        second_tile          <= next_second;
+        spans                <= next_spans;
+        first_mask           <= next_first_mask;
+        second_mask          <= next_second_mask;
+
+        slot_hit_first       <= next_hit_first;
+        slot_hit_second      <= next_hit_second;
+        slot_late_first      <= next_slot_late_first;
+        slot_late_second     <= next_slot_late_second;
+        released_late_first  <= ~newer(sec_symbol, next_first, released_symbol, released_tile);
+        released_late_second <= ~newer(sec_symbol, next_second, released_symbol, released_tile);
+
+        bypass_first         <= next_same_header & (first_tile == next_first);
+        bypass_before        <= next_same_header & (second_tile == next_first);
+        bypass_second        <= next_same_header & (first_tile == next_second);
+        bypass_same_tile     <= next_same_symbol & (first_tile == next_first);
+        bypass_tile_above    <= next_same_symbol & (second_tile == next_first);
+        bypass_tile_below    <= next_same_symbol & (first_tile == next_second);
+
+        slot_seen            <= slot_open;
+        release_seen         <= release_now;
+        release_seen_slot    <= oldest;
+    end
+
+    // Late tiles, against a key released at the last edge if there was one
+    wire first_late  = released_any & (release_seen ? slot_late_first[release_seen_slot] : released_late_first);
+    wire second_late = released_any & (release_seen ? slot_late_second[release_seen_slot] : released_late_second);
+
+    // Open tiles, with the bypass for a slot opened at the last edge
     reg [1:0] first_hit;
     reg [1:0] second_hit;
 
@@ -204,8 +318,16 @@ module nfhd_scoreboard #(
         integer i;
 
         for (i = 0; i < 2; i = i + 1) begin
-            first_hit[i]  = slot_open[i] & (slot_symbol_q[i] == sec_symbol) & (slot_tile_q[i] == first_tile);
-            second_hit[i] = slot_open[i] & (slot_symbol_q[i] == sec_symbol) & (slot_tile_q[i] == second_tile);
+            if (slot_seen[i]) begin
+                first_hit[i]  = slot_open[i] & slot_hit_first[i];
+                second_hit[i] = slot_open[i] & slot_hit_second[i];
+            end else if (slot_second[i]) begin
+                first_hit[i]  = slot_open[i] & bypass_tile_above;
+                second_hit[i] = slot_open[i] & bypass_same_tile;
+            end else begin
+                first_hit[i]  = slot_open[i] & bypass_same_tile;
+                second_hit[i] = slot_open[i] & bypass_tile_below;
+            end
         end
     end
 
@@ -218,37 +340,31 @@ module nfhd_scoreboard #(
     wire first_slot  = ~slot_free[0];
     wire second_slot = first_need | ~slot_free[0];
 
-    // Present in the maps
-    wire [15:0] first_present  = ({16{first_hit[0]}} & slot_map_q[0][16 * sec_stream +: 16]) |
-                                 ({16{first_hit[1]}} & slot_map_q[1][16 * sec_stream +: 16]);
-    wire [15:0] second_present = ({16{second_hit[0]}} & slot_map_q[0][16 * sec_stream +: 16]) |
-                                 ({16{second_hit[1]}} & slot_map_q[1][16 * sec_stream +: 16]);
+    // Present in the maps, the stream selected one-hot
+    reg [15:0] stream_map [0:1];
 
-    // Covered by open entries, all compared at once
-    reg [15:0] first_covered;
-    reg [15:0] second_covered;
-    reg        same_section;
+    always @* begin : stream_maps
+        integer i;
+        integer t;
 
-    always @* begin : entry_match
-        integer e;
-
-        first_covered  = 16'd0;
-        second_covered = 16'd0;
-        for (e = 0; e < SB_ENTRIES; e = e + 1) begin
-            same_section = entry_valid[e] & (entry_stream[3 * e +: 3] == sec_stream) &
-                           (entry_symbol[8 * e +: 8] == sec_symbol);
-            if (same_section & (entry_tile[5 * e +: 5] == first_tile)) begin
-                first_covered  = first_covered  | entry_keep[32 * e +: 16];
-                second_covered = second_covered | entry_keep[32 * e + 16 +: 16];
-            end
-            if (same_section & (entry_tile[5 * e +: 5] == before_tile)) begin
-                first_covered  = first_covered  | entry_keep[32 * e + 16 +: 16];
-            end
-            if (same_section & (entry_tile[5 * e +: 5] == second_tile)) begin
-                second_covered = second_covered | entry_keep[32 * e +: 16];
+        for (i = 0; i < 2; i = i + 1) begin
+            stream_map[i] = 16'd0;
+            for (t = 0; t < 8; t = t + 1) begin
+                stream_map[i] = stream_map[i] | ({16{header_streams[t]}} & slot_map_q[i][16 * t +: 16]);
             end
         end
     end
+
+    wire [15:0] first_present  = ({16{first_hit[0]}} & stream_map[0]) | ({16{first_hit[1]}} & stream_map[1]);
+    wire [15:0] second_present = ({16{second_hit[0]}} & stream_map[0]) | ({16{second_hit[1]}} & stream_map[1]);
+
+    // Covered by open entries, and by the entry taken at the last edge
+    wire [15:0] first_covered  = first_covered_old |
+                                 ({16{taken & bypass_first}} & taken_keep[15:0]) |
+                                 ({16{taken & bypass_before}} & taken_keep[31:16]);
+    wire [15:0] second_covered = second_covered_old |
+                                 ({16{taken & bypass_first}} & taken_keep[31:16]) |
+                                 ({16{taken & bypass_second}} & taken_keep[15:0]);
 
     // Kept PRBs
     wire [15:0] first_live  = first_mask & {16{~first_late}};
@@ -404,8 +520,8 @@ module nfhd_scoreboard #(
             );
 
             always @(posedge entry_clock) begin
-                stream <= sec_stream;
-                symbol <= sec_symbol;
+                stream <= header_stream;
+                symbol <= header_symbol;
                 tile   <= first_tile;
                 keep   <= {second_keep, first_keep};
             end
@@ -418,13 +534,72 @@ module nfhd_scoreboard #(
     endgenerate
 
     // ------------------------------------------------------------------------
+    // Entry cover of the next header
+    // ------------------------------------------------------------------------
+
+    // Entries that stay open over the edge, against the incoming fields
+    reg [15:0] next_first_covered;
+    reg [15:0] next_second_covered;
+    reg        entry_stays;
+
+    always @* begin : entry_cover
+        integer e;
+
+        next_first_covered  = 16'd0;
+        next_second_covered = 16'd0;
+        for (e = 0; e < SB_ENTRIES; e = e + 1) begin
+            entry_stays = entry_valid[e] & ~packet_end & ~(entry_free_one & (group_entry == e[5:0]));
+            if (entry_stays & next_on_first[e]) begin
+                next_first_covered  = next_first_covered  | entry_keep[32 * e +: 16];
+                next_second_covered = next_second_covered | entry_keep[32 * e + 16 +: 16];
+            end
+            if (entry_stays & next_on_before[e]) begin
+                next_first_covered  = next_first_covered  | entry_keep[32 * e + 16 +: 16];
+            end
+            if (entry_stays & next_on_second[e]) begin
+                next_second_covered = next_second_covered | entry_keep[32 * e +: 16];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        first_covered_old  <= next_first_covered;
+        second_covered_old <= next_second_covered;
+        taken_keep         <= {second_keep, first_keep};
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            taken <= 1'b0;
+        end else begin
+            taken <= allocate;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Slot registers
     // ------------------------------------------------------------------------
 
-    wire [4:0] opening_tile [0:1];
+    wire [1:0] opening_second = {~(first_need & first_slot), ~(first_need & ~first_slot)};
+    wire [3:0] first_last     = tile_last_prb(cfg_prbs, first_tile);
+    wire [3:0] second_last    = tile_last_prb(cfg_prbs, second_tile);
 
-    assign opening_tile[0] = (first_need & ~first_slot) ? first_tile : second_tile;
-    assign opening_tile[1] = (first_need & first_slot)  ? first_tile : second_tile;
+    // PRBs of the tile, kept beside the last index for the full test
+    reg [15:0] first_prbs;
+    reg [15:0] second_prbs;
+
+    always @* begin : tile_prbs
+        integer p;
+
+        for (p = 0; p < 16; p = p + 1) begin
+            first_prbs[p]  = (p <= first_last);
+            second_prbs[p] = (p <= second_last);
+        end
+    end
+
+    always @(posedge clk) begin
+        slot_second <= opening_second;
+    end
 
     always @(posedge clk) begin : slot_states
         integer i;
@@ -452,29 +627,44 @@ module nfhd_scoreboard #(
         deadline_limit <= cfg_deadline - 16'd1;
     end
 
+    // Keys are loaded while the slot is free, so that the header decision
+    // stays out of their enables. The key in force when a slot opens is the
+    // opening header's.
     always @(posedge clk) begin : slot_keys
         integer i;
 
         for (i = 0; i < 2; i = i + 1) begin
-            if (slot_opening[i]) begin
-                slot_symbol_q[i] <= sec_symbol;
-                slot_tile_q[i]   <= opening_tile[i];
-                slot_last_q[i]   <= tile_last_prb(cfg_prbs, opening_tile[i]);
-                slot_age[i]      <= 16'd0;
+            if (slot_free[i]) begin
+                slot_symbol_q[i] <= header_symbol;
+                slot_tile_q[i]   <= opening_second[i] ? second_tile : first_tile;
+                slot_last_q[i]   <= opening_second[i] ? second_last : first_last;
+                slot_prbs[i]     <= opening_second[i] ? second_prbs : first_prbs;
+            end
+        end
+    end
+
+    // Age and map are cleared while the slot is free, which leaves them at
+    // zero when it opens. Nothing reads a free slot's key, age or map.
+    always @(posedge clk) begin : slot_ages
+        integer i;
+
+        for (i = 0; i < 2; i = i + 1) begin
+            if (slot_free[i]) begin
+                slot_age[i] <= 16'd0;
             end else if (slot_age[i] != 16'hFFFF) begin
                 slot_age[i] <= slot_age[i] + 16'd1;
             end
         end
     end
 
-    // Maps: cleared at opening, set by the last group of a PRB, rolled back
-    // for an errored packet. Rollback and writes never meet, because a packet
-    // end is taken only while the group stage is empty.
+    // Maps: set by the last group of a PRB, rolled back for an errored
+    // packet. Rollback and writes never meet, because a packet end is taken
+    // only while the group stage is empty.
     always @(posedge clk) begin : slot_maps
         integer i;
 
         for (i = 0; i < 2; i = i + 1) begin
-            if (slot_opening[i]) begin
+            if (slot_free[i]) begin
                 slot_map_q[i] <= 128'd0;
             end else if (rollback & slot_open[i]) begin
                 slot_map_q[i][16 * packet_stream +: 16] <= slot_map_q[i][16 * packet_stream +: 16] & ~packet_map[i];
