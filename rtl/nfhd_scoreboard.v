@@ -662,12 +662,19 @@ module nfhd_scoreboard #(
     // only while the group stage is empty.
     always @(posedge clk) begin : slot_maps
         integer i;
+        integer s;
 
         for (i = 0; i < 2; i = i + 1) begin
             if (slot_free[i]) begin
                 slot_map_q[i] <= 128'd0;
             end else if (rollback & slot_open[i]) begin
-                slot_map_q[i][16 * packet_stream +: 16] <= slot_map_q[i][16 * packet_stream +: 16] & ~packet_map[i];
+                // Constant row bases: Verilator misreads the variable
+                // part-select as Yosys writes it into a netlist
+                for (s = 0; s < 8; s = s + 1) begin
+                    if (packet_stream == s[2:0]) begin
+                        slot_map_q[i][16 * s +: 16] <= slot_map_q[i][16 * s +: 16] & ~packet_map[i];
+                    end
+                end
             end else if (map_set & (wr_slot == i[0])) begin
                 slot_map_q[i][{group_stream, group_prb[3:0]}] <= 1'b1;
             end
