@@ -227,11 +227,12 @@ listed with what was seen and what has been done since.
        stream's whole row for streams 1 to 7, not only the packet's PRBs. Icarus reads the same select as the RTL
        means. The unmutated harness passes every run; the bench's rollback test uses stream 0, where both agree.
      - low
-     - Open in the mutant check. Bench run test=reorder now rolls back packets of streams 3 and 5, the second
-       over PRBs of an earlier packet in both tiles, and the RTL passes. The partition's netlist, read and written
-       by Yosys as the mutant check does and simulated by Verilator with no mutant, fails that run with 386 of
-       11,520 beats wrong (stream 5's PRBs 0 to 7 flagged), so the mutant check will fail. The same flow passes
-       when the rollback is written as a loop over the eight streams with constant bases.
+     - Closed. Bench run test=reorder now rolls back packets of streams 3 and 5, the second over PRBs of an
+       earlier packet in both tiles, and the RTL passes. The partition's netlist, read and written by Yosys as the
+       mutant check does and simulated by Verilator with no mutant, failed that run with 386 of 11,520 beats wrong
+       (stream 5's PRBs 0 to 7 flagged). The rollback is now written as a loop over the eight streams with
+       constant bases, the same logic, which the same flow passes; the mutant check then judges rollbacks on every
+       stream.
      - a small Verilator and Icarus test of the select (not committed); bench run test=reorder; the netlist runs
        of test=reorder, as built and with the loop (not committed)
    * - OW-12
