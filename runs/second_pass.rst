@@ -1,0 +1,124 @@
+.. ============================================================================
+.. second_pass.rst - RTL round and trials of the second pass
+.. ============================================================================
+
+===========================================
+Second pass: RTL round and layout trials
+===========================================
+
+.. sectnum::
+
+The second pass started from the first pass's sign-off runs S1b and TS1, flat run F2 and the next-pass runs P5 and
+C3. It changed the RTL once, in one round, and tried the grid, the partition's tree and the top's tree on the first
+pass's databases before the full runs. Figures in this record are flow figures from trial runs, not sign-off
+figures, unless a sign-off run is named.
+
+RTL round
+=========
+
+Each change below names the report that asked for it. The bench, ``make check-latency`` and ``make check-fsm``
+passed after each change and after the merge (``signoff run --only design,bench`` on both levels: design 14 of 14,
+bench 16 of 16 at the top and 15 of 15 in the partition; 4.264 samples per cycle; latency 20 cycles on every
+port).
+
+Header match
+------------
+
+Runs S1 (-30.8 ps) and C3 (-24.6 ps) failed setup on the scoreboard's match of a new header, from
+``u_parser/sec_symbol`` to ``u_scoreboard/slot_map_q``. Of the 845 ps of the C3 path, about 150 ps were the fanout
+of the parser's fields to every entry and the compare, and the rest the selection of the maps and the slot loads
+that the decision drove. The compares now run in the parser's decode cycle, a cycle ahead of the match, from the
+fields that the parser holds one cycle before ``sec_valid``; the results, the PRBs covered by entries that stay
+open, and a copy of the fields are registered. An entry or slot opened by the header just before, or a release in
+that cycle, is covered by bypass terms. Slot keys are loaded while the slot is free, so that the decision no longer
+drives about 300 slot flops. No cycle is added at the ports.
+
+Placement of the changed partition (run P6, same flow as P5, worst setup at SS in the ``func`` mode with ideal
+clocks) gave the figures below.
+
+==========================================================  ========  ========
+Worst setup slack                                           P5        P6
+==========================================================  ========  ========
+Whole partition                                             +19.2 ps  +24.4 ps
+From the parser's fields (now the compare cycle)            +19.2 ps  +121.9 ps
+Match decision to entries, slots, counters and parser       +19.2 ps  +118.4 ps
+Group write path (slot keys, tag check, grant)              +20.9 ps  +24.4 ps
+==========================================================  ========  ========
+
+The partition's cells went from 35,149 to 35,145 (scoreboard 11,505 to 11,405, its flops 1,807 to 1,985). The
+bypass terms never fire with the current parser, which spaces headers at least three cycles apart, so the bench
+does not exercise them. A lock-step simulation of the old and new scoreboard with back-to-back headers (about
+1,750 in 100,000 cycles, not committed) showed no mismatch, and caught four of five planted faults in the bypass;
+a missing term for an entry freed in the same cycle was not caught in 60,000 cycles. This is listed as a weakness.
+
+Ready at the partition's output
+-------------------------------
+
+Flat run F2 missed setup on ``beat_ready`` by 37.0 ps at ``u_part3``, with each side near half the period. The
+partition now registers ``out_ready`` at its pin and presents a beat only two cycles after a high ready; the
+alignment buffer takes every beat presented into five capture slots, armed in ring order a cycle ahead, and drives
+``out_ready`` from a flop. The beats at ``eq_*`` are the same in all twelve bench runs; in the six runs with
+back-pressure they leave up to 1 to 160 cycles later, because the ready loop is one cycle longer.
+
+OW-7, the slot gate enables
+---------------------------
+
+TS1 failed setup by 174.2 ps at the enables of the alignment buffers' slot gates, which came from deep logic and
+the reset tree. Each slot and record gate now opens on a flop set a cycle ahead, and the aligner's overflow gates
+likewise; the buffer registers its ``rst_n`` once, and that flop holds its gates open in reset. A synthesis-only
+timing of ``nfhd_align_buffer`` (ideal clock, no wires) put the worst logic into a gate enable at 304 ps, from 394
+ps. The aligner's gates still take the hold-open term from the top's reset tree.
+
+The top's synthesis went from 39,637 to 47,740 cells (each alignment buffer 4,793 to 6,814), under sign-off's
+size bar of 49,500. Four capture slots would have cost about 3,800 cells less, but then every sequencer read stops
+the partition.
+
+Bench
+-----
+
+The bench gained the window of OW-2, the deadline stalls of OW-3, rollbacks on streams 3 and 5 (OW-11, RR-1) each
+followed by its good copy, and one section ID over adjacent PRB ranges (RR-3); ``third_tile`` is checked exactly.
+Runs at 24 and 48 entries (a parameter override in a scratch copy) gave the same beats in the same cycles in the
+reorder, tiles and workload runs (RR-2). OW-10 stays open: the ``late`` counter saturates only after about
+237,600 cycles of late sections, beyond the mutant check's time limit for a run, and the bench may not reach
+inside the design to preload it.
+
+The rollback of OW-11 is written with constant row bases, since Verilator misread the variable part-select of the
+Yosys netlist that the mutant check simulates.
+
+Grid trials
+===========
+
+Partition
+---------
+
+The drop of run S1 (1.07% on VDD and 1.03% on VSS at ``clkbuf_leaf_109``) had two causes. The rows in the 8.3 um
+channels between facing banks had one strap pair in the middle, so the rail ends were fed from one side, and each
+bank's M4 rails met the core's M5 straps with 55 failed vias at the rail ends (PDN-0110). The earlier macro-grid
+trial had stopped on PDN-0110 and PSM-0069 because its M5 and M6 over each bank replaced the core straps there but
+were not joined to M7, so the banks' supply floated.
+
+The grid now gives each bank its own M5 and M6 at a 2.7 um pitch, offset so that no strap ends on a rail end, joined
+to M4 below and to the M7 pins above, and puts an M5 pair near each end of every bank channel where no regular strap
+stands within 1 um (six pairs). The drops below were computed with OpenROAD's ``analyze_power_grid`` on the layout
+of run S1 with its grid replaced, the M7 pins as sources, the platform's resistances, the per-instance power of the
+S1 workload and 3 mW a bank. The old grid read by this method gives exactly the sign-off figures of S1.
+
+=========================================  ========  ========  ==========
+Grid                                       VDD       VSS       Bank nodes
+=========================================  ========  ========  ==========
+Run S1's grid                              1.072%    1.027%    3.5 to 4.4 mV
+Bank grid only                             1.050%    1.002%    1.7 to 2.2 mV
+Bank grid and channel pairs (kept)         0.333%    0.335%    1.7 to 2.2 mV
+=========================================  ========  ========  ==========
+
+The routing cost of the bank straps has not been measured yet.
+
+Top
+---
+
+The top joined its M5 straps to M8 by one stacked via, whose M6 landing pad (0.054 x 1.514 um) broke M6.W.2 and
+whose M7 pad had no enclosure for V7 (TS1: 206 and 39 markers). The top now has its own M7 straps at the
+partitions' 10.8 um pitch, joined to M6 with a 0.078 um cut pitch and to M8. On a GDS of the top's grid alone the
+platform's deck gave 380 M6.W.2 markers with the old grid and none with the new; the 39 V7.M7.EN.1 markers of TS1
+did not appear on the grid alone, so their fix is confirmed only by the next sign-off run.
