@@ -3,7 +3,9 @@
 # ==============================================================================
 
 # Environment: LEVEL (nfhd_part or nfhd_top), PLACED_ODB, FLOW_CONFIG, and for
-# the partition START_ODB, the floorplan before placement.
+# the partition START_ODB, the floorplan before placement. PLACED_ODB is the
+# stitched database (3_3_scan_stitch.odb): global placement still overlaps
+# the halos and the SRAMs, and has no chains.
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -294,8 +296,10 @@ proc place_rule {check names edge low high} {
 
 if {$level eq "nfhd_part"} {
     place_rule pins/side     [dict keys $pins] south 0.0 1.0
-    place_rule pins/input    [pins_matching in_*] south 0.0 [expr {1.0 / 3}]
-    place_rule pins/settings [concat [pins_matching cfg_*] [pins_matching stat_*] [pins_matching scan_*] rst_n] south [expr {1.0 / 3}] [expr {2.0 / 3}]
+    # rst_n and the scan inputs sit with the input stream, where the chains
+    # start, and scan_out with the status pins
+    place_rule pins/input    [concat [pins_matching in_*] rst_n scan_en [pins_matching scan_in*]] south 0.0 [expr {1.0 / 3}]
+    place_rule pins/settings [concat [pins_matching cfg_*] [pins_matching stat_*] [pins_matching scan_out*]] south [expr {1.0 / 3}] [expr {2.0 / 3}]
     place_rule pins/output   [pins_matching out_*] south [expr {1.0 / 3}] 1.0
     place_rule pins/clock    {clk} south [expr {1.0 / 3}] [expr {2.0 / 3}]
 

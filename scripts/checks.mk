@@ -15,11 +15,13 @@ IR_TOP_RUN     ?= build/signoff/nfhd_top
 PART_NETLIST   ?= build/flow/nfhd_part/6_final.v
 TOP_NETLIST    ?= build/flow/nfhd_top/6_final.v
 PART_VIEW      ?= build/flow/nfhd_part/nfhd_part_slow.lib
+BUMP_GRID      ?= build/flow/nfhd_top/2_5_pdn.odb
+PART_STITCHED  ?= build/flow/nfhd_part/3_3_scan_stitch.odb
 
 # A file that includes this one keeps its own default goal.
 checks_previous_goal := $(.DEFAULT_GOAL)
 
-.PHONY: check-fourstate check-fsm check-physical check-ir check-scan-paths checks-selftest
+.PHONY: check-fourstate check-fsm check-physical check-ir check-scan-paths check-bumps checks-selftest
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -53,6 +55,10 @@ check-scan-paths:
 	done; \
 	test $$failed -eq 0
 
+# Every power source of the top on a strap of its own rail
+check-bumps:
+	openroad -python -no_init -exit scripts/check_bumps.py $(BUMP_GRID) signoff/nfhd_top.toml
+
 # ------------------------------------------------------------------------------
 # Self-tests on bad inputs
 # ------------------------------------------------------------------------------
@@ -76,7 +82,7 @@ define run_selftest
 endef
 
 SELFTESTS := selftest-fourstate selftest-fsm selftest-physical-part selftest-physical-top selftest-ir-over \
-             selftest-ir-absent selftest-scan-paths
+             selftest-ir-absent selftest-scan-paths selftest-bumps selftest-floorplan
 FIXTURES  := $(addprefix $(SELFTEST_OUT)/,ir_part/ ir_top/ ir_partial/)
 
 .PHONY: $(SELFTESTS)
@@ -178,6 +184,26 @@ selftest-scan-paths: SELFTEST_RUN    = CHECK_NETLIST=tests/cases/scan_paths_bad.
                                        sta -no_init -exit scripts/check_scan_paths.tcl
 selftest-scan-paths: SELFTEST_EXPECT = ^FAIL function/broken_scan_flop: with SE low;^FAIL enable: 3 of 6;flop_tied/SE driven from port rst_n;flop_inverted/SE is scan_en inverted;block/scan_en driven by enable_and;^FAIL data/scan_in: .*scan_in\[1\] reaches data_gate/A;^FAIL data/chains: .*flop_inverted/SI from chain_gate/Y;^pass function/SDFHx1_ASAP7_75t_R
 selftest-scan-paths:
+	$(run_selftest)
+
+# Bumps: sources of the first VDD bump moved onto the VSS strap of its pair,
+# and one point between the straps
+selftest-bumps: SELFTEST_RUN    = openroad -python -no_init -exit scripts/check_bumps.py $(BUMP_GRID) \
+                                  tests/cases/bump_sources_bad.toml
+selftest-bumps: SELFTEST_EXPECT = ^FAIL sources/VDD: 5 of 8 points off the VDD straps, 4 of them on another;^pass sources/VSS
+selftest-bumps:
+	$(run_selftest)
+
+# Floorplan: a cell in a bank halo, scan_en in the output zone and a broken
+# chain, on the stitched partition
+selftest-floorplan: SELFTEST_RUN    = LEVEL=nfhd_part PLACED_ODB=$(SELFTEST_OUT)/floorplan_bad.odb \
+                                      START_ODB=build/flow/nfhd_part/2_6_scan_swap.odb \
+                                      FLOW_CONFIG=flow/nfhd_part/config.mk \
+                                      openroad -no_init -exit scripts/check_floorplan.tcl
+selftest-floorplan: SELFTEST_EXPECT = ^FAIL macros/keepout: .* 1 cells inside;^FAIL pins/input: .* except scan_en$$;^FAIL scan/chains: .*chain 2 does not reach scan_in\[2\]
+selftest-floorplan:
+	FIXTURE_INPUT=$(PART_STITCHED) FIXTURE_OUTPUT=$(SELFTEST_OUT)/floorplan_bad.odb \
+	    openroad -no_init -exit tests/cases/floorplan_bad.tcl > $(SELFTEST_OUT)/floorplan_fixture.log 2>&1
 	$(run_selftest)
 
 .DEFAULT_GOAL := $(checks_previous_goal)

@@ -62,12 +62,76 @@ if {$design eq "nfhd_part"} {
     }
   }
 } else {
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-  # M6 runs parallel to M8, so M7 straps join them. A stacked via from M5 to
-  # M8 leaves M6 and M7 landing pads that break the M6 width and V7 enclosure
-  # rules.
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set core  [$block getCoreArea]
+  set core_left   [expr {double([$core xMin]) / $dbu}]
+  set core_bottom [expr {double([$core yMin]) / $dbu}]
+
+  # Bump array
+  # Bumps stand on a 35 um grid from (16.0, 11.2) on the die origin, as many
+  # as the die holds whole pads.
+  set bump_pitch 35.0
+  set bump_x     [expr {double([$die xMin]) / $dbu + 16.0}]
+  set bump_y     [expr {double([$die yMin]) / $dbu + 11.2}]
+  set bump_size  16.0
+  set bump_columns [expr {int(floor(([$die xMax] / double($dbu) - $bump_size / 2 - $bump_x) / $bump_pitch)) + 1}]
+  set bump_rows    [expr {int(floor(([$die yMax] / double($dbu) - $bump_size / 2 - $bump_y) / $bump_pitch)) + 1}]
+  puts [format "pdn: bump array %d x %d at %.1f um from %.1f %.1f" \
+    $bump_columns $bump_rows $bump_pitch $bump_x $bump_y]
+
+  # M8 and M9 straps
+  # A VDD and VSS pair is centred on every bump row (M8) and column (M9) and
+  # midway between them, VDD to the south or west, so that each bump's pad
+  # covers a strap of its own rail. Only whole pairs are drawn.
+  set strap_width 1.6
+  set pair_step   5.6
+  set pair_pitch  [expr {$bump_pitch / 2}]
+  proc strap_pairs {layer bump low high} {
+    global strap_width pair_step pair_pitch
+    set first [expr {$bump - $pair_step / 2}]
+    set first [expr {$first - $pair_pitch * floor(($first - $strap_width / 2 - $low) / $pair_pitch)}]
+    set count [expr {int(floor(($high - $first - $pair_step - $strap_width / 2) / $pair_pitch)) + 1}]
+    add_pdn_stripe -grid core -layer $layer -width $strap_width -spacing [expr {$pair_step - $strap_width}] \
+      -pitch $pair_pitch -offset [format %.3f [expr {$first - $low}]] -number_of_straps $count \
+      -starts_with POWER
+    puts [format "pdn: %s pairs from %.3f um, %d of them" $layer [expr {$first + $pair_step / 2}] $count]
+  }
+  strap_pairs M8 $bump_y $core_bottom [expr {double([$core yMax]) / $dbu}]
+  strap_pairs M9 $bump_x $core_left   [expr {double([$core xMax]) / $dbu}]
+
+  # Strip M7 straps
+  # Each column's straps continue its partitions' M7 pins, VSS first. The
+  # columns lie 10.368 um apart, off the pins' 10.8 um pitch, so each gets a
+  # set of its own. M6 runs parallel to M8, so these straps join them. A
+  # stacked via from M5 to M8 leaves M6 and M7 landing pads that break the M6
+  # width and V7 enclosure rules.
+  set part_master [[ord::get_db] findMaster nfhd_part]
+  set pin_centres {}
+  foreach mpin [[$part_master findMTerm VSS] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M7"} {
+        lappend pin_centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  set pin_centres [lsort -real $pin_centres]
+  set pin_pitch   [expr {([lindex $pin_centres end] - [lindex $pin_centres 0]) / ([llength $pin_centres] - 1)}]
+  set column_lefts {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $part_master} continue
+    if {[$inst getOrient] ni {R0 MX}} {
+      error "pdn: [$inst getName] is [$inst getOrient]; the M7 straps follow R0 and MX partitions only"
+    }
+    lappend column_lefts [expr {double([[$inst getBBox] xMin]) / $dbu}]
+  }
+  foreach left [lsort -real -unique $column_lefts] {
+    set offset [expr {$left + [lindex $pin_centres 0] - $core_left}]
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch [format %.3f $pin_pitch] \
+      -offset [format %.3f $offset] -number_of_straps [llength $pin_centres] -starts_with GROUND
+    puts [format "pdn: M7 pairs from %.3f um, %d of them" [expr {$core_left + $offset}] [llength $pin_centres]]
+  }
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
   add_pdn_connect -grid core -layers {M7 M8}
   # M8 to M9 vias at the default pitch break the GDS rules
