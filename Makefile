@@ -76,6 +76,10 @@ $(PART_FLOW)/3_1_global_place.odb: FORCE
 $(PART_FLOW)/3_place.odb: FORCE
 	$(MAKE) --no-print-directory LEVEL=nfhd_part place
 
+# After global placement, so that a parallel make builds that once
+$(PART_FLOW)/3_3_scan_stitch.odb: $(PART_FLOW)/3_1_global_place.odb FORCE
+	$(MAKE) --no-print-directory LEVEL=nfhd_part scan_stitch
+
 $(TOP_FLOW)/1_synth.v: FORCE
 	$(MAKE) --no-print-directory LEVEL=nfhd_top synth
 
@@ -130,7 +134,9 @@ ci-early-top: $(TOP_FLOW)/1_synth.v
 	signoff run signoff/nfhd_top.toml --early $< --out $(CI_OUT)/early_top -j 4
 	@touch $(CI_OUT)/$@.passed
 
-ci-floorplan-part: $(PART_FLOW)/3_1_global_place.odb
+# The stitched database: global placement still overlaps the halos and has no
+# chains
+ci-floorplan-part: $(PART_FLOW)/3_3_scan_stitch.odb
 	LEVEL=nfhd_part PLACED_ODB=$< START_ODB=$(PART_FLOW)/2_6_scan_swap.odb FLOW_CONFIG=flow/nfhd_part/config.mk \
 	    openroad -no_init -exit scripts/check_floorplan.tcl || $(call open_row,check_floorplan)
 	@touch $(CI_OUT)/$@.passed
@@ -148,7 +154,7 @@ ci-floorplan-part: $(PART_FLOW)/3_1_global_place.odb
 SIGNOFF_OUT   = build/signoff_steps
 SIGNOFF_JOBS ?= 8
 SIGNOFF_STEPS = signoff-part signoff-top scan-flush-part scan-flush-top check-fourstate check-latency \
-                check-physical check-scan-paths check-fsm check-ir flat-timing boundary-skew
+                check-physical check-scan-paths check-fsm check-ir check-bumps flat-timing boundary-skew
 
 signoff:
 	$(MAKE) --no-print-directory part-gds part-abstract top-gds
@@ -208,6 +214,9 @@ step-check-scan-paths:
 
 step-check-fsm:
 	$(call own_check,check-fsm,check_fsm)
+
+step-check-bumps:
+	$(call own_check,check-bumps,check_bumps)
 
 # IR and flat timing read both sign-off runs
 step-check-ir: | step-signoff-top
