@@ -124,100 +124,102 @@ reason = "asynchronous reset pins, each into its own two-flop nfhd_reset_sync"
 # Power
 # ------------------------------------------------------------------------------
 
-# Bump array of the specification's top grid: four points per bump, on its own
-# rail's M9 strap, one bump a line
+# Bump array of the specification's top grid, bump (i, j) at x = 25.668 + 35 i
+# and y = 17.68 + 35 j um, VDD where i + j is even: four points per bump on its
+# own rail's M9 strap, 2.8 um west (VDD) or east (VSS) of the bump's centre
+# and 6 and 2 um either side of it, one bump a line
 [power.sources]
 VDD = [
-    ["M9", 13.2, 5.2], ["M9", 13.2, 9.2], ["M9", 13.2, 13.2], ["M9", 13.2, 17.2],
-    ["M9", 13.2, 75.2], ["M9", 13.2, 79.2], ["M9", 13.2, 83.2], ["M9", 13.2, 87.2],
-    ["M9", 13.2, 145.2], ["M9", 13.2, 149.2], ["M9", 13.2, 153.2], ["M9", 13.2, 157.2],
-    ["M9", 13.2, 215.2], ["M9", 13.2, 219.2], ["M9", 13.2, 223.2], ["M9", 13.2, 227.2],
-    ["M9", 13.2, 285.2], ["M9", 13.2, 289.2], ["M9", 13.2, 293.2], ["M9", 13.2, 297.2],
-    ["M9", 48.2, 40.2], ["M9", 48.2, 44.2], ["M9", 48.2, 48.2], ["M9", 48.2, 52.2],
-    ["M9", 48.2, 110.2], ["M9", 48.2, 114.2], ["M9", 48.2, 118.2], ["M9", 48.2, 122.2],
-    ["M9", 48.2, 180.2], ["M9", 48.2, 184.2], ["M9", 48.2, 188.2], ["M9", 48.2, 192.2],
-    ["M9", 48.2, 250.2], ["M9", 48.2, 254.2], ["M9", 48.2, 258.2], ["M9", 48.2, 262.2],
-    ["M9", 83.2, 5.2], ["M9", 83.2, 9.2], ["M9", 83.2, 13.2], ["M9", 83.2, 17.2],
-    ["M9", 83.2, 75.2], ["M9", 83.2, 79.2], ["M9", 83.2, 83.2], ["M9", 83.2, 87.2],
-    ["M9", 83.2, 145.2], ["M9", 83.2, 149.2], ["M9", 83.2, 153.2], ["M9", 83.2, 157.2],
-    ["M9", 83.2, 215.2], ["M9", 83.2, 219.2], ["M9", 83.2, 223.2], ["M9", 83.2, 227.2],
-    ["M9", 83.2, 285.2], ["M9", 83.2, 289.2], ["M9", 83.2, 293.2], ["M9", 83.2, 297.2],
-    ["M9", 118.2, 40.2], ["M9", 118.2, 44.2], ["M9", 118.2, 48.2], ["M9", 118.2, 52.2],
-    ["M9", 118.2, 110.2], ["M9", 118.2, 114.2], ["M9", 118.2, 118.2], ["M9", 118.2, 122.2],
-    ["M9", 118.2, 180.2], ["M9", 118.2, 184.2], ["M9", 118.2, 188.2], ["M9", 118.2, 192.2],
-    ["M9", 118.2, 250.2], ["M9", 118.2, 254.2], ["M9", 118.2, 258.2], ["M9", 118.2, 262.2],
-    ["M9", 153.2, 5.2], ["M9", 153.2, 9.2], ["M9", 153.2, 13.2], ["M9", 153.2, 17.2],
-    ["M9", 153.2, 75.2], ["M9", 153.2, 79.2], ["M9", 153.2, 83.2], ["M9", 153.2, 87.2],
-    ["M9", 153.2, 145.2], ["M9", 153.2, 149.2], ["M9", 153.2, 153.2], ["M9", 153.2, 157.2],
-    ["M9", 153.2, 215.2], ["M9", 153.2, 219.2], ["M9", 153.2, 223.2], ["M9", 153.2, 227.2],
-    ["M9", 153.2, 285.2], ["M9", 153.2, 289.2], ["M9", 153.2, 293.2], ["M9", 153.2, 297.2],
-    ["M9", 188.2, 40.2], ["M9", 188.2, 44.2], ["M9", 188.2, 48.2], ["M9", 188.2, 52.2],
-    ["M9", 188.2, 110.2], ["M9", 188.2, 114.2], ["M9", 188.2, 118.2], ["M9", 188.2, 122.2],
-    ["M9", 188.2, 180.2], ["M9", 188.2, 184.2], ["M9", 188.2, 188.2], ["M9", 188.2, 192.2],
-    ["M9", 188.2, 250.2], ["M9", 188.2, 254.2], ["M9", 188.2, 258.2], ["M9", 188.2, 262.2],
-    ["M9", 223.2, 5.2], ["M9", 223.2, 9.2], ["M9", 223.2, 13.2], ["M9", 223.2, 17.2],
-    ["M9", 223.2, 75.2], ["M9", 223.2, 79.2], ["M9", 223.2, 83.2], ["M9", 223.2, 87.2],
-    ["M9", 223.2, 145.2], ["M9", 223.2, 149.2], ["M9", 223.2, 153.2], ["M9", 223.2, 157.2],
-    ["M9", 223.2, 215.2], ["M9", 223.2, 219.2], ["M9", 223.2, 223.2], ["M9", 223.2, 227.2],
-    ["M9", 223.2, 285.2], ["M9", 223.2, 289.2], ["M9", 223.2, 293.2], ["M9", 223.2, 297.2],
-    ["M9", 258.2, 40.2], ["M9", 258.2, 44.2], ["M9", 258.2, 48.2], ["M9", 258.2, 52.2],
-    ["M9", 258.2, 110.2], ["M9", 258.2, 114.2], ["M9", 258.2, 118.2], ["M9", 258.2, 122.2],
-    ["M9", 258.2, 180.2], ["M9", 258.2, 184.2], ["M9", 258.2, 188.2], ["M9", 258.2, 192.2],
-    ["M9", 258.2, 250.2], ["M9", 258.2, 254.2], ["M9", 258.2, 258.2], ["M9", 258.2, 262.2],
-    ["M9", 293.2, 5.2], ["M9", 293.2, 9.2], ["M9", 293.2, 13.2], ["M9", 293.2, 17.2],
-    ["M9", 293.2, 75.2], ["M9", 293.2, 79.2], ["M9", 293.2, 83.2], ["M9", 293.2, 87.2],
-    ["M9", 293.2, 145.2], ["M9", 293.2, 149.2], ["M9", 293.2, 153.2], ["M9", 293.2, 157.2],
-    ["M9", 293.2, 215.2], ["M9", 293.2, 219.2], ["M9", 293.2, 223.2], ["M9", 293.2, 227.2],
-    ["M9", 293.2, 285.2], ["M9", 293.2, 289.2], ["M9", 293.2, 293.2], ["M9", 293.2, 297.2],
-    ["M9", 328.2, 40.2], ["M9", 328.2, 44.2], ["M9", 328.2, 48.2], ["M9", 328.2, 52.2],
-    ["M9", 328.2, 110.2], ["M9", 328.2, 114.2], ["M9", 328.2, 118.2], ["M9", 328.2, 122.2],
-    ["M9", 328.2, 180.2], ["M9", 328.2, 184.2], ["M9", 328.2, 188.2], ["M9", 328.2, 192.2],
-    ["M9", 328.2, 250.2], ["M9", 328.2, 254.2], ["M9", 328.2, 258.2], ["M9", 328.2, 262.2],
+    ["M9", 22.868, 11.68], ["M9", 22.868, 15.68], ["M9", 22.868, 19.68], ["M9", 22.868, 23.68],
+    ["M9", 22.868, 81.68], ["M9", 22.868, 85.68], ["M9", 22.868, 89.68], ["M9", 22.868, 93.68],
+    ["M9", 22.868, 151.68], ["M9", 22.868, 155.68], ["M9", 22.868, 159.68], ["M9", 22.868, 163.68],
+    ["M9", 22.868, 221.68], ["M9", 22.868, 225.68], ["M9", 22.868, 229.68], ["M9", 22.868, 233.68],
+    ["M9", 22.868, 291.68], ["M9", 22.868, 295.68], ["M9", 22.868, 299.68], ["M9", 22.868, 303.68],
+    ["M9", 57.868, 46.68], ["M9", 57.868, 50.68], ["M9", 57.868, 54.68], ["M9", 57.868, 58.68],
+    ["M9", 57.868, 116.68], ["M9", 57.868, 120.68], ["M9", 57.868, 124.68], ["M9", 57.868, 128.68],
+    ["M9", 57.868, 186.68], ["M9", 57.868, 190.68], ["M9", 57.868, 194.68], ["M9", 57.868, 198.68],
+    ["M9", 57.868, 256.68], ["M9", 57.868, 260.68], ["M9", 57.868, 264.68], ["M9", 57.868, 268.68],
+    ["M9", 92.868, 11.68], ["M9", 92.868, 15.68], ["M9", 92.868, 19.68], ["M9", 92.868, 23.68],
+    ["M9", 92.868, 81.68], ["M9", 92.868, 85.68], ["M9", 92.868, 89.68], ["M9", 92.868, 93.68],
+    ["M9", 92.868, 151.68], ["M9", 92.868, 155.68], ["M9", 92.868, 159.68], ["M9", 92.868, 163.68],
+    ["M9", 92.868, 221.68], ["M9", 92.868, 225.68], ["M9", 92.868, 229.68], ["M9", 92.868, 233.68],
+    ["M9", 92.868, 291.68], ["M9", 92.868, 295.68], ["M9", 92.868, 299.68], ["M9", 92.868, 303.68],
+    ["M9", 127.868, 46.68], ["M9", 127.868, 50.68], ["M9", 127.868, 54.68], ["M9", 127.868, 58.68],
+    ["M9", 127.868, 116.68], ["M9", 127.868, 120.68], ["M9", 127.868, 124.68], ["M9", 127.868, 128.68],
+    ["M9", 127.868, 186.68], ["M9", 127.868, 190.68], ["M9", 127.868, 194.68], ["M9", 127.868, 198.68],
+    ["M9", 127.868, 256.68], ["M9", 127.868, 260.68], ["M9", 127.868, 264.68], ["M9", 127.868, 268.68],
+    ["M9", 162.868, 11.68], ["M9", 162.868, 15.68], ["M9", 162.868, 19.68], ["M9", 162.868, 23.68],
+    ["M9", 162.868, 81.68], ["M9", 162.868, 85.68], ["M9", 162.868, 89.68], ["M9", 162.868, 93.68],
+    ["M9", 162.868, 151.68], ["M9", 162.868, 155.68], ["M9", 162.868, 159.68], ["M9", 162.868, 163.68],
+    ["M9", 162.868, 221.68], ["M9", 162.868, 225.68], ["M9", 162.868, 229.68], ["M9", 162.868, 233.68],
+    ["M9", 162.868, 291.68], ["M9", 162.868, 295.68], ["M9", 162.868, 299.68], ["M9", 162.868, 303.68],
+    ["M9", 197.868, 46.68], ["M9", 197.868, 50.68], ["M9", 197.868, 54.68], ["M9", 197.868, 58.68],
+    ["M9", 197.868, 116.68], ["M9", 197.868, 120.68], ["M9", 197.868, 124.68], ["M9", 197.868, 128.68],
+    ["M9", 197.868, 186.68], ["M9", 197.868, 190.68], ["M9", 197.868, 194.68], ["M9", 197.868, 198.68],
+    ["M9", 197.868, 256.68], ["M9", 197.868, 260.68], ["M9", 197.868, 264.68], ["M9", 197.868, 268.68],
+    ["M9", 232.868, 11.68], ["M9", 232.868, 15.68], ["M9", 232.868, 19.68], ["M9", 232.868, 23.68],
+    ["M9", 232.868, 81.68], ["M9", 232.868, 85.68], ["M9", 232.868, 89.68], ["M9", 232.868, 93.68],
+    ["M9", 232.868, 151.68], ["M9", 232.868, 155.68], ["M9", 232.868, 159.68], ["M9", 232.868, 163.68],
+    ["M9", 232.868, 221.68], ["M9", 232.868, 225.68], ["M9", 232.868, 229.68], ["M9", 232.868, 233.68],
+    ["M9", 232.868, 291.68], ["M9", 232.868, 295.68], ["M9", 232.868, 299.68], ["M9", 232.868, 303.68],
+    ["M9", 267.868, 46.68], ["M9", 267.868, 50.68], ["M9", 267.868, 54.68], ["M9", 267.868, 58.68],
+    ["M9", 267.868, 116.68], ["M9", 267.868, 120.68], ["M9", 267.868, 124.68], ["M9", 267.868, 128.68],
+    ["M9", 267.868, 186.68], ["M9", 267.868, 190.68], ["M9", 267.868, 194.68], ["M9", 267.868, 198.68],
+    ["M9", 267.868, 256.68], ["M9", 267.868, 260.68], ["M9", 267.868, 264.68], ["M9", 267.868, 268.68],
+    ["M9", 302.868, 11.68], ["M9", 302.868, 15.68], ["M9", 302.868, 19.68], ["M9", 302.868, 23.68],
+    ["M9", 302.868, 81.68], ["M9", 302.868, 85.68], ["M9", 302.868, 89.68], ["M9", 302.868, 93.68],
+    ["M9", 302.868, 151.68], ["M9", 302.868, 155.68], ["M9", 302.868, 159.68], ["M9", 302.868, 163.68],
+    ["M9", 302.868, 221.68], ["M9", 302.868, 225.68], ["M9", 302.868, 229.68], ["M9", 302.868, 233.68],
+    ["M9", 302.868, 291.68], ["M9", 302.868, 295.68], ["M9", 302.868, 299.68], ["M9", 302.868, 303.68],
+    ["M9", 337.868, 46.68], ["M9", 337.868, 50.68], ["M9", 337.868, 54.68], ["M9", 337.868, 58.68],
+    ["M9", 337.868, 116.68], ["M9", 337.868, 120.68], ["M9", 337.868, 124.68], ["M9", 337.868, 128.68],
+    ["M9", 337.868, 186.68], ["M9", 337.868, 190.68], ["M9", 337.868, 194.68], ["M9", 337.868, 198.68],
+    ["M9", 337.868, 256.68], ["M9", 337.868, 260.68], ["M9", 337.868, 264.68], ["M9", 337.868, 268.68],
 ]
 VSS = [
-    ["M9", 18.8, 40.2], ["M9", 18.8, 44.2], ["M9", 18.8, 48.2], ["M9", 18.8, 52.2],
-    ["M9", 18.8, 110.2], ["M9", 18.8, 114.2], ["M9", 18.8, 118.2], ["M9", 18.8, 122.2],
-    ["M9", 18.8, 180.2], ["M9", 18.8, 184.2], ["M9", 18.8, 188.2], ["M9", 18.8, 192.2],
-    ["M9", 18.8, 250.2], ["M9", 18.8, 254.2], ["M9", 18.8, 258.2], ["M9", 18.8, 262.2],
-    ["M9", 53.8, 5.2], ["M9", 53.8, 9.2], ["M9", 53.8, 13.2], ["M9", 53.8, 17.2],
-    ["M9", 53.8, 75.2], ["M9", 53.8, 79.2], ["M9", 53.8, 83.2], ["M9", 53.8, 87.2],
-    ["M9", 53.8, 145.2], ["M9", 53.8, 149.2], ["M9", 53.8, 153.2], ["M9", 53.8, 157.2],
-    ["M9", 53.8, 215.2], ["M9", 53.8, 219.2], ["M9", 53.8, 223.2], ["M9", 53.8, 227.2],
-    ["M9", 53.8, 285.2], ["M9", 53.8, 289.2], ["M9", 53.8, 293.2], ["M9", 53.8, 297.2],
-    ["M9", 88.8, 40.2], ["M9", 88.8, 44.2], ["M9", 88.8, 48.2], ["M9", 88.8, 52.2],
-    ["M9", 88.8, 110.2], ["M9", 88.8, 114.2], ["M9", 88.8, 118.2], ["M9", 88.8, 122.2],
-    ["M9", 88.8, 180.2], ["M9", 88.8, 184.2], ["M9", 88.8, 188.2], ["M9", 88.8, 192.2],
-    ["M9", 88.8, 250.2], ["M9", 88.8, 254.2], ["M9", 88.8, 258.2], ["M9", 88.8, 262.2],
-    ["M9", 123.8, 5.2], ["M9", 123.8, 9.2], ["M9", 123.8, 13.2], ["M9", 123.8, 17.2],
-    ["M9", 123.8, 75.2], ["M9", 123.8, 79.2], ["M9", 123.8, 83.2], ["M9", 123.8, 87.2],
-    ["M9", 123.8, 145.2], ["M9", 123.8, 149.2], ["M9", 123.8, 153.2], ["M9", 123.8, 157.2],
-    ["M9", 123.8, 215.2], ["M9", 123.8, 219.2], ["M9", 123.8, 223.2], ["M9", 123.8, 227.2],
-    ["M9", 123.8, 285.2], ["M9", 123.8, 289.2], ["M9", 123.8, 293.2], ["M9", 123.8, 297.2],
-    ["M9", 158.8, 40.2], ["M9", 158.8, 44.2], ["M9", 158.8, 48.2], ["M9", 158.8, 52.2],
-    ["M9", 158.8, 110.2], ["M9", 158.8, 114.2], ["M9", 158.8, 118.2], ["M9", 158.8, 122.2],
-    ["M9", 158.8, 180.2], ["M9", 158.8, 184.2], ["M9", 158.8, 188.2], ["M9", 158.8, 192.2],
-    ["M9", 158.8, 250.2], ["M9", 158.8, 254.2], ["M9", 158.8, 258.2], ["M9", 158.8, 262.2],
-    ["M9", 193.8, 5.2], ["M9", 193.8, 9.2], ["M9", 193.8, 13.2], ["M9", 193.8, 17.2],
-    ["M9", 193.8, 75.2], ["M9", 193.8, 79.2], ["M9", 193.8, 83.2], ["M9", 193.8, 87.2],
-    ["M9", 193.8, 145.2], ["M9", 193.8, 149.2], ["M9", 193.8, 153.2], ["M9", 193.8, 157.2],
-    ["M9", 193.8, 215.2], ["M9", 193.8, 219.2], ["M9", 193.8, 223.2], ["M9", 193.8, 227.2],
-    ["M9", 193.8, 285.2], ["M9", 193.8, 289.2], ["M9", 193.8, 293.2], ["M9", 193.8, 297.2],
-    ["M9", 228.8, 40.2], ["M9", 228.8, 44.2], ["M9", 228.8, 48.2], ["M9", 228.8, 52.2],
-    ["M9", 228.8, 110.2], ["M9", 228.8, 114.2], ["M9", 228.8, 118.2], ["M9", 228.8, 122.2],
-    ["M9", 228.8, 180.2], ["M9", 228.8, 184.2], ["M9", 228.8, 188.2], ["M9", 228.8, 192.2],
-    ["M9", 228.8, 250.2], ["M9", 228.8, 254.2], ["M9", 228.8, 258.2], ["M9", 228.8, 262.2],
-    ["M9", 263.8, 5.2], ["M9", 263.8, 9.2], ["M9", 263.8, 13.2], ["M9", 263.8, 17.2],
-    ["M9", 263.8, 75.2], ["M9", 263.8, 79.2], ["M9", 263.8, 83.2], ["M9", 263.8, 87.2],
-    ["M9", 263.8, 145.2], ["M9", 263.8, 149.2], ["M9", 263.8, 153.2], ["M9", 263.8, 157.2],
-    ["M9", 263.8, 215.2], ["M9", 263.8, 219.2], ["M9", 263.8, 223.2], ["M9", 263.8, 227.2],
-    ["M9", 263.8, 285.2], ["M9", 263.8, 289.2], ["M9", 263.8, 293.2], ["M9", 263.8, 297.2],
-    ["M9", 298.8, 40.2], ["M9", 298.8, 44.2], ["M9", 298.8, 48.2], ["M9", 298.8, 52.2],
-    ["M9", 298.8, 110.2], ["M9", 298.8, 114.2], ["M9", 298.8, 118.2], ["M9", 298.8, 122.2],
-    ["M9", 298.8, 180.2], ["M9", 298.8, 184.2], ["M9", 298.8, 188.2], ["M9", 298.8, 192.2],
-    ["M9", 298.8, 250.2], ["M9", 298.8, 254.2], ["M9", 298.8, 258.2], ["M9", 298.8, 262.2],
-    ["M9", 333.8, 5.2], ["M9", 333.8, 9.2], ["M9", 333.8, 13.2], ["M9", 333.8, 17.2],
-    ["M9", 333.8, 75.2], ["M9", 333.8, 79.2], ["M9", 333.8, 83.2], ["M9", 333.8, 87.2],
-    ["M9", 333.8, 145.2], ["M9", 333.8, 149.2], ["M9", 333.8, 153.2], ["M9", 333.8, 157.2],
-    ["M9", 333.8, 215.2], ["M9", 333.8, 219.2], ["M9", 333.8, 223.2], ["M9", 333.8, 227.2],
-    ["M9", 333.8, 285.2], ["M9", 333.8, 289.2], ["M9", 333.8, 293.2], ["M9", 333.8, 297.2],
+    ["M9", 28.468, 46.68], ["M9", 28.468, 50.68], ["M9", 28.468, 54.68], ["M9", 28.468, 58.68],
+    ["M9", 28.468, 116.68], ["M9", 28.468, 120.68], ["M9", 28.468, 124.68], ["M9", 28.468, 128.68],
+    ["M9", 28.468, 186.68], ["M9", 28.468, 190.68], ["M9", 28.468, 194.68], ["M9", 28.468, 198.68],
+    ["M9", 28.468, 256.68], ["M9", 28.468, 260.68], ["M9", 28.468, 264.68], ["M9", 28.468, 268.68],
+    ["M9", 63.468, 11.68], ["M9", 63.468, 15.68], ["M9", 63.468, 19.68], ["M9", 63.468, 23.68],
+    ["M9", 63.468, 81.68], ["M9", 63.468, 85.68], ["M9", 63.468, 89.68], ["M9", 63.468, 93.68],
+    ["M9", 63.468, 151.68], ["M9", 63.468, 155.68], ["M9", 63.468, 159.68], ["M9", 63.468, 163.68],
+    ["M9", 63.468, 221.68], ["M9", 63.468, 225.68], ["M9", 63.468, 229.68], ["M9", 63.468, 233.68],
+    ["M9", 63.468, 291.68], ["M9", 63.468, 295.68], ["M9", 63.468, 299.68], ["M9", 63.468, 303.68],
+    ["M9", 98.468, 46.68], ["M9", 98.468, 50.68], ["M9", 98.468, 54.68], ["M9", 98.468, 58.68],
+    ["M9", 98.468, 116.68], ["M9", 98.468, 120.68], ["M9", 98.468, 124.68], ["M9", 98.468, 128.68],
+    ["M9", 98.468, 186.68], ["M9", 98.468, 190.68], ["M9", 98.468, 194.68], ["M9", 98.468, 198.68],
+    ["M9", 98.468, 256.68], ["M9", 98.468, 260.68], ["M9", 98.468, 264.68], ["M9", 98.468, 268.68],
+    ["M9", 133.468, 11.68], ["M9", 133.468, 15.68], ["M9", 133.468, 19.68], ["M9", 133.468, 23.68],
+    ["M9", 133.468, 81.68], ["M9", 133.468, 85.68], ["M9", 133.468, 89.68], ["M9", 133.468, 93.68],
+    ["M9", 133.468, 151.68], ["M9", 133.468, 155.68], ["M9", 133.468, 159.68], ["M9", 133.468, 163.68],
+    ["M9", 133.468, 221.68], ["M9", 133.468, 225.68], ["M9", 133.468, 229.68], ["M9", 133.468, 233.68],
+    ["M9", 133.468, 291.68], ["M9", 133.468, 295.68], ["M9", 133.468, 299.68], ["M9", 133.468, 303.68],
+    ["M9", 168.468, 46.68], ["M9", 168.468, 50.68], ["M9", 168.468, 54.68], ["M9", 168.468, 58.68],
+    ["M9", 168.468, 116.68], ["M9", 168.468, 120.68], ["M9", 168.468, 124.68], ["M9", 168.468, 128.68],
+    ["M9", 168.468, 186.68], ["M9", 168.468, 190.68], ["M9", 168.468, 194.68], ["M9", 168.468, 198.68],
+    ["M9", 168.468, 256.68], ["M9", 168.468, 260.68], ["M9", 168.468, 264.68], ["M9", 168.468, 268.68],
+    ["M9", 203.468, 11.68], ["M9", 203.468, 15.68], ["M9", 203.468, 19.68], ["M9", 203.468, 23.68],
+    ["M9", 203.468, 81.68], ["M9", 203.468, 85.68], ["M9", 203.468, 89.68], ["M9", 203.468, 93.68],
+    ["M9", 203.468, 151.68], ["M9", 203.468, 155.68], ["M9", 203.468, 159.68], ["M9", 203.468, 163.68],
+    ["M9", 203.468, 221.68], ["M9", 203.468, 225.68], ["M9", 203.468, 229.68], ["M9", 203.468, 233.68],
+    ["M9", 203.468, 291.68], ["M9", 203.468, 295.68], ["M9", 203.468, 299.68], ["M9", 203.468, 303.68],
+    ["M9", 238.468, 46.68], ["M9", 238.468, 50.68], ["M9", 238.468, 54.68], ["M9", 238.468, 58.68],
+    ["M9", 238.468, 116.68], ["M9", 238.468, 120.68], ["M9", 238.468, 124.68], ["M9", 238.468, 128.68],
+    ["M9", 238.468, 186.68], ["M9", 238.468, 190.68], ["M9", 238.468, 194.68], ["M9", 238.468, 198.68],
+    ["M9", 238.468, 256.68], ["M9", 238.468, 260.68], ["M9", 238.468, 264.68], ["M9", 238.468, 268.68],
+    ["M9", 273.468, 11.68], ["M9", 273.468, 15.68], ["M9", 273.468, 19.68], ["M9", 273.468, 23.68],
+    ["M9", 273.468, 81.68], ["M9", 273.468, 85.68], ["M9", 273.468, 89.68], ["M9", 273.468, 93.68],
+    ["M9", 273.468, 151.68], ["M9", 273.468, 155.68], ["M9", 273.468, 159.68], ["M9", 273.468, 163.68],
+    ["M9", 273.468, 221.68], ["M9", 273.468, 225.68], ["M9", 273.468, 229.68], ["M9", 273.468, 233.68],
+    ["M9", 273.468, 291.68], ["M9", 273.468, 295.68], ["M9", 273.468, 299.68], ["M9", 273.468, 303.68],
+    ["M9", 308.468, 46.68], ["M9", 308.468, 50.68], ["M9", 308.468, 54.68], ["M9", 308.468, 58.68],
+    ["M9", 308.468, 116.68], ["M9", 308.468, 120.68], ["M9", 308.468, 124.68], ["M9", 308.468, 128.68],
+    ["M9", 308.468, 186.68], ["M9", 308.468, 190.68], ["M9", 308.468, 194.68], ["M9", 308.468, 198.68],
+    ["M9", 308.468, 256.68], ["M9", 308.468, 260.68], ["M9", 308.468, 264.68], ["M9", 308.468, 268.68],
+    ["M9", 343.468, 11.68], ["M9", 343.468, 15.68], ["M9", 343.468, 19.68], ["M9", 343.468, 23.68],
+    ["M9", 343.468, 81.68], ["M9", 343.468, 85.68], ["M9", 343.468, 89.68], ["M9", 343.468, 93.68],
+    ["M9", 343.468, 151.68], ["M9", 343.468, 155.68], ["M9", 343.468, 159.68], ["M9", 343.468, 163.68],
+    ["M9", 343.468, 221.68], ["M9", 343.468, 225.68], ["M9", 343.468, 229.68], ["M9", 343.468, 233.68],
+    ["M9", 343.468, 291.68], ["M9", 343.468, 295.68], ["M9", 343.468, 299.68], ["M9", 343.468, 303.68],
 ]

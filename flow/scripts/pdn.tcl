@@ -70,15 +70,16 @@ if {$design eq "nfhd_part"} {
   set core_bottom [expr {double([$core yMin]) / $dbu}]
 
   # Bump array
-  # Bumps stand on a 35 um grid from (16.0, 11.2) on the die origin, as many
-  # as the die holds whole pads.
-  set bump_pitch 35.0
-  set bump_x     [expr {double([$die xMin]) / $dbu + 16.0}]
-  set bump_y     [expr {double([$die yMin]) / $dbu + 11.2}]
-  set bump_size  16.0
-  set bump_columns [expr {int(floor(([$die xMax] / double($dbu) - $bump_size / 2 - $bump_x) / $bump_pitch)) + 1}]
-  set bump_rows    [expr {int(floor(([$die yMax] / double($dbu) - $bump_size / 2 - $bump_y) / $bump_pitch)) + 1}]
-  puts [format "pdn: bump array %d x %d at %.1f um from %.1f %.1f" \
+  # Ten columns by nine rows on a 35 um grid, centred on the die, so that row 4
+  # lies on the strip's centre line.
+  set bump_pitch   35.0
+  set bump_columns 10
+  set bump_rows    9
+  set die_width    [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+  set die_height   [expr {double([$die yMax] - [$die yMin]) / $dbu}]
+  set bump_x [expr {double([$die xMin]) / $dbu + ($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+  set bump_y [expr {double([$die yMin]) / $dbu + ($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+  puts [format "pdn: bump array %d x %d at %.1f um from %.3f %.3f" \
     $bump_columns $bump_rows $bump_pitch $bump_x $bump_y]
 
   # M8 and M9 straps
