@@ -60,7 +60,7 @@ module nfhd_align_buffer (
     // ------------------------------------------------------------------------
 
     // Slot index modulo SLOTS, for sums below twice SLOTS
-    function [2:0] ring;
+    function automatic [2:0] ring;
         input [3:0] position;
         begin
             ring = (position >= SLOTS) ? position[2:0] - SLOTS[2:0] : position[2:0];

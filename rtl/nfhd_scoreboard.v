@@ -64,7 +64,7 @@ module nfhd_scoreboard #(
 
 
     // Key a is newer than key b: symbol first, modulo 256, then tile
-    function newer;
+    function automatic newer;
         input [7:0] symbol_a;
         input [4:0] tile_a;
         input [7:0] symbol_b;
@@ -77,7 +77,7 @@ module nfhd_scoreboard #(
     endfunction
 
     // Last PRB index of a tile under the current carrier
-    function [3:0] tile_last_prb;
+    function automatic [3:0] tile_last_prb;
         input [8:0] prbs;
         input [4:0] tile;
         reg   [9:0] remaining;
