@@ -260,30 +260,16 @@ puts "flat timing: [llength $instances] instances of $partition: [join $instance
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# A block's SPEF is read once for each instance, under its path
-proc read_parasitics {spef {path ""}} {
-    set file [open $spef]
-    set divider /
-    for {set line 0} {$line < 40 && [gets $file text] >= 0} {incr line} {
-        if {[regexp {^\*DIVIDER\s+(\S)} $text -> divider]} {
-            break
-        }
-    }
-    close $file
-    sta::set_path_divider $divider
-    if {$path eq ""} {
-        read_spef $spef
-    } else {
-        read_spef -path $path $spef
-    }
-    sta::set_path_divider /
-}
-
+# A block's SPEF is read once for each instance, under its path. The reader
+# takes the divider from the file's header (| in the sign-off SPEF, / in the
+# flow's), so the tool's own divider stays /. Set to |, it no longer matches
+# the netlist's escaped names of kept modules (u_align\/net6258), and every
+# net named under a module goes unannotated.
 set annotation "none"
 if {$parasitics eq "spef"} {
-    read_parasitics $top_spef
+    read_spef $top_spef
     foreach instance $instances {
-        read_parasitics $part_spef $instance
+        read_spef -path $instance $part_spef
     }
     with_output_to_variable annotation_report {
         report_parasitic_annotation -report_unannotated
@@ -401,6 +387,99 @@ proc scan_only {loads} {
     return 1
 }
 
+# Clock arrival in ps after the edge at a register's clock pin, as the check
+# takes it: late for the launch of a setup path and the capture of a hold
+# path. A top port is clocked through its I/O delay, which the constraints
+# count from the mean arrival at the registers.
+proc clock_arrival {clock_pin late} {
+    global clocks
+    if {$clocks eq "ideal"} {
+        return ideal
+    }
+    set value [get_property $clock_pin [expr {$late ? "arrival_max_rise" : "arrival_min_rise"}]]
+    if {![finite $value]} {
+        return "no clock"
+    }
+    return [format %.1f $value]
+}
+
+proc launch_arrival {start late} {
+    if {![$start is_leaf]} {
+        return port
+    }
+    foreach pin [get_pins -of_objects [$start instance]] {
+        if {[get_property $pin is_register_clock]} {
+            return [clock_arrival $pin $late]
+        }
+    }
+    return "no clock"
+}
+
+# Launch and capture arrival of the worst path through a load. The path is
+# read in full before any pin arrival is asked for, because that query can
+# free the path (OpenSTA then crashes on it).
+proc path_arrivals {load side} {
+    set delay [expr {$side eq "setup" ? "max" : "min"}]
+    set path_end [lindex [find_timing_paths -through $load -path_delay $delay] 0]
+    if {$path_end eq ""} {
+        return {"no path" "no path" 0}
+    }
+    set late [expr {$side eq "setup"}]
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    set capture_pin [get_property $path_end endpoint_clock_pin]
+    set launch [launch_arrival $start $late]
+    if {![$end is_leaf]} {
+        set capture port
+    } elseif {$capture_pin eq "" || $capture_pin eq "NULL"} {
+        set capture "no clock"
+    } else {
+        set capture [clock_arrival $capture_pin [expr {!$late}]]
+    }
+
+    # A scan flop with SE held at 1 takes SI, yet its Liberty keeps a D check
+    # without a condition, so such a path stays timed
+    set scan_held 0
+    if {[$end is_leaf] && [get_property $end lib_pin_name] eq "D"} {
+        set select [get_pins -quiet -of_objects [$end instance] -filter "lib_pin_name == SE"]
+        set scan_held [expr {[llength $select] == 1 && [sta::pin_sim_logic_value $select] eq "1"}]
+    }
+    return [list $launch $capture $scan_held]
+}
+
+# The source of a constant: back through buffers and inverters to a port
+# under case analysis, or to the cell that drives it
+proc constant_source {pin} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        set connected [[$pin net] connected_pin_iterator]
+        while {[$connected has_next]} {
+            set candidate [$connected next]
+            if {[$candidate is_top_level_port] && [get_property $candidate direction] eq "input"} {
+                set driver $candidate
+            } elseif {[$candidate is_leaf] && [get_property $candidate direction] eq "output"} {
+                set driver $candidate
+            }
+        }
+        $connected finish
+        if {$driver eq ""} {
+            return "an undriven net"
+        }
+        set value [sta::pin_sim_logic_value $driver]
+        if {[$driver is_top_level_port]} {
+            return "case analysis [get_full_name $driver]=$value"
+        }
+        set cell [get_cells -of_objects $driver]
+        set reference [get_property $cell ref_name]
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        if {![regexp {^(BUF|INV|HB)} $reference] || [llength $inputs] != 1} {
+            return "[get_full_name $cell] ($reference)=$value"
+        }
+        set pin [lindex $inputs 0]
+    }
+    return "a chain of over 64 buffers"
+}
+
 set findings {}
 set table    {}
 set worst    [dict create]
@@ -417,12 +496,18 @@ foreach instance $instances {
         set constant 0
         set scan     0
         set untimed  {}
+        set sources  {}
         array set slack {setup "" hold ""}
+        array set slack_load {setup "" hold ""}
         foreach pin $pins {
             set loads [far_loads $pin $instance]
             set values [lmap load $loads {sta::pin_sim_logic_value $load}]
             if {[llength $loads] && [lsearch -not $values {[01]}] < 0} {
                 incr constant
+                set source [constant_source [lindex $loads 0]]
+                if {$source ni $sources} {
+                    lappend sources $source
+                }
                 continue
             }
             # Scan data into SI alone is false in the func mode
@@ -440,6 +525,7 @@ foreach instance $instances {
                     set pin_timed 1
                     if {$slack($side) eq "" || $value < $slack($side)} {
                         set slack($side) $value
+                        set slack_load($side) $load
                     }
                     if {![dict exists $worst $instance $side] || $value < [lindex [dict get $worst $instance $side] 0]} {
                         dict set worst $instance $side [list $value $load $group]
@@ -448,17 +534,24 @@ foreach instance $instances {
             }
             if {$pin_timed} {
                 incr timed
+            } elseif {[llength $loads]} {
+                lappend untimed "[get_full_name $pin] (no timed path)"
             } else {
-                lappend untimed [get_full_name $pin]
+                lappend untimed "[get_full_name $pin] (no load)"
             }
         }
 
+        # Why a group has no slack, for the hand-off table
+        set reason ""
         if {$constant == $bits} {
             set state constant
+            set reason "[join $sources {, }]"
         } elseif {$scan == $bits} {
             set state false
+            set reason "reaches SI pins alone (make check-scan-paths), false path of the func constraints"
         } elseif {!$timed} {
             set state "no path"
+            set reason "no timed path crosses the boundary"
             lappend findings "$instance $group: no timed path crosses the boundary"
         } else {
             set state ""
@@ -468,8 +561,34 @@ foreach instance $instances {
                 }
             }
         }
+        set arrivals {}
+        set held {}
+        foreach side {setup hold} {
+            if {$slack_load($side) eq ""} {
+                lappend arrivals - -
+                continue
+            }
+            lassign [path_arrivals $slack_load($side) $side] launch capture scan_held
+            lappend arrivals $launch $capture
+            if {$scan_held} {
+                lappend held $side
+            }
+        }
+        set notes {}
+        if {$state eq "" && $constant} {
+            lappend notes "$constant bits constant ([join $sources {, }])"
+        }
+        if {$state eq "" && $scan} {
+            lappend notes "$scan bits into SI alone, false in func"
+        }
+        if {[llength $held]} {
+            lappend notes "worst [join $held " and "] path ends at D with SE=1"
+        }
+        if {$state eq ""} {
+            set reason [join $notes ", "]
+        }
         lappend table [list $instance $group [string map {input in output out} $direction] \
-            $bits $timed $slack(setup) $slack(hold) $state $untimed]
+            $bits $timed $slack(setup) $slack(hold) $state $untimed $arrivals $reason]
     }
 }
 
@@ -483,18 +602,36 @@ if {$parasitics eq "spef" && $unannotated + $partial > 0} {
 
 set result [expr {[llength $findings] ? "fail, [llength $findings] findings" : "pass"}]
 
+# The hand-off table is made from these files. A row carries the slacks, the
+# launch and capture arrivals of the setup and the hold path, and a note.
+proc row_note {state reason untimed} {
+    set note [expr {$state eq "" ? "" : "$state: $reason"}]
+    if {$state eq "" && $reason ne ""} {
+        set note $reason
+    }
+    if {[llength $untimed]} {
+        set text "untimed [join [lrange $untimed 0 3] {, }][expr {[llength $untimed] > 4 ? ", ..." : ""}]"
+        set note [expr {$note eq "" ? $text : "$note, $text"}]
+    }
+    return $note
+}
+
 set data [open $out/flat_timing_$run_name.data w]
 puts $data [join [list run $corner $mode \
-    [expr {$parasitics eq "spef" ? "SPEF" : "no SPEF"}] $clocks $result] "\t"]
+    [expr {$parasitics eq "spef" ? "SPEF" : "no SPEF"}] $clocks $result \
+    $part_netlist $top_netlist \
+    [expr {$parasitics eq "spef" ? $part_spef : "none"}] [expr {$parasitics eq "spef" ? $top_spef : "none"}] \
+    $annotation $sdc] "\t"]
 foreach row $table {
-    lassign $row instance group direction bits timed setup hold state
+    lassign $row instance group direction bits timed setup hold state untimed arrivals reason
     set setup [slack_text $setup]
     set hold  [slack_text $hold]
     if {$state ne ""} {
         set setup $state
         set hold  $state
     }
-    puts $data [join [list $instance $group $direction $setup $hold] "\t"]
+    puts $data [join [list $instance $group $direction $setup $hold $bits $timed {*}$arrivals \
+        [row_note $state $reason $untimed]] "\t"]
 }
 close $data
 
@@ -513,17 +650,16 @@ if {$parasitics eq "spef"} {
 puts $report [format "%-12s %s" "Constraints" $sdc]
 puts $report [format "%-12s %s" "Clocks" [expr {$clocks eq "ideal" ? "ideal, before the clock tree" : "propagated"}]]
 puts $report ""
-puts $report "Worst slack in ps of the paths through each port group"
+puts $report "Worst slack in ps of the paths through each port group, with the clock arrival in ps"
+puts $report "at the launch and capture registers of that path"
 puts $report ""
-puts $report [format "%-9s %-15s %-4s %5s %6s %9s %9s  %s" instance "port group" dir bits timed setup hold note]
+puts $report [format "%-9s %-15s %-4s %5s %6s %9s %8s %8s %9s %8s %8s  %s" \
+    instance "port group" dir bits timed setup launch capture hold launch capture note]
 foreach row $table {
-    lassign $row instance group direction bits timed setup hold state untimed
-    set note $state
-    if {$state eq "" && [llength $untimed]} {
-        set note "untimed: [join [lrange $untimed 0 3] {, }][expr {[llength $untimed] > 4 ? ", ..." : ""}]"
-    }
-    puts $report [format "%-9s %-15s %-4s %5d %6d %9s %9s  %s" \
-        $instance $group $direction $bits $timed [slack_text $setup] [slack_text $hold] $note]
+    lassign $row instance group direction bits timed setup hold state untimed arrivals reason
+    puts $report [format "%-9s %-15s %-4s %5d %6d %9s %8s %8s %9s %8s %8s  %s" \
+        $instance $group $direction $bits $timed [slack_text $setup] {*}[lrange $arrivals 0 1] \
+        [slack_text $hold] {*}[lrange $arrivals 2 3] [row_note $state $reason $untimed]]
 }
 
 set paths [open $out/flat_timing_${run_name}_paths.txt w]

@@ -43,7 +43,7 @@ sta_env = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=$(STA_OUT) FLAT_THREADS=$(STA
           FLAT_PART_SPEF=$(call sta_spef,nfhd_part,$(1)) FLAT_TOP_SPEF=$(call sta_spef,nfhd_top,$(1)) \
           FLAT_PARASITICS=$(STA_PARASITICS) FLAT_CLOCKS=$(STA_CLOCKS)
 
-.PHONY: flat-timing boundary-skew flat-timing-selftest sta-placed
+.PHONY: flat-timing flat-handoff boundary-skew flat-timing-selftest sta-placed
 
 # ------------------------------------------------------------------------------
 # Flat timing and boundary skew
@@ -75,6 +75,13 @@ flat-timing: $(foreach run,$(STA_RUNS),$(STA_OUT)/flat_timing_$(run).data)
 	  status=$$?; cat $(STA_OUT)/flat_timing_summary.txt; exit $$status
 
 boundary-skew: $(foreach run,$(STA_RUNS),$(STA_OUT)/boundary_skew_$(run).txt)
+
+# Boundary table of the four runs, named after the layouts that were timed
+FLAT_LAYOUT  ?= $(STA_SIGNOFF)
+FLAT_HANDOFF ?= $(STA_OUT)/flat_handoff.txt
+
+flat-handoff: $(foreach run,$(STA_RUNS),$(STA_OUT)/flat_timing_$(run).data)
+	python3 scripts/flat_handoff.py --data $(STA_OUT) --layout "$(FLAT_LAYOUT)" --out $(FLAT_HANDOFF)
 
 # ------------------------------------------------------------------------------
 # Placed databases as flat timing inputs
