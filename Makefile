@@ -426,4 +426,5 @@ endif
 
 include scripts/checks.mk scripts/scan.mk
 include scripts/sta.mk
+include scripts/handoff.mk
 include scripts/verif.mk
