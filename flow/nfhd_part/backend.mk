@@ -22,6 +22,8 @@ export CTS_SRAM_BUFFER        = BUFx12_ASAP7_75t_R
 export CTS_DELAY_BUFFER       = BUFx4_ASAP7_75t_R
 export CTS_ALIGN_TOLERANCE    = 10
 export CTS_ALIGN_STEPS        = 40
+# Lead in ps of the SRAM clocks on the free registers' median at SS
+export CTS_SRAM_LEAD          = 140
 export HOLD_SLACK_MARGIN      = 15
 
 # ------------------------------------------------------------------------------

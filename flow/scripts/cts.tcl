@@ -128,7 +128,12 @@ dict for {port count} $ports {
 }
 
 # SRAM clock pins onto the leaf net whose buffer is nearest
-foreach entry $sram_clocks {
+# With CTS_SRAM_LEAD set they take an early branch of their own instead (below).
+set leaf_srams $sram_clocks
+if {[info exists ::env(CTS_SRAM_LEAD)]} {
+  set leaf_srams {}
+}
+foreach entry $leaf_srams {
   lassign $entry inst port
   set pin [$inst findITerm clk]
   set box [$pin getBBox]
@@ -161,6 +166,97 @@ foreach entry $sram_clocks {
   insert_buffer -buffer_cell $::env(CTS_SRAM_BUFFER) -load_pins [list [$inst getName]/clk] \
     -location [list [expr {[$box xMin] / 1000.0 - 3.0}] [expr {($pin_y) / 1000.0}]] \
     -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name
+}
+
+# Place of the scan register nearest a point, a legal site for a buffer
+proc nearest_register {x y} {
+  set best ""
+  set best_distance 1e12
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set location [$inst getLocation]
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$distance < $best_distance} {
+      set best $location
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Early SRAM branch
+# An SRAM's hold time (50 ps) is the same at every corner and exceeds the
+# clock-to-output of the registers that feed it, so its clock must lead
+# theirs. Its own clock-to-output (218 ps) leaves the read path room to give
+# up that lead. Each clock pin takes a buffer beside the macro, fed from the
+# clock port through a buffer at the register nearest the port and one at the
+# register nearest the pins. The branch is timed once the gated branches are
+# aligned (below).
+set sram_branches {}
+if {[info exists ::env(CTS_SRAM_LEAD)]} {
+  foreach port [lsort -unique [lmap entry $sram_clocks {lindex $entry 1}]] {
+    set root [[$block findBTerm $port] getNet]
+    set buffer_inputs {}
+    set buffers {}
+    set sram_pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry $sram_clocks {
+      lassign $entry inst entry_port
+      if {$entry_port ne $port} {
+        continue
+      }
+      set iterm [$inst findITerm clk]
+      $iterm connect $root
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set box [$inst getBBox]
+      set edges [list [expr {$x - [$box xMin]}] W [expr {[$box xMax] - $x}] E \
+                      [expr {$y - [$box yMin]}] S [expr {[$box yMax] - $y}] N]
+      switch [lindex [lsort -stride 2 -integer -index 0 $edges] 1] {
+        W {set x [expr {[$box xMin] - 2000}]}
+        E {set x [expr {[$box xMax] + 2000}]}
+        S {set y [expr {[$box yMin] - 2000}]}
+        N {set y [expr {[$box yMax] + 2000}]}
+      }
+      set name clkbuf_sram_[string map {/ _} [$inst getName]]
+      insert_buffer -buffer_cell $::env(CTS_SRAM_BUFFER) -load_pins [list [$inst getName]/clk] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name net_$name
+      set buffer [[net_driver [$iterm getNet]] getInst]
+      lappend buffer_inputs [$buffer getName]/A
+      lappend buffers $buffer
+      lappend sram_pins [get_pins [$inst getName]/clk]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set center_x [expr {$sum_x / [llength $sram_pins]}]
+    set center_y [expr {$sum_y / [llength $sram_pins]}]
+
+    lassign [nearest_register $center_x $center_y] x y
+    set name clkbuf_sram_$port
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $buffer_inputs \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name net_$name
+    set branch [[net_driver [[[lindex $buffers 0] findITerm A] getNet]] getInst]
+    puts [format "cts: %s: %d SRAM clock pins on a branch buffer at (%.1f, %.1f)" $port \
+      [llength $sram_pins] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+
+    # A second buffer at the register nearest the port drives the branch, so
+    # that the port's own net stays short and the register tree keeps its
+    # insertion delay.
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [nearest_register $port_x $port_y] x y
+    set name clkbuf_sram_${port}_root
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins [list [$branch getName]/A] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name net_$name
+    set branch [[net_driver [[$branch findITerm A] getNet]] getInst]
+    lappend sram_branches $port [get_pins [$branch getName]/A] $sram_pins
+    puts [format "cts: %s: SRAM branch driven from (%.1f, %.1f)" $port [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
 }
 
 # Clock gate ahead of a register
@@ -340,6 +436,37 @@ dict for {gate pins} $branches {
     $mean $target $step]
 }
 puts "cts: $delayed delay buffers ahead of clock gates"
+
+# Early SRAM branches against the free tree
+# Delay buffers ahead of each branch bring the SRAM clock pins' mean arrival
+# at the slow corner to the free registers' median less CTS_SRAM_LEAD.
+set count 0
+foreach {port branch_input sram_pins} $sram_branches {
+  set target [expr {[dict get $medians $port] - $::env(CTS_SRAM_LEAD)}]
+  set loads [list $branch_input]
+  for {set step 0} {$step <= $::env(CTS_ALIGN_STEPS)} {incr step} {
+    estimate_parasitics -placement
+    set arrival [mean_arrival $sram_pins]
+    puts [format "cts: %s: SRAM clocks at %.1f ps, target %.1f ps" $port $arrival $target]
+    if {$target - $arrival <= $::env(CTS_ALIGN_TOLERANCE)} {
+      break
+    }
+    if {$step == $::env(CTS_ALIGN_STEPS)} {
+      error "cts: $port: SRAM clocks not at their target after $step delay buffers"
+    }
+    set loads [list [delay_ahead $loads clkdly_sram_${port}_$count]]
+    incr count
+  }
+  if {$arrival - $target > $::env(CTS_ALIGN_TOLERANCE)} {
+    error [format "cts: %s: SRAM clocks at %.1f ps, later than their target of %.1f ps" $port $arrival $target]
+  }
+  foreach pin $sram_pins {
+    puts [format "cts:   %-36s %6.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+}
+if {[llength $sram_branches]} {
+  puts "cts: $count delay buffers ahead of the SRAM branches"
+}
 
 # Constraints with the built tree
 # The port budgets count from the mean clock arrival, so the SDC is read
