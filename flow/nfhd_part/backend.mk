@@ -22,8 +22,10 @@ export CTS_SRAM_BUFFER        = BUFx12_ASAP7_75t_R
 export CTS_DELAY_BUFFER       = BUFx4_ASAP7_75t_R
 export CTS_ALIGN_TOLERANCE    = 10
 export CTS_ALIGN_STEPS        = 40
-# Lead in ps of the SRAM clocks on the free registers' median at SS
-export CTS_SRAM_LEAD          = 140
+# Lead in ps of the SRAM clocks on the free registers' median at SS. Bank
+# input hold at FF needs at least 118 ps and the read path's hold at SS at
+# most 169; the branch without delay buffers gives about 130.
+export CTS_SRAM_LEAD          = 130
 export HOLD_SLACK_MARGIN      = 15
 
 # ------------------------------------------------------------------------------
