@@ -38,6 +38,8 @@ TR1  nfhd_top   6_final (RCX)  -338.9    -10.8     -398  0         0    \-      
 TS1  nfhd_top   sign-off       -174.2    -7.41     -398  \-        245  44,205  7,790
 F2   flat       6_final both   -37.0     \-        -322  \-        \-   \-      \-
 P5   nfhd_part  3_place        +19.2     0.0       \-    \-        \-   35,140  \-
+P6   nfhd_part  3_place        +24.4     0.0       \-    \-        \-   34,113  \-
+P7   nfhd_part  3_place        +35.3     0.0       \-    \-        \-   33,497  \-
 C3   nfhd_part  4_cts          -24.6     -3.52     +6.0  \-        \-   \-      \-
 ===  =========  =============  ========  ========  ====  ========  ===  ======  ========
 
@@ -64,6 +66,8 @@ The records of these runs are:
 - ``eco_part.rst``: run E1, an ECO of the routed partition, not taken into fill.
 - ``signoff_top.rst``: run TS1, the top's full sign-off run.
 - ``next_part.rst``: runs P5 and C3, the partition's next pass (in global routing at this landing).
+- ``second_pass.rst``: run P6 (the header match changed, at placement), the grid trials on run S1's layout, and
+  run P7, the second pass's partition.
 - ``flat_timing.rst`` also holds run F2, both levels routed and extracted, with its tables in ``flat/f2/``.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
