@@ -126,6 +126,16 @@ if {!$found} {
     stop "no boundary path joins two clocked registers"
 }
 
+# Limit on each instance's difference
+# The partition's port budgets count from its mean clock arrival and the top's
+# from its own, so the two may differ by the port registers' window of 5% of
+# the period at most. The period comes in the libraries' unit (ps in ASAP7).
+set period [get_property [get_clocks clk] period]
+if {$period < 100.0} {
+    set period [expr {$period * 1000.0}]
+}
+set limit [expr {0.05 * $period}]
+
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
@@ -164,14 +174,27 @@ puts $report ""
 puts $report "Mean arrival at the boundary registers of each instance"
 puts $report ""
 puts $report [format "%-9s %10s %10s %10s" instance top partition difference]
+set apart {}
 foreach instance $instances {
     set top_mean  [mean [dict get $overall $instance,top]]
     set part_mean [mean [dict get $overall $instance,part]]
     set difference -
     if {$top_mean ne "-" && $part_mean ne "-"} {
         set difference [format %.1f [expr {$part_mean - $top_mean}]]
+        if {abs($difference) > $limit} {
+            lappend apart "$instance $difference ps"
+        }
+    } else {
+        lappend apart "$instance has no clocked boundary register on one side"
     }
     puts $report [format "%-9s %10s %10s %10s" $instance $top_mean $part_mean $difference]
+}
+puts $report ""
+puts $report [format "Limit %.2f ps, 5%% of the %.1f ps period of clk, on each instance's difference" $limit $period]
+if {[llength $apart]} {
+    puts $report "FAIL: [join $apart {, }]"
+} else {
+    puts $report "PASS"
 }
 
 set memory 0
@@ -184,4 +207,8 @@ puts $report "Run time [expr {[clock seconds] - $started}] s, peak memory [forma
 close $report
 
 puts "boundary skew: $corner $mode, [expr {$clocks eq "ideal" ? "ideal clocks, " : ""}]table in $out/boundary_skew_$run_name.txt"
+if {[llength $apart] && $clocks ne "ideal"} {
+    puts "boundary skew: [join $apart {, }] against [format %.2f $limit] ps"
+    exit 1
+}
 exit 0

@@ -17,18 +17,30 @@ export MIN_CLOCK_LAYER        = M4
 export CTS_ROOT_BUFFER        = BUFx12_ASAP7_75t_R
 export CTS_BUFFERS            = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 # Buffer of each SRAM's clock pin, delay buffer of the alignment chains, and
-# the tolerance in ps and longest chain of the alignment
+# the tolerance in ps and longest chain of the alignment. The tolerance is
+# half the delay buffer's 32 ps at SS, so that a chain cannot swing from one
+# side of the blocks' arrival to the other.
 export CTS_SRAM_BUFFER        = BUFx12_ASAP7_75t_R
 export CTS_DELAY_BUFFER       = BUFx4_ASAP7_75t_R
-export CTS_ALIGN_TOLERANCE    = 10
+export CTS_ALIGN_TOLERANCE    = 16
 export CTS_ALIGN_STEPS        = 40
-export HOLD_SLACK_MARGIN      = 10
+# Clock-pin slew target at SS on estimated wires (sign-off limit 60 ps), and
+# the spread in ps allowed between leaves of port registers (window 44.45 ps)
+export CTS_CLOCK_SLEW         = 45
+export CTS_PORT_TOLERANCE     = 30
+export HOLD_SLACK_MARGIN      = 15
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 export ROUTING_ADJUSTMENT     = 0.3
+# Slew margin of the repair on global-route parasitics, in percent. With 10%
+# the first pass ended 7 data pins up to 9% over the 320 ps limit after
+# detailed routing and extraction.
+export REPAIR_SLEW_MARGIN     = 25
+# Repair after the tree keeps the clock buffers as the tree stage aligned them
+export KEEP_CLOCK_BUFFERS     = 1
 export FILL_CELLS             = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                                   DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                                   DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

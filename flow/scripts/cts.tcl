@@ -8,6 +8,27 @@ load_design $::env(STAGE_INPUT)
 set block [ord::get_db_block]
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Hardened blocks' abstracts
+# The database keeps the abstract that the floorplan read, which may be a
+# block's early one. Each instance takes the master of the abstract that this
+# stage's views name, so that routing and sign-off see the same obstructions.
+# The copy gives that abstract a library name of its own.
+if {[info exists ::env(BLOCK_VIEWS)]} {
+  foreach view $::env(BLOCK_VIEWS) {
+    set name [file tail $view]
+    set copy $flow_dir/${name}_tree.lef
+    file copy -force ${view}.lef $copy
+    read_lef -library $copy
+    set master [[[ord::get_db] findLib ${name}_tree] findMaster $name]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $name && ![$inst swapMaster $master]} {
+        error "cts: [$inst getName] cannot take the abstract of ${view}.lef"
+      }
+    }
+    puts "cts: instances of $name on the abstract of ${view}.lef"
+  }
+}
+
 # Clock port behind a net
 # Follows the net's driver back through buffers and inverters; a clock gate
 # on the way gives an empty result.
@@ -224,24 +245,82 @@ foreach leaf $leaves {
 }
 
 # Blocks' clock feeds
-# Each block clock pin gets a buffer just outside the block, driven from the
-# clock port's net. The block's registers are then clocked at the pin's
-# arrival plus the insertion that its view gives; a chain of delay buffers
-# ahead of the register tree, or ahead of the feeds, brings the two together.
+# Each block clock pin gets a buffer just outside the block. The feeds hang on
+# a tree of their own, one buffer at the centre of each column of pins and one
+# at the centre of the columns, so that every block pin sees the same arrival.
+# The blocks' registers are then clocked at the pins' arrival plus the
+# insertion that the view gives; a chain of delay buffers ahead of the register
+# tree, or ahead of the feed tree, brings the two together.
 if {[llength $block_clocks]} {
+  # The view's clock tree arcs span the block's earliest and latest register.
+  # Their midpoint is the mean arrival that the block's port budgets count
+  # from, and the block's sign-off holds its port registers within 5% of it.
   set view [lindex $::env(BLOCK_VIEWS) 0]
   set file [open ${view}_slow.lib]
   set text [read $file]
   close $file
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text - insertion]} {
-    error "cts: no max_clock_tree_path in ${view}_slow.lib"
+  foreach arc {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $arc]
+    if {![regexp $pattern $text - tree_path($arc)]} {
+      error "cts: no ${arc}_clock_tree_path in ${view}_slow.lib"
+    }
   }
-  puts [format "cts: block insertion %.1f ps at SS from %s" $insertion ${view}_slow.lib]
+  set insertion [expr {($tree_path(min) + $tree_path(max)) / 2.0}]
+  puts [format "cts: block insertion %.1f ps at SS (tree paths %.1f to %.1f) from %s" $insertion \
+    $tree_path(min) $tree_path(max) ${view}_slow.lib]
+
+  # Clock pins over the slew target
+  # Estimated wires are shorter than routed ones, so the target lies below the
+  # sign-off limit. The driver of a slow net is sized up first; pins that are
+  # still slow then get a buffer of their own at their centre, since the
+  # slew of a long leaf wire does not yield to drive strength.
+  set larger [dict create BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+                          BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R]
+  set isolated 0
+  foreach pass {size isolate} {
+    estimate_parasitics -placement
+    set slow_pins [dict create]
+    foreach pin [all_registers -clock_pins] {
+      if {[get_property $pin slew_max_rise] > $::env(CTS_CLOCK_SLEW)} {
+        dict lappend slow_pins [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+      }
+    }
+    puts "cts: $pass: [dict size $slow_pins] clock nets over $::env(CTS_CLOCK_SLEW) ps"
+    dict for {name pins} $slow_pins {
+      set driver [net_driver [$block findNet $name]]
+      if {$driver eq ""} {
+        continue
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {$pass eq "size"} {
+        if {[dict exists $larger $master]} {
+          set driver_pin [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+          replace_cell [$driver_pin instance] [dict get $larger $master]
+          puts "cts: [[$driver getInst] getName] sized up to [dict get $larger $master] for [llength $pins] clock pins"
+        }
+        continue
+      }
+      set xs [lmap pin $pins {lindex [[[sta::sta_to_db_pin $pin] getInst] getLocation] 0}]
+      set ys [lmap pin $pins {lindex [[[sta::sta_to_db_pin $pin] getInst] getLocation] 1}]
+      set name clkbuf_near_$isolated
+      insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) end] -load_pins [lmap pin $pins {get_full_name $pin}] \
+        -location [list [expr {[tcl::mathop::+ {*}$xs] / 1000.0 / [llength $xs]}] \
+                        [expr {[tcl::mathop::+ {*}$ys] / 1000.0 / [llength $ys]}]] \
+        -buffer_name $name -net_name net_$name
+      puts "cts: [llength $pins] clock pins of $name on a buffer of their own"
+      incr isolated
+    }
+  }
+
   set count 0
+  set feed_buffer $::env(CTS_ROOT_BUFFER)
   foreach port [lsort -unique [lmap entry $block_clocks {lindex $entry 2}]] {
     set root [[$block findBTerm $port] getNet]
     set tree_loads [lmap iterm [$root getITerms] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+
+    # Feed buffer beside each block pin
     set feeds {}
+    set columns [dict create]
     foreach entry $block_clocks {
       lassign $entry inst iterm entry_port
       if {$entry_port ne $port} {
@@ -262,13 +341,52 @@ if {[llength $block_clocks]} {
         N {set y [expr {[$box yMax] + 2000}]}
       }
       set name clkbuf_block_[$inst getName]
-      insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) \
+      insert_buffer -buffer_cell $feed_buffer \
         -load_pins [list [$inst getName]/[[$iterm getMTerm] getName]] \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name net_$name
-      lappend feeds [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set load [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      lappend feeds $load
+      dict lappend columns [expr {round($x / 20000.0)}] [list [driver_input $load] $x $y]
     }
-    set feed_inputs [lmap pin $feeds {driver_input $pin}]
 
+    # Column buffers, then one at the centre of the columns
+    set column_inputs {}
+    set centre_x 0.0
+    set centre_y 0.0
+    dict for {column members} $columns {
+      set xs [lmap member $members {lindex $member 1}]
+      set ys [lmap member $members {lindex $member 2}]
+      set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+      set name clkbuf_feed_${port}_$column
+      insert_buffer -buffer_cell $feed_buffer -load_pins [lmap member $members {get_full_name [lindex $member 0]}] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name net_$name
+      lappend column_inputs [driver_input [lindex $members 0 0]]
+      set centre_x [expr {$centre_x + $x / [dict size $columns]}]
+      set centre_y [expr {$centre_y + $y / [dict size $columns]}]
+    }
+    set name clkbuf_feed_${port}
+    insert_buffer -buffer_cell $feed_buffer -load_pins [lmap pin $column_inputs {get_full_name $pin}] \
+      -location [list [expr {$centre_x / 1000.0}] [expr {$centre_y / 1000.0}]] -buffer_name $name -net_name net_$name
+    set feed_inputs [list [driver_input [lindex $column_inputs 0]]]
+
+    # Root buffer beside the port
+    # The port's driving cell would otherwise carry the wires to the register
+    # tree and to the feed tree.
+    set box [[$block findBTerm $port] getBBox]
+    set name clkbuf_root_${port}
+    insert_buffer -buffer_cell $feed_buffer \
+      -load_pins [lmap pin [concat $tree_loads $feed_inputs] {get_full_name $pin}] \
+      -location [list [expr {[$box xMax] / 1000.0 + 3.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
+      -buffer_name $name -net_name net_$name
+
+    # Arrivals without derates
+    # The block's insertion lies midway between its early and late arrivals,
+    # as do the port budgets' mean arrivals on both sides, and with both
+    # corners loaded the early arrival is the fast corner's. The registers and
+    # the feeds are therefore compared at nominal delays; the constraints are
+    # read again once the blocks are aligned.
+    unset_timing_derate
     set registers [dict get $free_registers $port]
     for {set step 0} {$step <= $::env(CTS_ALIGN_STEPS)} {incr step} {
       estimate_parasitics -placement
@@ -290,8 +408,13 @@ if {[llength $block_clocks]} {
       }
       incr count
     }
+    foreach pin $feeds {
+      puts [format "cts: %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
   }
   puts "cts: $count delay buffers between the blocks and the register tree"
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
 }
 
 # Gated branches against the free tree
@@ -341,6 +464,106 @@ dict for {gate pins} $branches {
 }
 puts "cts: $delayed delay buffers ahead of clock gates"
 
+# Port registers of a level with blocks
+# Registers on the paths of the data ports, by the leaf buffer or clock gate
+# that drives them. A leaf whose port registers are early against the latest
+# leaf of their clock gets delay buffers ahead of it, since sign-off holds the
+# port registers of a clock within 5% of the period of their mean.
+if {[llength $block_clocks]} {
+  set skipped [concat $clock_ports rst_n mac_rst_n scan_en test_mode]
+  set port_pins {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $skipped && ![string match scan_in* [get_full_name $port]]} {
+      lappend port_pins {*}[get_fanout -from $port -endpoints_only -flat]
+    }
+  }
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend port_pins {*}[get_fanin -to $port -startpoints_only -flat]
+    }
+  }
+  set port_groups [dict create]
+  foreach pin $port_pins {
+    if {[get_property $pin direction] eq "output" || ![$pin is_leaf]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [get_pins [$inst getName]/CLK]
+    set clocks [get_property $clock_pin clocks]
+    if {![llength $clocks]} {
+      continue
+    }
+    set driver [net_driver [[$inst findITerm CLK] getNet]]
+    set key [list [get_full_name [lindex $clocks 0]] [[$driver getInst] getName]]
+    if {![dict exists $port_groups $key] || $clock_pin ni [dict get $port_groups $key]} {
+      dict lappend port_groups $key $clock_pin
+    }
+  }
+  set loads [dict create]
+  dict for {key pins} $port_groups {
+    set driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    set driver [[net_driver $driver] getInst]
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    dict set loads $key [list [get_pins [$driver getName]/$input]]
+  }
+  # The latest leaf of each clock sets the target once, so that a leaf that
+  # overshoots by part of a delay buffer does not raise it.
+  set delayed 0
+  set latest [dict create]
+  for {set step 0} {$step <= 4} {incr step} {
+    estimate_parasitics -placement
+    set early {}
+    set means [dict create]
+    dict for {key pins} $port_groups {
+      dict set means $key [mean_arrival $pins]
+    }
+    if {$step == 0} {
+      dict for {key mean} $means {
+        set clock [lindex $key 0]
+        if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} {
+          dict set latest $clock $mean
+        }
+      }
+    }
+    dict for {key mean} $means {
+      if {[dict get $latest [lindex $key 0]] - $mean > $::env(CTS_PORT_TOLERANCE)} {
+        lappend early $key
+      }
+    }
+    dict for {clock target} $latest {
+      set values {}
+      dict for {key mean} $means {
+        if {[lindex $key 0] eq $clock} {
+          lappend values $mean
+        }
+      }
+      puts [format "cts: %s: %d leaves of port registers from %.1f to %.1f ps, target %.1f, %d early" $clock \
+        [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target \
+        [llength [lsearch -all -index 0 $early $clock]]]
+    }
+    if {![llength $early] || $step == 4} {
+      break
+    }
+    foreach key $early {
+      dict set loads $key [list [delay_ahead [dict get $loads $key] clkdly_port_$delayed]]
+      incr delayed
+    }
+  }
+  puts "cts: $delayed delay buffers ahead of port register leaves"
+
+  # Clock buffers stay as built through repair
+  # Setup repair would otherwise swap the delay chains and tree buffers to
+  # faster cells (run TC2) and undo the alignment above.
+  foreach inst [$block getInsts] {
+    if {[regexp {^(clkbuf|clkdly|clkload|delaybuf)} [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # Constraints with the built tree
 # The port budgets count from the mean clock arrival, so the SDC is read
 # again once the tree exists.
@@ -358,6 +581,16 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 # Shift paths from QN to the next SI need hold buffers too.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Clock buffers free again, since global_connect skips an instance that is
+# marked do-not-touch and would leave its supply pins open
+if {[llength $block_clocks]} {
+  foreach inst [$block getInsts] {
+    if {[regexp {^(clkbuf|clkdly|clkload|delaybuf)} [$inst getName]]} {
+      $inst setDoNotTouch 0
+    }
+  }
+}
 detailed_placement
 check_placement -verbose
 global_connect
