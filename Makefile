@@ -30,6 +30,7 @@ help:
 	@echo "STAGE        one of: $(FLOW_STAGES)"
 	@echo "model        Murphi models of the scoreboard"
 	@echo "ci           the test command"
+	@echo "views        hand-off views of both levels in build/views"
 	@echo "signoff      both levels to GDS, sign-off runs and the own checks (hours)"
 
 # ------------------------------------------------------------------------------
@@ -157,7 +158,7 @@ SIGNOFF_STEPS = signoff-part signoff-top scan-flush-part scan-flush-top check-fo
                 check-physical check-scan-paths check-fsm check-ir check-bumps flat-timing boundary-skew
 
 signoff:
-	$(MAKE) --no-print-directory part-gds part-abstract top-gds
+	$(MAKE) --no-print-directory part-gds part-abstract top-gds views
 	@rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT)
 	-@$(MAKE) --no-print-directory -k $(addprefix step-,$(SIGNOFF_STEPS))
 	@passed=0; open=0; failed=0; \
@@ -428,3 +429,4 @@ include scripts/checks.mk scripts/scan.mk
 include scripts/sta.mk
 include scripts/handoff.mk
 include scripts/verif.mk
+include scripts/views.mk
