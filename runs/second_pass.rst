@@ -122,3 +122,34 @@ whose M7 pad had no enclosure for V7 (TS1: 206 and 39 markers). The top now has 
 partitions' 10.8 um pitch, joined to M6 with a 0.078 um cut pitch and to M8. On a GDS of the top's grid alone the
 platform's deck gave 380 M6.W.2 markers with the old grid and none with the new; the 39 V7.M7.EN.1 markers of TS1
 did not appear on the grid alone, so their fix is confirmed only by the next sign-off run.
+
+Partition run P7
+================
+
+The partition was synthesized, placed and built to its tree from the merged RTL of the round above (commit
+584331a and the tree settings after it), in the build folder of the second pass, at eight threads.
+
+Placement (run P7) gave +35.3 ps in the ``func`` mode at SS with ideal clocks and the 20 ps setup margin, on
+33,497 logic cells at 56.5% utilization. The worst path runs from the slot keys into the new cover registers of
+the scoreboard (``slot_tile_q`` to ``first_covered_old``).
+
+The tree (run C4) gives the bank SRAMs their early branch: the eight clock pins arrive from 252.1 to 275.6 ps at SS
+against the free registers' median of 393.6 ps, a lead of 130 ps. The first attempt at a 140 ps lead stopped the
+stage, since the branch without delay buffers arrives at 263.7 ps and the stage does not accept a branch later
+than its target, so the lead was set to what the branch gives; it lies inside the window of 118 to 169 ps in which
+the bank inputs' hold at FF and the read path's hold at SS both keep 15 ps. Every gated branch lay within the
+10 ps tolerance and took no delay buffer. The stage's figures, before and after, are listed below.
+
+=====================================  ===========  ===========
+Figure                                 Run C3       Run C4
+=====================================  ===========  ===========
+Hold endpoints before hold repair      2,775        2,192
+Hold buffers                           4,034        2,831
+Hold WNS, flow constraints             +6.0 ps      +14.7 ps
+Setup WNS, func mode, SS and FF        -24.6 ps     +19.9 ps
+Setup TNS                              -3.52 ns     0
+Cell area                              \-           10,777 um2 (59%)
+=====================================  ===========  ===========
+
+The header match no longer limits the partition. Most remaining hold buffers sit on the scan paths from one
+flop's QN to the next flop's SI, whose shift-mode hold the flow repairs with the same margin.
