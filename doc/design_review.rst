@@ -136,7 +136,8 @@ listed with what was seen and what has been done since.
      - An entry is freed when its section's last group passes the group stage, and every section has at least three
        groups, so at most two entries are ever valid. Entries 2 to 23 of the 24 are never allocated, and their
        clock-gate mutants survive: the keep bit of entry 20 and the gate enable of entry 9 in the partition, and the
-       gates of entries 10 and 13 at the top. They cost about 4,000 cells.
+       gates of entries 10 and 13 at the top. So do the new header's compares against entries 6 (tile, partition
+       survivor 1) and 17 (stream and symbol, partition survivor 9). They cost about 4,000 cells.
      - low
      - Open. The plan's range for ``SB_ENTRIES`` is 24 to 48, so a smaller count needs a change of the plan.
      - an instrumented copy of the RTL over all twelve bench runs (not committed); mutant checks of ``nfhd_part``
@@ -245,6 +246,29 @@ listed with what was seen and what has been done since.
        ``tests/cases/fsm_recoded.v``. Takes effect with the next synthesis of the top.
      - sign-off run TS1: ``rtl`` (4 registers), ``gatesim`` on the synthesized netlist, ``power`` and ``ir``
        (workload hangs from an all-zero start)
+   * - OW-13
+     - The match of a new header against the second tile of a section still in flight was reached by no run. A
+       copy of the RTL with that match removed for every entry passed test=frames, test=reorder and test=framing,
+       the runs that send repeats while the first copy is in flight.
+     - medium
+     - Closed. Bench run test=reorder now repeats PRBs 16 and 17 right behind a section of PRBs 14 to 17, and
+       PRB 20 right behind a section of PRBs 18 to 20, in one packet. The copy fails it with 24 beats wrong (PRB
+       17 of both active ports carries the repeat's samples).
+     - scratch copies of the RTL (not committed); bench run test=reorder
+   * - OW-14
+     - Three terms of the partition can change no output. The scoreboard's bypass terms serve a header matched in
+       the cycle after another header was accepted. The parser takes no item while ``sec_valid`` or its decode
+       register is set, so a section taken in cycle t raises ``sec_valid`` in t + 2 at the earliest, and after an
+       accept in cycle a the next header is valid in a + 3 at the earliest, whatever the frames hold (VLAN tags,
+       1-PRB sections, back-to-back packets or configuration packets between). Every use of the bypass terms is
+       gated by ``sec_valid`` in that cycle. In the corner turn, ``first_waiting`` is set only together with
+       ``second_valid``, and ``second_valid`` is cleared only while ``first_waiting`` is low, so the read
+       request's ``~first_waiting`` term is implied by its ``~second_valid`` term.
+     - low
+     - Open. No bench can fail on them. Both invariants (no ``sec_valid`` in the cycle after an accept, and
+       ``first_waiting`` implies ``second_valid``) pass k-induction in SymbiYosys with z3 from a reset start.
+     - SymbiYosys proofs on copies of the parser and the corner turn (not committed); mutant check of
+       ``nfhd_part`` (survivors 13, 27 and 20)
 
 Revised entry rule
 ==================

@@ -379,7 +379,9 @@ A section's PRBs lie in at most two tiles. At its header the scoreboard applies 
    counted. When a tile opens, its PRB map is cleared and its deadline timer starts. A waiting header opens
    nothing and is matched again in every cycle, so it becomes late if its tile is released meanwhile.
 3. A PRB already in its tile's map, or in the PRB mask of a section in flight of the same stream and tile, is a
-   duplicate and is dropped. A section with any duplicate PRB counts once in ``duplicate``.
+   duplicate and is dropped. A section is in flight from its header until its last group is written, and its mask
+   counts in both of its tiles, so a repeat of PRB 16 right behind a section of PRBs 14 to 17 is a duplicate. A
+   section with any duplicate PRB counts once in ``duplicate``.
 4. A section with PRBs left takes the lowest free entry until its last group is written or dropped. While no
    entry is free, every header waits and holds the input.
 

@@ -1048,6 +1048,17 @@ def build_reorder():
         source.send(6, absolute, [source.section(6, 0, 16, section_id=0x123),
                                   source.section(6, 16, 16, section_id=0x123)])
         source.tile(absolute, 1, streams=(0, 1, 2, 3, 4, 7))
+
+    # Repeats matched while the first copy's last PRBs are still in flight: PRBs 16 and 17 right
+    # behind a section across the tile edge, PRB 20 right behind its own section
+    for port in ACTIVE:
+        source = streams[port]
+        absolute = symbol + 14
+        source.tile(absolute, 0, streams=range(STREAMS - 1))
+        source.tile(absolute, 1, streams=range(STREAMS - 1))
+        source.send(STREAMS - 1, absolute, [source.section(STREAMS - 1, 0, 14), source.section(STREAMS - 1, 14, 4),
+                                            source.section(STREAMS - 1, 16, 2), source.section(STREAMS - 1, 18, 3),
+                                            source.section(STREAMS - 1, 20, 1), source.section(STREAMS - 1, 21, 11)])
     case.finish()
     case.write()
     return case
