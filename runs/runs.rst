@@ -43,6 +43,8 @@ P6   nfhd_part  3_place        +24.4     0.0       \-      \-        \-   34,113
 P7   nfhd_part  3_place        +35.3     0.0       \-      \-        \-   33,497  \-
 C4   nfhd_part  4_cts          +19.9     0.0       +14.7   \-        \-   \-      \-
 R2   nfhd_part  5_1 (GRT)      +22.3     0.0       +14.9   0         \-   \-      \-
+T4   nfhd_top   3_place        -4.5      -0.023    \-      \-        \-   49,774  \-
+TC3  nfhd_top   4_cts (trial)  -49.9     -0.20     -108    \-        \-   \-      \-
 ===  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run C1 on, slack is with the tree built and propagated clocks, at SS and FF together (hold with ``scan_en``
@@ -69,7 +71,8 @@ The records of these runs are:
 - ``signoff_top.rst``: run TS1, the top's full sign-off run.
 - ``next_part.rst``: runs P5 and C3, the partition's next pass (in global routing at this landing).
 - ``second_pass.rst``: run P6 (the header match changed, at placement), the grid trials on run S1's layout, and
-  run P7, the second pass's partition.
+  run P7, the second pass's partition, with its tree (C4) and global routing (R2), and the top's trial T4 and TC3
+  on the first pass's partition views.
 - ``flat_timing.rst`` also holds run F2, both levels routed and extracted, with its tables in ``flat/f2/``.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and

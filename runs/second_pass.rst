@@ -153,3 +153,26 @@ Cell area                              \-           10,777 um2 (59%)
 
 The header match no longer limits the partition. Most remaining hold buffers sit on the scan paths from one
 flop's QN to the next flop's SI, whose shift-mode hold the flow repairs with the same margin.
+
+Top trial TC3
+=============
+
+The top's new RTL (five capture slots, registered gate enables) was synthesized and laid out through its tree in a
+scratch folder, on the first pass's partition views, to judge the top's tree and the gate enables before the
+partition's views of this pass exist. Synthesis gave 47,740 cells; placement gave -4.5 ps in the ``func`` mode at SS
+with ideal clocks (49,774 logic cells, 83.7% of the core with the partitions and SRAMs counted as placed). The tree
+stage of commit 5f139b6 (block feed to the views' mid insertion, port register leaves aligned) put the four partition
+clock pins at 311.1 to 311.7 ps, the clk port registers' leaves within 711.7 to 732.2 ps, and inserted 6,825 hold
+buffers. Timed with the sign-off constraints on placement parasitics, the database gave the figures below.
+
+==========================  ============  ============
+Mode                        Setup WNS     Hold WNS
+==========================  ============  ============
+func                        -49.9 ps      -108.0 ps
+shift                       +84.9 ps      -25.2 ps
+==========================  ============  ============
+
+The gate enables of OW-7 no longer appear among the worst paths (``record_arm`` -12.6 ps, the sequencer's main gate
+on ``eq_ready`` -20.7 ps, ``scan_out[18]`` -49.9 ps). Hold fails at the write inputs of the alignment SRAMs, whose
+clock arrives after their writers', and setup at the same pins leaves hold repair no room, so the top's SRAMs need
+the early branch that the partition's banks now have.
