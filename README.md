@@ -6,24 +6,35 @@ carrier in eCPRI packets, decompresses block floating point, mu-law or plain 16-
 tiles, turns them in an eight-bank buffer and hands the equalizer each subcarrier of all 32 streams as 16-bit I/Q.
 The partition `nfhd_part` serves one port and is hardened once and placed four times in the top `nfhd_top`.
 
-![Routed partition: the eight bank SRAMs along the north edge, wires on M4 to M7](runs/nfhd_part_route.png)
+![Routed top: four partitions around the strip of FIFOs, alignment SRAMs and sequencer (run TR1)](runs/nfhd_top_route.png)
 
-![Placed top: four partitions around the strip of FIFOs, alignment SRAMs and sequencer](runs/nfhd_top_place.png)
+The design is **not signed off**. The first full pass took both levels to GDS and through a full sign-off run
+each (partition S1b: SIGNOFF OPEN; top TS1: SIGNOFF FAIL in ten classes), and flat timing of both routed levels
+(run F2) led to the one rebudget of the budget history. The second pass changed the RTL once, in one round, for the
+header match, the ready across the partition boundary and the top's gate enables, rebuilt the partition's grid and
+tree, and moved the top onto the routed partition's abstract. Its partition run is recorded in
+`runs/second_pass.rst`; the top's second pass waits for the partition's views. Every figure below names the run
+that made it. Every open item stands in `signoff/pending`, and the weaknesses found so far are listed in the design
+review (`doc/design_review.rst`, section 2). The runs are recorded in `runs/runs.rst`.
 
-![Routed top: the strip between the four partitions, wires on M4 to M7](runs/nfhd_top_route.png)
+RTL freeze: commit 89d1adc. Later RTL changes, each with its reason:
 
-The design is **not signed off**. The first full pass has taken both levels to GDS and through a full sign-off
-run each: the partition (run S1b: SIGNOFF OPEN, every failing item pending: setup -30.8 ps, clock-pin slew and
-IR drop) and the top (run TS1: SIGNOFF FAIL, 19 checks passing, hold unrepaired in this pass, a recoded FIFO state
-register, the early partition LEF, grid via stacks). Flat timing of both routed levels (run F2) led to the
-rebudget in the budget history. The next pass's flow, RTL fix and budgets are committed and its partition run is
-under way; every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
-weaknesses found so far are listed in the design review (`doc/design_review.rst`, section 2). The runs are
-recorded in `runs/runs.rst`.
+| Commit | Change | Reason |
+|---|---|---|
+| 1be7209 | the rx FIFO's reset-less `read_state` keeps its own code | sign-off run TS1: synthesis recoded it with a power-up state that reset does not leave (OW-12) |
+| b99b6e7 | the partition registers `out_ready` at its pin; the alignment buffer captures into five slots and drives its ready from a flop; slot, record and overflow gates open on registers | flat run F2: `beat_ready` -37.0 ps with each side near half the period; sign-off run TS1: -174.2 ps at the slot gate enables (OW-7) |
+| 279f991 | the scoreboard's header compares run a cycle ahead from the parser's fields | sign-off run S1 and tree run C3: the header match -30.8 and -24.6 ps |
+| 295b6de | the map rollback clears each stream's row under a constant base | OW-11: Verilator misread the variable part-select in the netlist that the mutant check simulates |
+| f075ba7 | functions declared automatic | the mutant check's netlist shared one function's static local between a clocked and a combinational call |
 
-RTL freeze: commit 89d1adc. Later RTL changes name their reason (a report, a review finding or a failing test) in
-the commit: 1be7209 keeps the rx FIFO's reset-less `read_state` in its own code, after sign-off run TS1 found
-that synthesis recoded it with a power-up state that reset does not leave (OW-12).
+## Deviations from the requirements
+
+- The reorder depth does not follow the scoreboard's entry count. Entries are freed at a section's last write, so
+  at most two are ever open, and the reorder window is the two tile slots of the corner-turn buffer. `SB_ENTRIES`
+  stays at 24, the bottom of the accepted range; entries 2 to 23 are never allocated and cost about 4,000 cells a
+  partition (OW-1). Keeping entries until tile release was examined and rejected (review findings RR-1 to RR-3).
+- The partition's mutant draw catches 23 of 30 against 85%: no stimulus can reach its seven survivors (OW-1, OW-9,
+  OW-14), and the row stands in `signoff/pending`.
 
 ## Targets and results
 
