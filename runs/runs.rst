@@ -45,6 +45,9 @@ C4   nfhd_part  4_cts          +19.9     0.0       +14.7   \-        \-   \-    
 R2   nfhd_part  5_1 (GRT)      +22.3     0.0       +14.9   0         \-   \-      \-
 T4   nfhd_top   3_place        -4.5      -0.023    \-      \-        \-   49,774  \-
 TC3  nfhd_top   4_cts (trial)  -49.9     -0.20     -108    \-        \-   \-      \-
+R2   nfhd_part  6_final (RCX)  +20.3     0.0       +11.1   \-        0    37,550  5,096
+S2   nfhd_part  sign-off       +20.3     0.0       +11.1   \-        0    37,550  5,096
+S2b  nfhd_part  sign-off       +20.3     0.0       +11.1   \-        0    37,550  5,096
 ===  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run C1 on, slack is with the tree built and propagated clocks, at SS and FF together (hold with ``scan_en``

@@ -176,3 +176,48 @@ The gate enables of OW-7 no longer appear among the worst paths (``record_arm`` 
 on ``eq_ready`` -20.7 ps, ``scan_out[18]`` -49.9 ps). Hold fails at the write inputs of the alignment SRAMs, whose
 clock arrives after their writers', and setup at the same pins leaves hold repair no room, so the top's SRAMs need
 the early branch that the partition's banks now have.
+
+Partition routing R2 and sign-off S2
+====================================
+
+Global routing of run R2 had no overflow (28.6% of the derated resources) and gave +22.3 ps of setup and +14.9 ps
+of hold with global-route parasitics. Detailed routing at ten threads ended with 0 violations after 1 h 25 min
+(13,823 after the first iteration). Fill, extraction, GDS and the views followed; the flow's extracted figures
+were +20.3 ps of setup in the ``func`` mode and +11.1 ps of hold.
+
+The first sign-off run on this layout (S2, ``signoff run signoff/nfhd_part.toml -j 10 --record``) passed every
+check that had failed in S1, so it failed on the pending rows that no longer matched a miss::
+
+    fail pending/setup/func/SS: nothing fails under the pending row nfhd_part:slack:setup/func/SS: remove the row
+    fail pending/slew/func/TT: nothing fails under the pending row nfhd_part:clocks:slew/func/TT: remove the row
+    fail pending/drop/VDD: nothing fails under the pending row nfhd_part:ir:drop/VDD: remove the row
+
+The rows were removed and the same command ran again on the same layout (S2b)::
+
+    PASS  slack        36 of 36 items passed, 169 s
+    PASS  clocks       10 of 10 items passed, 368 s
+    PASS  ir           2 of 2 items passed, 906 s
+    PASS  drc          3 of 3 items passed, 909 s
+    OPEN  mutants      1 of 2 items passed, 1066 s
+    SIGNOFF OPEN nfhd_part (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The sign-off figures of S2b against those of S1 are listed below (SS, TT, FF; hold over both modes).
+
+=========================================  ============================  ============================
+Figure                                     Run S1                        Run S2b
+=========================================  ============================  ============================
+Setup WNS, func                            -30.8 / +87.3 / +132.6 ps     +20.3 / +102.4 / +137.5 ps
+Setup WNS, shift                           +4,548 / +4,643 / +4,688 ps   +2,769 / +2,836 / +2,871 ps
+Hold WNS                                   +13.4 / +10.4 / +2.9 ps       +17.2 / +13.5 / +11.1 ps
+Clock-pin slew at TT                       213.5 ps (9 pins over 60)     46.4 ps
+Port register skew at SS                   \-                            22.5 ps (limit 44.45)
+IR drop, VDD and VSS                       1.07% and 1.03%               0.31% and 0.29%
+Power at TT, workload                      60.7 mW                       61.1 mW
+Cells after synthesis                      35,141                        34,532
+Cell area                                  5,224 um2                     5,096 um2
+DRC, router markers                        0, 0                          0, 0
+=========================================  ============================  ============================
+
+The shift-mode setup slack fell from 4.5 ns to 2.8 ns of the 10 ns period; the path was not looked into. The only open item is the mutant draw, whose seven survivors no
+stimulus can reach (``signoff/pending``). The worst IR drop sits at bank 6 (VDD) and at a clock buffer (VSS), no
+longer in a bank channel.
