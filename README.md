@@ -44,15 +44,15 @@ parasitics), not from sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, `func`, partition | WNS >= 0 at 889 ps | -30.8 ps, 317 endpoints (open) | sign-off run S1, 4f7fa83 |
-| Hold at SS, TT and FF, both modes, partition | >= 0 | +13.4, +10.4, +2.9 ps | sign-off run S1, 4f7fa83 |
-| Clock-pin slew, partition | <= 60 ps at TT (sign-off) | 213.5 ps on 9 pins beside the banks (open) | sign-off run S1, 4f7fa83 |
+| Setup at SS, `func`, partition | WNS >= 0 at 889 ps | +20.3 ps (TT +102.4, FF +137.5) | sign-off run S2b, 59c7617 |
+| Hold at SS, TT and FF, both modes, partition | >= 0 | +17.2, +13.5, +11.1 ps | sign-off run S2b, 59c7617 |
+| Clock-pin slew and port skew, partition | <= 60 ps at TT, 5% of the period | 46.4 ps; 22.5 ps at SS | sign-off run S2b, 59c7617 |
 | Flat boundary slack, SS func | >= 0 | setup -37.0 ps (`beat_ready`, `u_part3`), hold -322.4 ps (open) | run F2, bef1d8b |
 | Setup at SS, `func`, top | WNS >= 0 at 889 ps | -174.2 ps, 108 endpoints, slot gate enables (open) | sign-off run TS1, a5f0b62 |
 | Hold at SS, TT and FF, top | >= 0 | func -341.7, -244.3, -184.8 ps; shift to -397.5 ps; not repaired in this pass (open) | sign-off run TS1, a5f0b62 |
 | Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | 120.3 ps on 22 pins; 222.9 ps at SS (open) | sign-off run TS1, a5f0b62 |
 | Routing overflow before detailed routing | 0 | 0 at both levels | runs R1, TR1 |
-| Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S1, 4f7fa83 |
+| Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S2b, 59c7617 |
 | Router markers, DRC, LVS, top | 0 | 0 router markers, LVS clean; DRC 245 markers in the grid's via stacks (open) | sign-off run TS1, a5f0b62 |
 | Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, ca4c2b7 |
 | Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port, also across a tile edge | `make check-latency`, ca4c2b7 |
@@ -60,15 +60,15 @@ parasitics), not from sign-off.
 | Top outline | 2x2, strip between the rows | 366.336 x 315.36 um, strip 101.52 um | flow, 8f473b0 |
 | SLVT share | <= 25% | partition 19.1%, top 18.0%, both routed | `make check-physical`, a5f0b62 |
 | Top column channel | <= 12 um | 10.368 um | `make check-physical`, 8f473b0 |
-| Partition cells | ceiling 50,000 (plan 25,000) | 35,210 after synthesis | runs/synthesis.rst |
-| Top own cells | ceiling 33,000 (plan 16,500) | 39,562 after synthesis (open) | runs/synthesis.rst |
-| Coverage, lines and branches | >= 90% each | partition 100% / 99.3%, top 99.7% / 99.1% | signoff `coverage`, ca4c2b7 |
-| Mutants, top | 85% of 30, 70% of 20 control | 97% (29 of 30), control 90% | signoff `mutants`, e911915 |
-| Mutants, partition | 85% of 30, 70% of 20 control | 90% (27 of 30), control 95% | signoff `mutants`, e911915 |
+| Partition cells | planned 50,000, size bar 1.5 times | 34,532 after synthesis | sign-off run S2b, 59c7617 |
+| Top own cells | planned 33,000, size bar 1.5 times | 47,740 after synthesis (five capture slots a port) | top synthesis of the second pass, runs/second_pass.rst |
+| Coverage, lines and branches | >= 90% each | partition 100% / 99.3%, top 99.7% / 99.1% | sign-off run S2b and `make ci`, 5676964 |
+| Mutants, top | 85% of 30, 70% of 20 control | 87% (26 of 30), control 95% | `make ci`, 5676964 |
+| Mutants, partition | 85% of 30, 70% of 20 control | 77% (23 of 30), control 95%; the seven survivors are unreachable (open) | sign-off run S2b, 59c7617 |
 | Four-state outputs after reset | no X or Z on a control output | 0 unknown at both levels | `make check-fourstate`, 33bbdb4 |
-| Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | partition 1.07% VDD, 1.03% VSS (open); top not measured: its run stopped on OW-12 (open) | sign-off runs S1, TS1 |
+| Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | partition 0.31% VDD, 0.29% VSS; top not measured yet: its first run stopped on OW-12 and its bumps missed the grid (open) | sign-off runs S2b (59c7617), TS1 |
 | Scan chains | every flop on a chain, flush intact | partition 4 chains, top 16 partition and 4 own chains, every flop on a chain; flush passes on both routed netlists | `make scan-flush`, a5f0b62 |
-| Power, partition workload | (no limit) | 60.7 mW at TT, 49.5 mW of it the banks | sign-off run S1, 4f7fa83 |
+| Power, partition workload | (no limit) | 61.1 mW at TT, 49.5 mW of it the banks | sign-off run S2b, 59c7617 |
 | Signal layers | M1 to M6 (partition), M1 to M7 (top) | flow settings | flow/*/config.mk |
 
 ## Layout
