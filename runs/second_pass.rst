@@ -221,3 +221,8 @@ DRC, router markers                        0, 0                          0, 0
 The shift-mode setup slack fell from 4.5 ns to 2.8 ns of the 10 ns period; the path was not looked into. The only open item is the mutant draw, whose seven survivors no
 stimulus can reach (``signoff/pending``). The worst IR drop sits at bank 6 (VDD) and at a clock buffer (VSS), no
 longer in a bank channel.
+
+Own checks on the same layout: ``make check-physical LEVEL=nfhd_part`` (SLVT 6,496 of 37,550 logic cells, 17.3%;
+aspect 1.678; start utilization 52.99%) and ``make scan-flush-nfhd_part`` on the final netlist (four chains of 1,239
+and 1,240 flops, all 4,958 scan flops on a chain, every bit intact) pass. ``make check-latency`` and
+``make check-fourstate`` ran on the RTL of this pass in the RTL round.
