@@ -16,16 +16,20 @@ export SCAN_CHAINS            = clk {0 1 2 3}
 export MIN_CLOCK_LAYER        = M4
 export CTS_ROOT_BUFFER        = BUFx12_ASAP7_75t_R
 export CTS_BUFFERS            = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
-# Buffer of each SRAM's clock pin, delay buffer of the alignment chains, and
-# the tolerance in ps and longest chain of the alignment
-export CTS_SRAM_BUFFER        = BUFx12_ASAP7_75t_R
+# Buffer of each group of SRAM clock pins, delay buffer of the alignment
+# chains, and the tolerance in ps and longest chain of the alignment
+export CTS_SRAM_BUFFER        = BUFx24_ASAP7_75t_R
 export CTS_DELAY_BUFFER       = BUFx4_ASAP7_75t_R
 export CTS_ALIGN_TOLERANCE    = 10
 export CTS_ALIGN_STEPS        = 40
 # Lead in ps of the SRAM clocks on the free registers' median at SS. Bank
 # input hold at FF needs at least 118 ps and the read path's hold at SS at
-# most 169; the branch without delay buffers gives about 130.
+# most 169.
 export CTS_SRAM_LEAD          = 130
+# Widest group of SRAM clock pins on one buffer, and longest run between
+# buffers of the SRAM branch, in um. Each facing pair of banks is one group.
+export CTS_SRAM_GROUP         = 30
+export CTS_SRAM_RUN           = 60
 export HOLD_SLACK_MARGIN      = 15
 
 # ------------------------------------------------------------------------------

@@ -16,11 +16,11 @@ export SCAN_CHAINS            = clk {16 17 18} mac_clk {19}
 export MIN_CLOCK_LAYER        = M4
 export CTS_ROOT_BUFFER        = BUFx12_ASAP7_75t_R
 export CTS_BUFFERS            = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
-# Buffer of each SRAM's clock pin, delay buffer of the alignment chains, and
-# the tolerance in ps and longest chain of the alignment. The tolerance is
-# half the delay buffer's 32 ps at SS, so that a chain cannot swing from one
-# side of the blocks' arrival to the other.
-export CTS_SRAM_BUFFER        = BUFx12_ASAP7_75t_R
+# Buffer of each group of SRAM clock pins, delay buffer of the alignment
+# chains, and the tolerance in ps and longest chain of the alignment. The
+# tolerance is half the delay buffer's 32 ps at SS, so that a chain cannot
+# swing from one side of the blocks' arrival to the other.
+export CTS_SRAM_BUFFER        = BUFx24_ASAP7_75t_R
 export CTS_DELAY_BUFFER       = BUFx4_ASAP7_75t_R
 export CTS_ALIGN_TOLERANCE    = 16
 export CTS_ALIGN_STEPS        = 40
@@ -28,6 +28,17 @@ export CTS_ALIGN_STEPS        = 40
 # the spread in ps allowed between leaves of port registers (window 44.45 ps)
 export CTS_CLOCK_SLEW         = 45
 export CTS_PORT_TOLERANCE     = 30
+# Lead in ps of the alignment SRAM clocks on the free registers' median at SS,
+# widest group of SRAM clock pins on one buffer and longest run of the SRAM
+# branch in um. Each facing pair of SRAMs is one group. Write-input hold at FF
+# gains about 0.6 ps for each ps of lead and reaches zero at about 80 ps. The
+# slot select path into the same inputs loses about 0.9 ps of setup at SS for
+# each ps, so the lead stops there, and the hold margin must be added on the
+# slot register outputs ahead of the multiplexer. The read path through the
+# output multiplexer keeps more than 100 ps of hold at this lead.
+export CTS_SRAM_LEAD          = 80
+export CTS_SRAM_GROUP         = 30
+export CTS_SRAM_RUN           = 60
 export HOLD_SLACK_MARGIN      = 15
 
 # ------------------------------------------------------------------------------

@@ -186,76 +186,122 @@ proc nearest_register {x y} {
   return $best
 }
 
-# Early SRAM branch
+# Input pin of the buffer that drives a load pin
+proc driver_input {load} {
+  set driver [net_driver [[sta::sta_to_db_pin $load] getNet]]
+  if {$driver eq ""} {
+    error "cts: no driver of [get_full_name $load]"
+  }
+  return [get_pins [[$driver getInst] getName]/A]
+}
+
+# Early SRAM branches
 # An SRAM's hold time (50 ps) is the same at every corner and exceeds the
 # clock-to-output of the registers that feed it, so its clock must lead
 # theirs. Its own clock-to-output (218 ps) leaves the read path room to give
-# up that lead. Each clock pin takes a buffer beside the macro, fed from the
-# clock port through a buffer at the register nearest the port and one at the
-# register nearest the pins. The branch is timed once the gated branches are
-# aligned (below).
+# up that lead. The clock pins of a port are grouped by place, no group wider
+# than CTS_SRAM_GROUP um, and each group takes a buffer of CTS_SRAM_BUFFER at
+# its centre. Every group has a repeater chain of its own from a buffer at the
+# register nearest the clock port, with no run longer than CTS_SRAM_RUN um,
+# since one buffer across a whole row of SRAMs gave 80 ps of slew at its far
+# pins. The groups are timed one by one once the gated branches are aligned
+# (below).
+
+# Half-perimeter in dbu of a list of {pin x y} entries
+proc group_span {members} {
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 set sram_branches {}
 if {[info exists ::env(CTS_SRAM_LEAD)]} {
+  set group_limit [expr {round($::env(CTS_SRAM_GROUP) * 1000)}]
+  set run_limit [expr {$::env(CTS_SRAM_RUN) * 1000.0}]
   foreach port [lsort -unique [lmap entry $sram_clocks {lindex $entry 1}]] {
     set root [[$block findBTerm $port] getNet]
-    set buffer_inputs {}
-    set buffers {}
-    set sram_pins {}
-    set sum_x 0
-    set sum_y 0
+    set members {}
     foreach entry $sram_clocks {
       lassign $entry inst entry_port
-      if {$entry_port ne $port} {
-        continue
+      if {$entry_port eq $port} {
+        set iterm [$inst findITerm clk]
+        $iterm connect $root
+        set box [$iterm getBBox]
+        lappend members [list [$inst getName]/clk [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                                   [expr {([$box yMin] + [$box yMax]) / 2}]]
       }
-      set iterm [$inst findITerm clk]
-      $iterm connect $root
-      set pin [$iterm getBBox]
-      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-      set box [$inst getBBox]
-      set edges [list [expr {$x - [$box xMin]}] W [expr {[$box xMax] - $x}] E \
-                      [expr {$y - [$box yMin]}] S [expr {[$box yMax] - $y}] N]
-      switch [lindex [lsort -stride 2 -integer -index 0 $edges] 1] {
-        W {set x [expr {[$box xMin] - 2000}]}
-        E {set x [expr {[$box xMax] + 2000}]}
-        S {set y [expr {[$box yMin] - 2000}]}
-        N {set y [expr {[$box yMax] + 2000}]}
-      }
-      set name clkbuf_sram_[string map {/ _} [$inst getName]]
-      insert_buffer -buffer_cell $::env(CTS_SRAM_BUFFER) -load_pins [list [$inst getName]/clk] \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name net_$name
-      set buffer [[net_driver [$iterm getNet]] getInst]
-      lappend buffer_inputs [$buffer getName]/A
-      lappend buffers $buffer
-      lappend sram_pins [get_pins [$inst getName]/clk]
-      incr sum_x $x
-      incr sum_y $y
     }
-    set center_x [expr {$sum_x / [llength $sram_pins]}]
-    set center_y [expr {$sum_y / [llength $sram_pins]}]
 
-    lassign [nearest_register $center_x $center_y] x y
-    set name clkbuf_sram_$port
-    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $buffer_inputs \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name net_$name
-    set branch [[net_driver [[[lindex $buffers 0] findITerm A] getNet]] getInst]
-    puts [format "cts: %s: %d SRAM clock pins on a branch buffer at (%.1f, %.1f)" $port \
-      [llength $sram_pins] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    # Groups by place
+    # The two groups whose union is narrowest merge while the union stays
+    # within the limit.
+    set groups [lmap member $members {list $member}]
+    while {[llength $groups] > 1} {
+      set best ""
+      set best_span $group_limit
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < [llength $groups]} {incr j} {
+          set span [group_span [concat [lindex $groups $i] [lindex $groups $j]]]
+          if {$span <= $best_span} {
+            set best [list $i $j]
+            set best_span $span
+          }
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      lassign $best i j
+      set merged [concat [lindex $groups $i] [lindex $groups $j]]
+      set groups [lreplace [lreplace $groups $j $j] $i $i $merged]
+    }
 
-    # A second buffer at the register nearest the port drives the branch, so
-    # that the port's own net stays short and the register tree keeps its
-    # insertion delay.
+    # Buffer at the register nearest the clock port
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lassign [nearest_register $port_x $port_y] x y
+    lassign [nearest_register [expr {([$box xMin] + [$box xMax]) / 2}] \
+                              [expr {([$box yMin] + [$box yMax]) / 2}]] root_x root_y
+
+    # Group buffer at the centre of its pins, which lies in the channel of a
+    # facing pair, then repeaters back to the port buffer, each at the
+    # register nearest its share of the line
+    set heads {}
+    set group 0
+    foreach members $groups {
+      set xs [lmap member $members {lindex $member 1}]
+      set ys [lmap member $members {lindex $member 2}]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      set name clkbuf_sram_${port}_$group
+      set pins [lmap member $members {get_pins [lindex $member 0]}]
+      insert_buffer -buffer_cell $::env(CTS_SRAM_BUFFER) -load_pins [lmap member $members {lindex $member 0}] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name net_$name
+      set input [driver_input [lindex $pins 0]]
+      lappend sram_branches $port $group $input $pins
+
+      set runs [expr {int(ceil((abs($x - $root_x) + abs($y - $root_y)) / $run_limit))}]
+      for {set step [expr {$runs - 1}]} {$step > 0} {incr step -1} {
+        lassign [nearest_register [expr {round($root_x + ($x - $root_x) * $step / double($runs))}] \
+                                  [expr {round($root_y + ($y - $root_y) * $step / double($runs))}]] repeater_x repeater_y
+        set name clkbuf_sram_${port}_${group}_$step
+        insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins [list [get_full_name $input]] \
+          -location [list [expr {$repeater_x / 1000.0}] [expr {$repeater_y / 1000.0}]] \
+          -buffer_name $name -net_name net_$name
+        set input [driver_input $input]
+      }
+      lappend heads [get_full_name $input]
+      puts [format "cts: %s: group %d, %d SRAM clock pins within %.1f um, buffer at (%.1f, %.1f), %d repeaters" \
+        $port $group [llength $members] [expr {[group_span $members] / 1000.0}] [expr {$x / 1000.0}] \
+        [expr {$y / 1000.0}] [expr {$runs - 1}]]
+      incr group
+    }
+
+    # The port buffer keeps the port's own net short, so that the register
+    # tree keeps its insertion delay.
     set name clkbuf_sram_${port}_root
-    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins [list [$branch getName]/A] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name net_$name
-    set branch [[net_driver [[$branch findITerm A] getNet]] getInst]
-    lappend sram_branches $port [get_pins [$branch getName]/A] $sram_pins
-    puts [format "cts: %s: SRAM branch driven from (%.1f, %.1f)" $port [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $heads \
+      -location [list [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]] -buffer_name $name -net_name net_$name
+    puts [format "cts: %s: SRAM branches driven from (%.1f, %.1f)" $port [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]]
   }
 }
 
@@ -288,15 +334,6 @@ proc mean_arrival {pins} {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$total / [llength $pins]}]
-}
-
-# Input pin of the buffer that drives a load pin
-proc driver_input {load} {
-  set driver [net_driver [[sta::sta_to_db_pin $load] getNet]]
-  if {$driver eq ""} {
-    error "cts: no driver of [get_full_name $load]"
-  }
-  return [get_pins [[$driver getInst] getName]/A]
 }
 
 # Delay buffer ahead of some load pins, beside the first of them
@@ -540,34 +577,35 @@ dict for {gate pins} $branches {
 puts "cts: $delayed delay buffers ahead of clock gates"
 
 # Early SRAM branches against the free tree
-# Delay buffers ahead of each branch bring the SRAM clock pins' mean arrival
-# at the slow corner to the free registers' median less CTS_SRAM_LEAD.
+# Delay buffers ahead of each group buffer bring its SRAM clock pins' mean
+# arrival at the slow corner to the free registers' median less CTS_SRAM_LEAD.
 set count 0
-foreach {port branch_input sram_pins} $sram_branches {
+foreach {port group branch_input sram_pins} $sram_branches {
   set target [expr {[dict get $medians $port] - $::env(CTS_SRAM_LEAD)}]
   set loads [list $branch_input]
   for {set step 0} {$step <= $::env(CTS_ALIGN_STEPS)} {incr step} {
     estimate_parasitics -placement
     set arrival [mean_arrival $sram_pins]
-    puts [format "cts: %s: SRAM clocks at %.1f ps, target %.1f ps" $port $arrival $target]
+    puts [format "cts: %s: group %d SRAM clocks at %.1f ps, target %.1f ps" $port $group $arrival $target]
     if {$target - $arrival <= $::env(CTS_ALIGN_TOLERANCE)} {
       break
     }
     if {$step == $::env(CTS_ALIGN_STEPS)} {
-      error "cts: $port: SRAM clocks not at their target after $step delay buffers"
+      error "cts: $port: group $group SRAM clocks not at their target after $step delay buffers"
     }
-    set loads [list [delay_ahead $loads clkdly_sram_${port}_$count]]
+    set loads [list [delay_ahead $loads clkdly_sram_${port}_${group}_$count]]
     incr count
   }
   if {$arrival - $target > $::env(CTS_ALIGN_TOLERANCE)} {
-    error [format "cts: %s: SRAM clocks at %.1f ps, later than their target of %.1f ps" $port $arrival $target]
+    error [format "cts: %s: group %d SRAM clocks at %.1f ps, later than their target of %.1f ps" $port $group \
+      $arrival $target]
   }
   foreach pin $sram_pins {
     puts [format "cts:   %-36s %6.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
   }
 }
 if {[llength $sram_branches]} {
-  puts "cts: $count delay buffers ahead of the SRAM branches"
+  puts "cts: $count delay buffers ahead of the SRAM groups"
 }
 
 # Port registers of a level with blocks
