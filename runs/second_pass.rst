@@ -226,3 +226,38 @@ Own checks on the same layout: ``make check-physical LEVEL=nfhd_part`` (SLVT 6,4
 aspect 1.678; start utilization 52.99%) and ``make scan-flush-nfhd_part`` on the final netlist (four chains of 1,239
 and 1,240 flops, all 4,958 scan flops on a chain, every bit intact) pass. ``make check-latency`` and
 ``make check-fourstate`` ran on the RTL of this pass in the RTL round.
+
+Early SRAM branches by group
+============================
+
+The top's alignment SRAMs (trial TC3) showed the partition's fault of run C3: their clock arrived 62 to 81 ps after
+the median of their writers, and hold at the write inputs failed by up to 108 ps. The early branch of the
+partition's tree hung every SRAM clock pin on one buffer at their centroid, which at the top would mean runs of
+180 um, and even in the partition left 80 ps of slew at the branch's own pins over runs of about 100 um. The branch
+now groups the SRAMs by place (facing SRAMs within 30 um share one BUFx24 in their channel), gives each group its
+own repeater chain from a buffer beside the clock port with no run over 60 um, and aligns each group to the lead.
+The trials below were tree-only runs (no repair) timed with the sign-off ``func`` constraints on placement
+parasitics; the partition's runs used the placement of run P7 and the top's that of trial TC3.
+
+==========================================  =====================  =====================
+Figure                                      Before                 Grouped branch
+==========================================  =====================  =====================
+Partition: SRAM lead on the register median 118.0 to 141.2 ps      120.3 to 138.9 ps
+Partition: bank input hold at FF            >= +26.3 ps            >= +35.4 ps
+Partition: worst pin of the branch          80.2 ps                52.2 ps
+Top: SRAM lead, lead setting 70 ps          -62 to -81 ps          62.9 to 69.4 ps
+Top: write-input hold at FF                 -62 to -91 ps          -9.8 to +0.5 ps
+Top: SRAM clock-pin slew at SS              33 to 34 ps            39 to 40 ps
+==========================================  =====================  =====================
+
+At the top each ps of lead gains about 0.6 ps of hold at FF and costs about 0.9 ps of setup at SS on the same write
+inputs, whose data come through the oldest-slot search and the one-hot slot select. Hold needs about 80 ps of
+lead and setup, judged from the repaired trial TC3, about 63 ps at most, so the lead is set to 80 and the remaining
+setup must come from the slot select (a register stage, or delay on the slot registers' outputs, which have slack)
+in the top's next pass. No full tree stage ran with the grouped branch, so the figures after repair are not known.
+The partition's layout of run S2b was built before this change; its next build takes the grouped branch.
+
+The sequencer's main gate enable (-20.7 ps in TC3) runs from ``eq_ready`` through a hold buffer that repair put on
+the port's stem, a NOR2, an inverter and an OR2 to the gate, whose clock pin is reached 231 ps before its 286
+registers. Moving the hold buffer to the branch of the two valid flops, which alone need it, and a single OR3 from
+the valid flop's QN were read from the path as the cheapest fixes; neither was run.
