@@ -242,7 +242,7 @@ parasitics; the partition's runs used the placement of run P7 and the top's that
 ==========================================  =====================  =====================
 Figure                                      Before                 Grouped branch
 ==========================================  =====================  =====================
-Partition: SRAM lead on the register median 118.0 to 141.2 ps      120.3 to 138.9 ps
+Partition: SRAM lead on register median     118.0 to 141.2 ps      120.3 to 138.9 ps
 Partition: bank input hold at FF            >= +26.3 ps            >= +35.4 ps
 Partition: worst pin of the branch          80.2 ps                52.2 ps
 Top: SRAM lead, lead setting 70 ps          -62 to -81 ps          62.9 to 69.4 ps
