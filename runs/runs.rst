@@ -48,6 +48,7 @@ TC3  nfhd_top   4_cts (trial)  -49.9     -0.20     -108    \-        \-   \-    
 R2   nfhd_part  6_final (RCX)  +20.3     0.0       +11.1   \-        0    37,550  5,096
 S2   nfhd_part  sign-off       +20.3     0.0       +11.1   \-        0    37,550  5,096
 S2b  nfhd_part  sign-off       +20.3     0.0       +11.1   \-        0    37,550  5,096
+T5   nfhd_top   3_place        -3.4      \-        \-      \-        \-   49,777  \-
 ===  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run C1 on, slack is with the tree built and propagated clocks, at SS and FF together (hold with ``scan_en``
@@ -75,7 +76,8 @@ The records of these runs are:
 - ``next_part.rst``: runs P5 and C3, the partition's next pass (in global routing at this landing).
 - ``second_pass.rst``: run P6 (the header match changed, at placement), the grid trials on run S1's layout, and
   run P7, the second pass's partition, with its tree (C4) and global routing (R2), and the top's trial T4 and TC3
-  on the first pass's partition views.
+  on the first pass's partition views, the partition's routing R2 and sign-off S2 and S2b, and the top's placement
+  T5 and stopped tree TC4 on the partition's second views.
 - ``flat_timing.rst`` also holds run F2, both levels routed and extracted, with its tables in ``flat/f2/``.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and

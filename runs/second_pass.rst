@@ -261,3 +261,24 @@ The sequencer's main gate enable (-20.7 ps in TC3) runs from ``eq_ready`` throug
 the port's stem, a NOR2, an inverter and an OR2 to the gate, whose clock pin is reached 231 ps before its 286
 registers. Moving the hold buffer to the branch of the two valid flops, which alone need it, and a single OR3 from
 the valid flop's QN were read from the path as the cheapest fixes; neither was run.
+
+Top tree on the partition's second views (run TC4, stopped)
+===========================================================
+
+The top was placed on the routed partition's views of run S2b (run T5: -3.4 ps in the ``func`` mode at SS with
+ideal clocks, 49,777 logic cells) and its tree stage started with the tree of commit 5f139b6, before the grouped
+SRAM branch. The stage was still in hold repair at this landing, so it gives no figure after repair. Its log
+shows a fault of the block feed that the partition's early SRAM branch exposes::
+
+    cts: block insertion 260.0 ps at SS (tree paths 173.8 to 346.2) from build/flow/nfhd_part/nfhd_part_slow.lib
+    cts: u_part0/clk at 348.9 ps
+    cts: clk: free registers from 607.7 to 681.6 ps, median 633.2
+    [INFO RSZ-0094] Found 577 endpoints with setup violations.
+    [INFO RSZ-0046] Found 16094 endpoints with hold violations.
+
+The feed takes the midpoint of the view's shortest and longest clock path as the partition's insertion delay. With
+the banks on their early branch the shortest path is the banks' (173.8 ps), so the midpoint falls 85 ps short of the
+partition's registers, whose mean arrival in run S2b is 345.0 ps at SS. The partition's registers are then clocked
+about 85 ps after the top's boundary registers, and hold fails on 16,094 endpoints before repair (TC3, on the
+first pass's views: 6,825 hold buffers in all). The feed must take the registers' arrival, not the banks', as the
+insertion delay; that is the first change of the top's next pass.
