@@ -269,6 +269,20 @@ listed with what was seen and what has been done since.
        ``first_waiting`` implies ``second_valid``) pass k-induction in SymbiYosys with z3 from a reset start.
      - SymbiYosys proofs on copies of the parser and the corner turn (not committed); mutant check of
        ``nfhd_part`` (survivors 13, 27 and 20)
+   * - OW-15
+     - The top's tree takes the partition's insertion delay as the midpoint of the shortest and longest clock path
+       of its timing view. Since the partition's banks lead on an early branch, the shortest path is theirs
+       (173.8 ps at SS), the midpoint is 260.0 ps against the registers' mean of 345.0 ps, and the partitions'
+       registers would be clocked about 85 ps after the top's boundary registers.
+     - high
+     - Open. The top's next pass must take the partition's register arrival as the insertion delay.
+     - run TC4 (stopped in hold repair: 16,094 hold endpoints before repair)
+   * - OW-16
+     - At the top, the alignment SRAMs' write inputs need about 80 ps of clock lead for hold at FF, while setup at
+       SS on the same inputs, through the oldest-slot search and the one-hot slot select, allows about 63 ps.
+     - high
+     - Open. The slot select needs a register stage, or delay on the slot registers' outputs.
+     - tree-only trials on the placement of run TC3
 
 Revised entry rule
 ==================
