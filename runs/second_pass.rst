@@ -282,3 +282,7 @@ partition's registers, whose mean arrival in run S2b is 345.0 ps at SS. The part
 about 85 ps after the top's boundary registers, and hold fails on 16,094 endpoints before repair (TC3, on the
 first pass's views: 6,825 hold buffers in all). The feed must take the registers' arrival, not the banks', as the
 insertion delay; that is the first change of the top's next pass.
+
+``scripts/pin_order.py`` run on the abstract of the partition's second layout gives the committed
+``doc/pin_order.rst`` line for line, apart from the path of the top's layout that it names, so the pin order of run
+S2b is that of the first pass.
