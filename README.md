@@ -13,10 +13,9 @@ each (partition S1b: SIGNOFF OPEN; top TS1: SIGNOFF FAIL in ten classes), and fl
 (run F2) led to the one rebudget of the budget history. The second pass changed the RTL once, in one round, for the
 header match, the ready across the partition boundary and the top's gate enables, rebuilt the partition's grid and
 tree, and moved the top onto the routed partition's abstract. Its partition run is recorded in
-`runs/second_pass.rst`: its layout is signed off as run S2b with only its mutant draw open. The top's second
-pass was placed on the partition's new views, and its tree showed that the feed must take the partition's register
-arrival as its insertion (OW-15). Every figure below names the run
-that made it. Every open item stands in `signoff/pending`, and the weaknesses found so far are listed in the design
+`runs/second_pass.rst`: its layout went through sign-off as run S2b, SIGNOFF OPEN with only its mutant draw open.
+The top's second pass was placed on the partition's new views, and its tree showed that the feed must take the
+partition's register arrival as its insertion (OW-15). Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the weaknesses found so far are listed in the design
 review (`doc/design_review.rst`, section 2). The runs are recorded in `runs/runs.rst`.
 
 RTL freeze: commit 89d1adc. Later RTL changes, each with its reason:
