@@ -22,7 +22,7 @@ clocking in the Narbonne-FHD specification.
 The design is not signed off. The figures below are those of the first full pass: the partition's sign-off runs S1
 and S1b on the layout routed in run R1, the top's sign-off run TS1 on the layout routed in run TR1, and flat timing
 run F2 across both. Runs P5 and C3 (the partition) and TC2 (the top's tree) belong to the next pass and give flow
-figures, not sign-off figures. Each figure names its run and will change when both levels are closed. The partition's second layout, signed off as run S2b (SIGNOFF OPEN, only its mutant draw open), replaces the
+figures, not sign-off figures. Each figure names its run and will change when both levels are closed. The partition's second layout, through sign-off as run S2b (SIGNOFF OPEN, only its mutant draw open), replaces the
 layout of run S1; the top has not yet been laid out on it, so the figures below that come from S1 stand until the
 top's second pass. The closed
 levels' figures against each budget will be kept in the Narbonne-FHD partition port budgets, section "Final
