@@ -313,6 +313,10 @@ STAGE_INPUTS += $(BACKEND)
 
 $(eval $(call stage,scan_stitch,3_3_scan_stitch.odb,3_place.odb))
 $(eval $(call stage,cts,4_cts.odb,3_3_scan_stitch.odb))
+# A level with blocks sources the tree's block parts as well
+ifneq ($(BLOCK_VIEWS),)
+$(FLOW_DIR)/cts.sha256: flow/scripts/cts_feed.tcl flow/scripts/cts_ports.tcl
+endif
 $(eval $(call stage,global_route,5_1_global_route.odb,4_cts.odb))
 $(eval $(call stage,route,5_2_route.odb,5_1_global_route.odb))
 # The ECO's database goes on to fill once the level is listed here

@@ -79,33 +79,40 @@ module nfhd_align_buffer (
 
     wire [SLOTS-1:0] holding = slot_valid & ~slot_done;
 
-    // Oldest held beat, searched from the slot armed longest ago
-    wire [2*SLOTS-1:0] holding_twice  = {holding, holding};
-    wire [SLOTS-1:0]   holding_by_age = holding_twice[{1'b0, arm_pointer} +: SLOTS];
-    reg  [SLOTS-1:0]   first_by_age;
-
-    always @* begin : oldest
-        integer k;
-        reg     seen;
-
-        seen = 1'b0;
-        for (k = 0; k < SLOTS; k = k + 1) begin
-            first_by_age[k] = holding_by_age[k] & !seen;
-            seen            = seen | holding_by_age[k];
+    // Oldest held beat, one-hot by slot, searched from the slot armed longest
+    // ago
+    function automatic [SLOTS-1:0] oldest;
+        input [SLOTS-1:0] held;
+        input [2:0]       pointer;
+        reg   [2*SLOTS-1:0] twice;
+        reg   [SLOTS-1:0]   by_age;
+        reg   [SLOTS-1:0]   first;
+        reg                 seen;
+        integer             k;
+        begin
+            twice  = {held, held};
+            by_age = twice[{1'b0, pointer} +: SLOTS];
+            seen   = 1'b0;
+            for (k = 0; k < SLOTS; k = k + 1) begin
+                first[k] = by_age[k] & !seen;
+                seen     = seen | by_age[k];
+            end
+            twice = {first, first};
+            for (k = 0; k < SLOTS; k = k + 1) begin
+                oldest[k] = twice[k + SLOTS - pointer];
+            end
         end
-    end
+    endfunction
 
-    // One-hot source slot, and the beat selected by AND-OR
-    wire [2*SLOTS-1:0]   first_twice = {first_by_age, first_by_age};
-    wire [SLOTS-1:0]     source_select;
+    // The one-hot source select is a register, loaded with the oldest slot
+    // that will be held in the next cycle, so that the SRAM write inputs see
+    // only the AND-OR of the slots behind it (OW-16). It always equals
+    // oldest(holding, arm_pointer). part_valid decides only the last
+    // multiplexer, so that the search stays off the partition pins' paths.
+    reg  [SLOTS-1:0]     source_select;
     reg  [BEAT_BITS-1:0] source_beat;
 
     genvar i;
-    generate
-        for (i = 0; i < SLOTS; i = i + 1) begin : g_source
-            assign source_select[i] = first_twice[i + SLOTS - arm_pointer];
-        end
-    endgenerate
 
     always @* begin : source_mux
         integer k;
@@ -200,6 +207,20 @@ module nfhd_align_buffer (
             ready_delay <= {ready_delay[0], part_ready};
             part_ready  <= ready_next;
         end
+    end
+
+    // Slots held in the next cycle: a slot's gate opens when it is armed and
+    // during reset, and its valid flop then takes part_valid.
+    wire [SLOTS-1:0] valid_load     = slot_arm | {SLOTS{reset}};
+    wire [SLOTS-1:0] done_next      = reset ? {SLOTS{1'b1}} : (slot_done | written) & ~slot_arm;
+    wire [2:0]       pointer_next   = reset ? 3'd0 : arm_pointer_next;
+    wire [SLOTS-1:0] held_if_beat   = (slot_valid | valid_load) & ~done_next;
+    wire [SLOTS-1:0] held_if_none   = (slot_valid & ~valid_load) & ~done_next;
+    wire [SLOTS-1:0] select_if_beat = oldest(held_if_beat, pointer_next);
+    wire [SLOTS-1:0] select_if_none = oldest(held_if_none, pointer_next);
+
+    always @(posedge clk) begin
+        source_select <= part_valid ? select_if_beat : select_if_none;
     end
 
     generate

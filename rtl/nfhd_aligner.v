@@ -388,18 +388,14 @@ module nfhd_aligner (
     // Equalizer output register and skid
     // ------------------------------------------------------------------------
 
-    // eq_ready reaches only the output gate enable and the two valid flops.
+    // eq_ready reaches only the output register's load enable and the two
+    // valid flops. The output register takes its enable on each flop's data
+    // input, not on a clock gate: a gate's enable is due a gated branch's
+    // insertion ahead of the registers' edge plus the gate's setup, which the
+    // equalizer's 480 ps for eq_ready leaves no room for (-20.7 ps in tree
+    // trial TC3).
     wire main_load = eq_ready | !eq_valid;
-    wire main_clk;
     wire skid_clk;
-
-    nfhd_clock_gate u_gate_main (
-        .clk      (clk),
-        .enable   (main_load),
-        .scan_en  (scan_en),
-        .in_reset (reset),
-        .gclk     (main_clk)
-    );
 
     nfhd_clock_gate u_gate_skid (
         .clk      (clk),
@@ -409,8 +405,10 @@ module nfhd_aligner (
         .gclk     (skid_clk)
     );
 
-    always @(posedge main_clk) begin
-        {eq_port, eq_symbol, eq_subcarrier, eq_missing, eq_data} <= skid_valid ? skid_beat : stage_beat;
+    always @(posedge clk) begin
+        if (main_load) begin
+            {eq_port, eq_symbol, eq_subcarrier, eq_missing, eq_data} <= skid_valid ? skid_beat : stage_beat;
+        end
     end
 
     always @(posedge skid_clk) begin
