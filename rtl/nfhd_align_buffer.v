@@ -223,6 +223,33 @@ module nfhd_align_buffer (
         source_select <= part_valid ? select_if_beat : select_if_none;
     end
 
+    // Source select check
+    // The registered select must equal the first held slot in ring order from
+    // arm_pointer in every cycle after a reset with scan_en low. The flag
+    // starts at zero, so the state before the first reset is never checked.
+    reg select_checked = 1'b0;
+
+    always @(posedge clk) begin : select_check
+        reg [SLOTS-1:0] first_held;
+        reg             found;
+        integer         step;
+        integer         slot;
+
+        first_held = {SLOTS{1'b0}};
+        found      = 1'b0;
+        for (step = 0; step < SLOTS; step = step + 1) begin
+            slot             = (arm_pointer + step) % SLOTS;
+            first_held[slot] = holding[slot] & !found;
+            found            = found | holding[slot];
+        end
+
+        if (select_checked & !scan_en) begin
+            select_is_oldest: assert ((arm_pointer < SLOTS) && (source_select == first_held));
+        end
+
+        select_checked <= (reset | select_checked) & !scan_en;
+    end
+
     generate
         for (i = 0; i < SLOTS; i = i + 1) begin : g_slot
             wire                 slot_clk;

@@ -27,6 +27,7 @@ RTL freeze: commit 89d1adc. Later RTL changes, each with its reason:
 | 279f991 | the scoreboard's header compares run a cycle ahead from the parser's fields | sign-off run S1 and tree run C3: the header match -30.8 and -24.6 ps |
 | 295b6de | the map rollback clears each stream's row under a constant base | OW-11: Verilator misread the variable part-select in the netlist that the mutant check simulates |
 | f075ba7 | functions declared automatic | the mutant check's netlist shared one function's static local between a clocked and a combinational call |
+| 8036d54 | the alignment buffer's one-hot source select is a register, loaded from the slots held in the next cycle; the aligner's output register loads on a data enable instead of through a clock gate | tree trials on the TC3 placement: the SRAM write inputs need about 80 ps of clock lead for hold at FF, which the search ahead of the select left no room for (OW-16); `eq_ready` at the output gate's enable -20.7 ps (TC3) |
 
 ## Deviations from the requirements
 
