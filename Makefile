@@ -286,14 +286,14 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.sha256
 # Every stage reads the database of the stage before it and writes its own.
 #   stage(script, output, input)
 #   A level may wrap a stage's script in its own (STAGE_WRAPPER_stage), which
-#   sources the shared one.
+#   sources the shared one from STAGE_SCRIPT.
 define stage
 $$(FLOW_DIR)/$(1).sha256: $$(FLOW_DIR)/$(3) flow/scripts/$(1).tcl $$(STAGE_WRAPPER_$(1)) $$(STAGE_INPUTS) FORCE
 	$$(write_stamp)
 
 $$(FLOW_DIR)/$(2): $$(FLOW_DIR)/$(1).sha256
 	@mkdir -p $$(FLOW_DIR)/logs
-	STAGE_INPUT=$$(FLOW_DIR)/$(3) STAGE_OUTPUT=$$@ \
+	STAGE_INPUT=$$(FLOW_DIR)/$(3) STAGE_OUTPUT=$$@ STAGE_SCRIPT=flow/scripts/$(1).tcl \
 	  openroad -no_init -threads $$(NUM_CORES) -exit $$(or $$(STAGE_WRAPPER_$(1)),flow/scripts/$(1).tcl) 2>&1 \
 	  | tee $$(FLOW_DIR)/logs/$(1).log
 endef

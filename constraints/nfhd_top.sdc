@@ -136,3 +136,20 @@ set_max_delay 889.0 -ignore_clock_latency -from [get_clocks mac_clk] -to [get_cl
 set_max_delay 889.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks mac_clk]
 set_false_path -hold -from [get_clocks mac_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks mac_clk]
+
+# ------------------------------------------------------------------------------
+# Scan data in the flow
+# ------------------------------------------------------------------------------
+
+# The func mode holds the scan data paths false (check-scan-paths proves them
+# unused with scan_en low) and the shift mode times them at its own period.
+# The flow repairs setup at the func period with scan_en free, so it takes
+# them false for setup only and still repairs their hold. Trial TC5 spent its
+# setup repair on u_part1/scan_in[0] (-195 ps) otherwise.
+if {$sdc_mode eq "flow"} {
+    set_false_path -setup -to [get_pins -quiet u_part*/scan_in[*]]
+    set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+    if {[llength $scan_flops] > 0} {
+        set_false_path -setup -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"]
+    }
+}

@@ -275,14 +275,18 @@ listed with what was seen and what has been done since.
        (173.8 ps at SS), the midpoint is 260.0 ps against the registers' mean of 345.0 ps, and the partitions'
        registers would be clocked about 85 ps after the top's boundary registers.
      - high
-     - Open. The top's next pass must take the partition's register arrival as the insertion delay.
-     - run TC4 (stopped in hold repair: 16,094 hold endpoints before repair)
+     - Fixed in the flow (commit 8036d54). The feed takes the view's latest clock arc (346.2 ps at SS), which is
+       the registers' arrival, and after the gated branches are aligned the feed follows the mean arrival of the
+       top's registers on the block pins' paths.
+     - run TC4 (stopped in hold repair: 16,094 hold endpoints before repair); trial TC5
    * - OW-16
      - At the top, the alignment SRAMs' write inputs need about 80 ps of clock lead for hold at FF, while setup at
        SS on the same inputs, through the oldest-slot search and the one-hot slot select, allows about 63 ps.
      - high
-     - Open. The slot select needs a register stage, or delay on the slot registers' outputs.
-     - tree-only trials on the placement of run TC3
+     - Fixed in the RTL (commit 8036d54). The one-hot select is a register, loaded from the slots held in the
+       next cycle, so that the write inputs see only the AND-OR behind it. An assertion in the alignment buffer
+       checks in every bench cycle that the register equals the first held slot from the arm pointer.
+     - tree-only trials on the placement of run TC3; trial TC5
 
 Revised entry rule
 ==================

@@ -32,10 +32,10 @@ export CTS_PORT_TOLERANCE     = 30
 # widest group of SRAM clock pins on one buffer and longest run of the SRAM
 # branch in um. Each facing pair of SRAMs is one group. Write-input hold at FF
 # gains about 0.6 ps for each ps of lead and reaches zero at about 80 ps. The
-# slot select path into the same inputs loses about 0.9 ps of setup at SS for
-# each ps, so the lead stops there, and the hold margin must be added on the
-# slot register outputs ahead of the multiplexer. The read path through the
-# output multiplexer keeps more than 100 ps of hold at this lead.
+# write data now come from the registered slot select (OW-16); the SRAM enable
+# from the sequencer's read decision had about 130 ps of setup with the SRAMs
+# 70 ps late in TC3, so the lead stays at 80. The read path through the output
+# multiplexer keeps more than 100 ps of hold at this lead.
 export CTS_SRAM_LEAD          = 80
 export CTS_SRAM_GROUP         = 30
 export CTS_SRAM_RUN           = 60
@@ -55,3 +55,11 @@ export KEEP_CLOCK_BUFFERS     = 1
 export FILL_CELLS             = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                                   DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                                   DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+# ------------------------------------------------------------------------------
+# Top settings around the shared stage scripts
+# ------------------------------------------------------------------------------
+
+export STAGE_WRAPPER_global_place = flow/nfhd_top/stage.tcl
+export STAGE_WRAPPER_cts          = flow/nfhd_top/stage.tcl
+export STAGE_WRAPPER_global_route = flow/nfhd_top/stage.tcl

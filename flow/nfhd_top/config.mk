@@ -58,5 +58,4 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 0
 # Global placement stops at this overflow, short of its divergence near 0.2
 export GPL_OVERFLOW           = 0.25
-export STAGE_WRAPPER_global_place = flow/nfhd_top/global_place.tcl
 export SETUP_SLACK_MARGIN     = 0

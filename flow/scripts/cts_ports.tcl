@@ -95,6 +95,65 @@ for {set step 0} {$step <= 4} {incr step} {
 }
 puts "cts: $delayed delay buffers ahead of port register leaves"
 
+# Blocks against their boundary registers
+# The feed was aligned to the free registers' mean before the gated branches
+# were brought to the median, and most of the top's registers at the block
+# pins are gated (the capture slots). Trial TC5 left the blocks' registers
+# 35 to 60 ps ahead of the slots, which costs hold on every partition output.
+# The feed therefore follows the registers on the block pins' paths, by the
+# same nominal arrivals as above.
+unset_timing_derate
+set block_pins {}
+set feed_pins [dict create]
+foreach entry $block_clocks {
+  lassign $entry inst iterm port
+  dict lappend feed_pins $port [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  foreach pin_iterm [$inst getITerms] {
+    if {[$pin_iterm getNet] ne "NULL" && [[$pin_iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend block_pins [get_pins [$inst getName]/[[$pin_iterm getMTerm] getName]]
+    }
+  }
+}
+set boundary [dict create]
+foreach pin [concat [get_fanout -from $block_pins -endpoints_only -flat] \
+                    [get_fanin -to $block_pins -startpoints_only -flat]] {
+  if {![$pin is_leaf]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set boundary [$inst getName] 1
+  }
+}
+set realigned 0
+dict for {port pins} $feed_pins {
+  set boundary_clocks {}
+  foreach name [dict keys $boundary] {
+    set clock_pin [get_pins $name/CLK]
+    set clocks [get_property $clock_pin clocks]
+    if {[llength $clocks] && [get_full_name [lindex $clocks 0]] eq $port} {
+      lappend boundary_clocks $clock_pin
+    }
+  }
+  # Block pin, its feed buffer, the column buffer, then the feed tree's root
+  set feed_loads [list [driver_input [driver_input [driver_input [lindex $pins 0]]]]]
+  for {set step 0} {$step <= $::env(CTS_ALIGN_STEPS)} {incr step} {
+    estimate_parasitics -placement
+    set block_arrival [expr {[mean_arrival $pins] + $insertion}]
+    set boundary_arrival [mean_arrival $boundary_clocks]
+    puts [format "cts: %s: blocks' registers at %.1f ps, %d boundary registers at %.1f ps" $port $block_arrival \
+      [llength $boundary_clocks] $boundary_arrival]
+    if {$boundary_arrival - $block_arrival <= $::env(CTS_ALIGN_TOLERANCE) || $step == $::env(CTS_ALIGN_STEPS)} {
+      break
+    }
+    set feed_loads [list [delay_ahead $feed_loads clkdly_boundary_${port}_$realigned]]
+    incr realigned
+  }
+}
+puts "cts: $realigned delay buffers ahead of the block feeds for the boundary registers"
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
 # Clock buffers stay as built through repair
 # Setup repair would otherwise swap the delay chains and tree buffers to
 # faster cells (run TC2) and undo the alignment above.
