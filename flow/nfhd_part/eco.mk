@@ -2,14 +2,14 @@
 # eco.mk - nfhd_part settings of the ECO on the routed partition (eco.tcl)
 # ==============================================================================
 
-# Clock buffer of each bank SRAM's clock pin, and its distance west of the pin
-# in um. Sign-off read 213.5 ps of clock-pin slew at TT against 60 ps where
-# three SRAM clock pins (25 fF each) shared a leaf net with registers.
-export ECO_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_R
-export ECO_SRAM_CLOCK_OFFSET = 3.0
+# Slew and capacitance margins in percent. Sign-off read 325.1 ps of slew at
+# FF against 320 ps on u_corner_turn/net4944 (fanout 90), and the changed nets
+# are estimated, not extracted, until the ECO is routed.
+export ECO_SLEW_MARGIN       = 15
+export ECO_CAP_MARGIN        = 10
 
-# Slack margins in ps. Sign-off read -30.8 ps of setup at SS in the func mode
-# and +2.9 ps of hold at FF; flat timing reads hold inside a block some ps
-# worse than the block alone.
+# Slack margins in ps. The routed partition read +32.3 ps of setup in the func
+# mode and +8.5 ps of hold, so neither repair acts unless the slew repair costs
+# slack. Flat timing at the top reads hold inside a block 4 to 6 ps worse.
 export ECO_SETUP_MARGIN      = 10
-export ECO_HOLD_MARGIN       = 15
+export ECO_HOLD_MARGIN       = 5

@@ -1,0 +1,119 @@
+.. ============================================================================
+.. third_pass.rst - partition rebuilt with the grouped tree, top trials
+.. ============================================================================
+
+==================================================
+Third pass: grouped SRAM tree, top tree and trials
+==================================================
+
+.. sectnum::
+
+The third pass started from the partition's sign-off run S2b and the top's tree run TC4 (stopped). The grouped
+early SRAM branch changed the shared tree script, so the partition was built again from its tree stage on, and the
+top's fixes of OW-15 and OW-16 were tried on the views of run S2b before the top's full run on the new views.
+Figures are flow figures unless a sign-off run is named.
+
+Partition: tree C5, routing R3 and sign-off S3
+==============================================
+
+The partition's tree stage (run C5, commit 8036d54, ten threads) grouped the eight bank clock pins into four pairs,
+one BUFx24 in each bank channel with two repeaters back to the port buffer, and brought each group to its target
+(130 ps ahead of the registers' median of 393.6 ps at SS) without delay buffers::
+
+    cts: clk: group 0, 2 SRAM clock pins within 10.5 um, buffer at (23.0, 105.5), 2 repeaters
+    cts: clk: group 0 SRAM clocks at 271.8 ps, target 263.6 ps
+    cts: clk: group 1 SRAM clocks at 256.3 ps, target 263.6 ps
+    [INFO RSZ-0032] Inserted 2831 hold buffers.
+
+Global routing (R3) had no overflow and gave +21.4 ps of setup and +15.0 ps of hold on global-route parasitics
+(189 more hold buffers). Detailed routing at ten threads ended with 0 violations after 1 h 28 min. The sign-off run
+S3 (``signoff run signoff/nfhd_part.toml -j 4 --record``) ended as follows::
+
+    FAIL  electrical   11 of 13 items passed, 691 s
+    PASS  slack        36 of 36 items passed, 696 s
+    PASS  clocks       10 of 10 items passed, 1503 s
+    PASS  ir           2 of 2 items passed, 1702 s
+    OPEN  mutants      1 of 2 items passed, 2474 s
+    SIGNOFF FAIL nfhd_part (not signed off): 26 passed; failed: electrical; open: mutants; ...
+
+=========================================  ============================  ============================
+Figure                                     Run S2b                       Run S3
+=========================================  ============================  ============================
+Setup WNS, func (SS / TT / FF)             +20.3 / +102.4 / +137.5 ps    +32.3 / +102.1 / +136.3 ps
+Setup WNS, shift                           +2,769 / +2,836 / +2,871 ps   +2,767 / +2,835 / +2,870 ps
+Hold WNS, both modes                       +17.2 / +13.5 / +11.1 ps      +21.8 / +11.1 / +6.0 ps
+Clock-pin slew at TT                       46.4 ps                       42.4 ps
+Port register skew at SS                   22.5 ps                       21.2 ps (limit 44.45)
+Register clock arrival, mean, SS           345.0 ps                      347.3 ps
+IR drop, VDD and VSS                       0.31% and 0.29%               0.40% and 0.41%
+Power at TT, workload                      61.1 mW                       61.2 mW
+Max slew at FF (limit 320 ps)              under the limit               325.1 ps, 10 pins (fail)
+DRC, router markers                        0, 0                          0, 0
+=========================================  ============================  ============================
+
+The electrical check fails on one net, ``u_corner_turn/net4944``: a BUFx10 that placement put in drives 90 loads,
+and ten of its pins see 320.2 to 325.1 ps of slew at FF (311.8 ps at SS, where the older characterization of the
+slow libraries gives less). The flow repairs slew at global routing with no margin in the partition, and the
+extracted wires added the last 5 ps. The worst hold moved from a bank input to ``scan_in[3]`` into
+``u_scoreboard/slot_map_q[0][36]`` (SI, +6.0 ps at FF). The worst drop sits at the group buffer of banks 4 and 5
+(2.85 mV on VSS). The mutant draw is unchanged (23 of 30, the seven unreachable survivors of ``signoff/pending``).
+
+Top trials on the views of run S2b (T6, TC5)
+============================================
+
+The top was synthesized with the RTL of commit 8036d54 (OW-16: registered slot select; the output register on a
+data enable) and placed on the views of run S2b in a scratch folder at three threads. Three faults of the flow
+showed before the full run.
+
+Global placement
+----------------
+
+Placement T6 stopped with ``GPL-0305`` (an invalid step length) at iteration 3,230. Its main region diverged at
+iteration 340 with the overflow at 0.26 (HPWL +23% and then +180% in two steps) and never recovered, while the four
+FIFO regions converged. The logs of T1 and T5 show the same divergence at iteration 335 to 340 (``GPL-0324``), where
+the placer reverted to a snapshot at an overflow of 0.21 and went on. A run without the routability mode diverged
+at the same iteration with the same figures, so the routability mode is not the cause. The placed cells of T5's
+snapshot fill at most 55% of any 10 um bin of the strip. The top's global placement now stops at an overflow of
+0.25 (``GPL_OVERFLOW``, through the top's wrapper ``flow/nfhd_top/stage.tcl``), and detailed placement legalizes
+from there as it did after the reverts.
+
+Setup repair on scan data
+-------------------------
+
+The tree stage's setup repair (func mode, ``scan_en`` held low) spent itself on ``u_part1/scan_in[0]``, -195 ps
+before and -91.8 ps after: the port's half period outside, a 202 ps wire to the partition's pin and the
+partition's own half period. The func mode of sign-off holds these paths false (``check-scan-paths``), and the shift
+mode times them at 10 ns, so the flow's constraints now take them false for setup only. A second tree run on the
+same placement with this change ended setup repair at +0.1 ps (``wd_in[207]`` of port 3's alignment SRAM).
+
+Hold repair
+-----------
+
+Hold repair found 17,250 failing endpoints and stopped after 10 buffers at -101.5 ps (TNS -18.5 ns), with the worst
+at ``u_reset_sync_clk/stage2`` SE. Most of the failures were the ``scan_en`` tree's SE pins, fixed at once by the
+first buffers on that tree; the call then ended. A second call on the stage's database from there reached the
+margin (+15.0 ps, TNS 0). The top's wrapper now calls hold repair twice.
+
+Block feed (OW-15)
+------------------
+
+With the feed taking the view's latest clock arc (346.2 ps) as the insertion, the blocks' registers came to 659.5
+ps against 671.1 ps for the free registers' mean at SS (nominal delays). After the gated branches were aligned, the
+6,188 top registers on the block pins' paths had a mean of 668.6 ps, within the 16 ps tolerance of the blocks, so
+the new realignment step added no buffer.
+
+Partition ECO trial E2 (stopped)
+================================
+
+The ECO stage (``make part-eco``, ``flow/scripts/eco.tcl``) was rewritten for the slew failure of run S3 and tried
+on a copy of the routed database at three threads, through ``make run-tcl`` because the copy's stamps name the
+build folder. On the extracted layout it read the sign-off figure (``_08610_/A1`` at 325.1 ps at FF), and
+``repair_design`` at a 15% slew margin inserted 5 buffers and resized one cell; setup (+34.3 ps) and hold repair had
+nothing to do. Six cells moved in legalization (17.7 um at most) and 14 nets changed, 7 of them with wires.
+
+Detailed routing then took every net again: track assignment covered the whole design, and the first iteration
+showed 563,930 violations at 30%, the failure of run E1. A control run on the routed database that destroyed only
+net4944's wire and routed at once kept the other wires (112 violations at 30%), so a step earlier in the ECO
+session makes the router start over. Incremental global routing with no edit changed no net's guides. The
+in-session RCX extraction is the first suspect and was not tested. The stage is not in the flow's chain
+(``FINAL_AFTER_ECO`` is empty), and the slew failure stands in ``signoff/pending``.
