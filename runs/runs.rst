@@ -49,6 +49,13 @@ R2   nfhd_part  6_final (RCX)  +20.3     0.0       +11.1   \-        0    37,550
 S2   nfhd_part  sign-off       +20.3     0.0       +11.1   \-        0    37,550  5,096
 S2b  nfhd_part  sign-off       +20.3     0.0       +11.1   \-        0    37,550  5,096
 T5   nfhd_top   3_place        -3.4      \-        \-      \-        \-   49,777  \-
+C5   nfhd_part  4_cts          +19.9     0.0       +14.7   \-        \-   \-      \-
+R3   nfhd_part  5_1 (GRT)      +21.4     0.0       +15.0   0         \-   \-      \-
+S3   nfhd_part  sign-off       +32.3     0.0       +6.0    \-        0    \-      5,103
+T6   nfhd_top   3_place (tr.)  -14.0     -0.072    \-      \-        \-   50,347  \-
+TC5  nfhd_top   4_cts (trial)  -34.6     -0.23     -20.0   \-        \-   \-      \-
+T7   nfhd_top   3_place        -2.7      -0.003    \-      \-        \-   50,469  \-
+TC6  nfhd_top   4_cts          -49.7     -1.80     +6.5    \-        \-   \-      \-
 ===  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run C1 on, slack is with the tree built and propagated clocks, at SS and FF together (hold with ``scan_en``
@@ -79,6 +86,9 @@ The records of these runs are:
   on the first pass's partition views, the partition's routing R2 and sign-off S2 and S2b, and the top's placement
   T5 and stopped tree TC4 on the partition's second views.
 - ``flat_timing.rst`` also holds run F2, both levels routed and extracted, with its tables in ``flat/f2/``.
+- ``third_pass.rst``: the partition's tree C5, global routing R3 and sign-off S3 with the grouped SRAM branch, the
+  ECO trial E2, the top's trials T6 and TC5 on the views of run S2b, and the top's placement T7 and tree TC6 on the
+  views of run S3.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.

@@ -117,3 +117,26 @@ net4944's wire and routed at once kept the other wires (112 violations at 30%), 
 session makes the router start over. Incremental global routing with no edit changed no net's guides. The
 in-session RCX extraction is the first suspect and was not tested. The stage is not in the flow's chain
 (``FINAL_AFTER_ECO`` is empty), and the slew failure stands in ``signoff/pending``.
+
+Top on the views of run S3 (T7, TC6)
+====================================
+
+The top's full run started at commit 736020a at eight threads, on the partition's views of run S3 (latest clock arc
+356.5 ps at SS). Placement T7 stopped global placement at an overflow of 0.25 and ended at -2.7 ps in the ``func``
+mode with ideal clocks (50,469 logic cells, 83.8% of the strip's free area). In the tree stage TC6 the feed brought
+the blocks' registers to 670.0 ps against 672.0 ps for the 6,188 boundary registers (nominal, SS). Setup repair
+ended at -21.4 ps (``scan_out[18]``). The first hold call stopped at -89.6 ps with 2,134 buffers, the second reached
+the 15 ps margin with 2,282 more, and after the last legalization the stage read::
+
+    cts: hold, flow constraints, corners slow fast
+    worst slack min 6.5
+    cts: setup, func mode, corners slow fast
+    worst slack max -49.7
+    tns max -1802.0
+
+The worst setup paths now run from ``eq_ready`` to the output register's data enables (-63.1 ps at
+``u_aligner/eq_data[252]``). The port's 480 ps leaves about 360 ps inside, and hold repair put two buffers on the
+way, one of them a BUFx2 on an eleven-load branch of the enable tree (87.7 ps at SS). These paths need their hold
+buffers only at FF, where the output registers are clocked 51 ps after the register that the port budgets count
+from (the mean arrival): the port-register step aligns those leaves to the latest leaf of the clock, not to the
+mean. At SS the same paths keep 48 to 75 ps of hold.

@@ -10,12 +10,13 @@ The partition `nfhd_part` serves one port and is hardened once and placed four t
 
 The design is **not signed off**. The first full pass took both levels to GDS and through a full sign-off run
 each (partition S1b: SIGNOFF OPEN; top TS1: SIGNOFF FAIL in ten classes), and flat timing of both routed levels
-(run F2) led to the one rebudget of the budget history. The second pass changed the RTL once, in one round, for the
-header match, the ready across the partition boundary and the top's gate enables, rebuilt the partition's grid and
-tree, and moved the top onto the routed partition's abstract. Its partition run is recorded in
-`runs/second_pass.rst`: its layout went through sign-off as run S2b, SIGNOFF OPEN with only its mutant draw open.
-The top's second pass was placed on the partition's new views, and its tree showed that the feed must take the
-partition's register arrival as its insertion (OW-15). Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the weaknesses found so far are listed in the design
+(run F2) led to the one rebudget of the budget history. The second pass changed the RTL in one round, rebuilt the
+partition's grid and tree and moved the top onto the routed partition's abstract (`runs/second_pass.rst`; partition
+sign-off S2b: SIGNOFF OPEN, only its mutant draw open). The third pass (`runs/third_pass.rst`) rebuilt the partition
+with the grouped SRAM branch of the tree (sign-off S3: SIGNOFF FAIL on one net's slew at FF, 5 ps over the limit,
+with every timing, clock, IR and DRC check passing), registered the top's slot select (OW-16), fixed the top's block
+feed (OW-15) and took the top through its tree on the new partition views. Every figure below names the run that
+made it. Every open item stands in `signoff/pending`, and the weaknesses found so far are listed in the design
 review (`doc/design_review.rst`, section 2). The runs are recorded in `runs/runs.rst`.
 
 RTL freeze: commit 89d1adc. Later RTL changes, each with its reason:
@@ -46,15 +47,16 @@ parasitics), not from sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, `func`, partition | WNS >= 0 at 889 ps | +20.3 ps (TT +102.4, FF +137.5) | sign-off run S2b, 59c7617 |
-| Hold at SS, TT and FF, both modes, partition | >= 0 | +17.2, +13.5, +11.1 ps | sign-off run S2b, 59c7617 |
-| Clock-pin slew and port skew, partition | <= 60 ps at TT, 5% of the period | 46.4 ps; 22.5 ps at SS | sign-off run S2b, 59c7617 |
+| Setup at SS, `func`, partition | WNS >= 0 at 889 ps | +32.3 ps (TT +102.1, FF +136.3) | sign-off run S3, 736020a |
+| Hold at SS, TT and FF, both modes, partition | >= 0 | +21.8, +11.1, +6.0 ps | sign-off run S3, 736020a |
+| Clock-pin slew and port skew, partition | <= 60 ps at TT, 5% of the period | 42.4 ps; 21.2 ps at SS | sign-off run S3, 736020a |
+| Max slew, partition | <= 320 ps at every corner | 325.1 ps at FF on 10 pins of one net (open, `signoff/pending`) | sign-off run S3, 736020a |
 | Flat boundary slack, SS func | >= 0 | setup -37.0 ps (`beat_ready`, `u_part3`), hold -322.4 ps (open) | run F2, bef1d8b |
 | Setup at SS, `func`, top | WNS >= 0 at 889 ps | -174.2 ps, 108 endpoints, slot gate enables (open) | sign-off run TS1, a5f0b62 |
 | Hold at SS, TT and FF, top | >= 0 | func -341.7, -244.3, -184.8 ps; shift to -397.5 ps; not repaired in this pass (open) | sign-off run TS1, a5f0b62 |
 | Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | 120.3 ps on 22 pins; 222.9 ps at SS (open) | sign-off run TS1, a5f0b62 |
 | Routing overflow before detailed routing | 0 | 0 at both levels | runs R1, TR1 |
-| Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S2b, 59c7617 |
+| Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S3, 736020a |
 | Router markers, DRC, LVS, top | 0 | 0 router markers, LVS clean; DRC 245 markers in the grid's via stacks (open) | sign-off run TS1, a5f0b62 |
 | Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, ca4c2b7 |
 | Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port, also across a tile edge | `make check-latency`, ca4c2b7 |
@@ -62,15 +64,15 @@ parasitics), not from sign-off.
 | Top outline | 2x2, strip between the rows | 366.336 x 315.36 um, strip 101.52 um | flow, 8f473b0 |
 | SLVT share | <= 25% | partition 19.1%, top 18.0%, both routed | `make check-physical`, a5f0b62 |
 | Top column channel | <= 12 um | 10.368 um | `make check-physical`, 8f473b0 |
-| Partition cells | planned 50,000, size bar 1.5 times | 34,532 after synthesis | sign-off run S2b, 59c7617 |
+| Partition cells | planned 50,000, size bar 1.5 times | 34,532 after synthesis | sign-off run S3, 736020a |
 | Top own cells | planned 33,000, size bar 1.5 times | 47,740 after synthesis (five capture slots a port) | top synthesis of the second pass, runs/second_pass.rst |
-| Coverage, lines and branches | >= 90% each | partition 100% / 99.3%, top 99.7% / 99.1% | sign-off run S2b and `make ci`, 5676964 |
-| Mutants, top | 85% of 30, 70% of 20 control | 87% (26 of 30), control 95% | `make ci`, 5676964 |
-| Mutants, partition | 85% of 30, 70% of 20 control | 77% (23 of 30), control 95%; the seven survivors are unreachable (open) | sign-off run S2b, 59c7617 |
+| Coverage, lines and branches | >= 90% each | partition 100% / 99.3%, top 99.7% / 99.1% | sign-off run S3 (736020a); top `signoff run --only coverage,mutants` at 7716885 |
+| Mutants, top | 85% of 30, 70% of 20 control | 87% (26 of 30), control 95% | `signoff run --only coverage,mutants`, 7716885 |
+| Mutants, partition | 85% of 30, 70% of 20 control | 77% (23 of 30), control 95%; the seven survivors are unreachable (open) | sign-off run S3, 736020a |
 | Four-state outputs after reset | no X or Z on a control output | 0 unknown at both levels | `make check-fourstate`, 33bbdb4 |
-| Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | partition 0.31% VDD, 0.29% VSS; top not measured yet: its first run stopped on OW-12 and its bumps missed the grid (open) | sign-off runs S2b (59c7617), TS1 |
+| Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | partition 0.40% VDD, 0.41% VSS (S3); top not measured yet: its first run stopped on OW-12 and its bumps missed the grid (open) | sign-off runs S3 (736020a), TS1 |
 | Scan chains | every flop on a chain, flush intact | partition 4 chains, top 16 partition and 4 own chains, every flop on a chain; flush passes on both routed netlists | `make scan-flush`, a5f0b62 |
-| Power, partition workload | (no limit) | 61.1 mW at TT, 49.5 mW of it the banks | sign-off run S2b, 59c7617 |
+| Power, partition workload | (no limit) | 61.2 mW at TT, 49.5 mW of it the banks | sign-off run S3, 736020a |
 | Signal layers | M1 to M6 (partition), M1 to M7 (top) | flow settings | flow/*/config.mk |
 
 ## Layout
