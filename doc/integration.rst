@@ -22,9 +22,10 @@ clocking in the Narbonne-FHD specification.
 The design is not signed off. The figures below are those of the first full pass: the partition's sign-off runs S1
 and S1b on the layout routed in run R1, the top's sign-off run TS1 on the layout routed in run TR1, and flat timing
 run F2 across both. Runs P5 and C3 (the partition) and TC2 (the top's tree) belong to the next pass and give flow
-figures, not sign-off figures. Each figure names its run and will change when both levels are closed. The partition's second layout, through sign-off as run S2b (SIGNOFF OPEN, only its mutant draw open), replaces the
-layout of run S1; the top has not yet been laid out on it, so the figures below that come from S1 stand until the
-top's second pass. The closed
+figures, not sign-off figures. Each figure names its run and will change when both levels are closed. The partition's third layout, through sign-off as run S3 (SIGNOFF FAIL on one net's slew at FF, 5 ps over the
+limit, and its mutant draw open), replaces the layouts of runs S1 and S2b; the top has been placed and its tree
+built on it (runs T7 and TC6) but not yet routed, so the figures below that come from S1 and TS1 stand until the
+top's sign-off. The pin order of S3's abstract is that of ``doc/pin_order.rst``. The closed
 levels' figures against each budget will be kept in the Narbonne-FHD partition port budgets, section "Final
 figures of the closed levels".
 
@@ -160,6 +161,26 @@ otherwise. The partition's view rows are rise and fall of the latest and the ear
      - 342.6
      - 183.5
      - S1b
+   * - partition
+     - view, latest clock arc (``max_clock_tree_path``; the registers)
+     - 356.5
+     - 206.5
+     - views of S3's layout
+   * - partition
+     - view, earliest clock arc (``min_clock_tree_path``; the banks' early branch)
+     - 175.8
+     - 102.0
+     - views of S3's layout
+   * - partition
+     - mean arrival at the registers
+     - 347.3
+     - 186.1
+     - S3
+   * - top, ``clk``
+     - free registers at the tree stage; blocks' registers and the top's registers on the block pins (nominal)
+     - 674.0 to 751.6, median 700.1; 670.0 and 672.0
+     - not reported
+     - TC6
    * - partition
      - free registers at the tree stage
      - 341.1 to 418.5, median 390.6

@@ -25,9 +25,10 @@ export CTS_DELAY_BUFFER       = BUFx4_ASAP7_75t_R
 export CTS_ALIGN_TOLERANCE    = 16
 export CTS_ALIGN_STEPS        = 40
 # Clock-pin slew target at SS on estimated wires (sign-off limit 60 ps), and
-# the spread in ps allowed between leaves of port registers (window 44.45 ps)
+# how far in ps a leaf of port registers may lie ahead of the free registers'
+# median (window 44.45 ps; a delay buffer gives about 32 ps)
 export CTS_CLOCK_SLEW         = 45
-export CTS_PORT_TOLERANCE     = 30
+export CTS_PORT_TOLERANCE     = 20
 # Lead in ps of the alignment SRAM clocks on the free registers' median at SS,
 # widest group of SRAM clock pins on one buffer and longest run of the SRAM
 # branch in um. Each facing pair of SRAMs is one group. Write-input hold at FF

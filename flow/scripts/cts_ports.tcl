@@ -7,9 +7,10 @@
 
 # Port registers of a level with blocks
 # Registers on the paths of the data ports, by the leaf buffer or clock gate
-# that drives them. A leaf whose port registers are early against the latest
-# leaf of their clock gets delay buffers ahead of it, since sign-off holds the
-# port registers of a clock within 5% of the period of their mean.
+# that drives them. A leaf whose port registers are early against the free
+# registers' median of their clock gets delay buffers ahead of it, since
+# sign-off holds the port registers of a clock within 5% of the period of
+# their mean, and the port budgets count from the mean of all registers.
 
 set skipped [concat $clock_ports rst_n mac_rst_n scan_en test_mode]
 set port_pins {}
@@ -50,10 +51,14 @@ dict for {key pins} $port_groups {
   set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
   dict set loads $key [list [get_pins [$driver getName]/$input]]
 }
-# The latest leaf of each clock sets the target once, so that a leaf that
-# overshoots by part of a delay buffer does not raise it.
+# The target is the free registers' median. Run TC6 aimed at the latest leaf
+# instead, which clocked the output registers 51 ps after the register that
+# the port budgets count from at FF, and hold repair then loaded eq_ready's
+# setup paths. A clock without free registers takes its latest leaf, fixed
+# once, so that a leaf that overshoots by part of a delay buffer does not
+# raise it.
 set delayed 0
-set latest [dict create]
+set targets [dict create]
 for {set step 0} {$step <= 4} {incr step} {
   estimate_parasitics -placement
   set early {}
@@ -64,17 +69,22 @@ for {set step 0} {$step <= 4} {incr step} {
   if {$step == 0} {
     dict for {key mean} $means {
       set clock [lindex $key 0]
-      if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} {
-        dict set latest $clock $mean
+      if {![dict exists $targets $clock] || $mean > [dict get $targets $clock]} {
+        dict set targets $clock $mean
+      }
+    }
+    dict for {clock target} $targets {
+      if {[dict exists $medians $clock]} {
+        dict set targets $clock [dict get $medians $clock]
       }
     }
   }
   dict for {key mean} $means {
-    if {[dict get $latest [lindex $key 0]] - $mean > $::env(CTS_PORT_TOLERANCE)} {
+    if {[dict get $targets [lindex $key 0]] - $mean > $::env(CTS_PORT_TOLERANCE)} {
       lappend early $key
     }
   }
-  dict for {clock target} $latest {
+  dict for {clock target} $targets {
     set values {}
     dict for {key mean} $means {
       if {[lindex $key 0] eq $clock} {
