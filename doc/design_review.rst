@@ -275,10 +275,10 @@ listed with what was seen and what has been done since.
        (173.8 ps at SS), the midpoint is 260.0 ps against the registers' mean of 345.0 ps, and the partitions'
        registers would be clocked about 85 ps after the top's boundary registers.
      - high
-     - Fixed in the flow (commit 8036d54). The feed takes the view's latest clock arc (346.2 ps at SS), which is
-       the registers' arrival, and after the gated branches are aligned the feed follows the mean arrival of the
-       top's registers on the block pins' paths.
-     - run TC4 (stopped in hold repair: 16,094 hold endpoints before repair); trial TC5
+     - Fixed in the flow (commits 8036d54 and 736020a). The feed takes the view's latest clock arc (346.2 ps at
+       SS), which is the registers' arrival, and after the gated branches are aligned the feed follows the mean
+       arrival of the top's registers on the block pins' paths (TC6: 670.0 against 672.0 ps, nominal).
+     - run TC4 (stopped in hold repair: 16,094 hold endpoints before repair); trial TC5; run TC6
    * - OW-16
      - At the top, the alignment SRAMs' write inputs need about 80 ps of clock lead for hold at FF, while setup at
        SS on the same inputs, through the oldest-slot search and the one-hot slot select, allows about 63 ps.
@@ -287,6 +287,36 @@ listed with what was seen and what has been done since.
        next cycle, so that the write inputs see only the AND-OR behind it. An assertion in the alignment buffer
        checks in every bench cycle that the register equals the first held slot from the arm pointer.
      - tree-only trials on the placement of run TC3; trial TC5
+   * - OW-17
+     - The top's global placement diverges near an overflow of 0.2 in every run (T1, T5: reverted to a snapshot
+       at 0.21; T6: stopped with GPL-0305), also without the routability mode, while the four FIFO regions
+       converge. The cause was not found.
+     - medium
+     - Worked around. The top's global placement stops at an overflow of 0.25 and detailed placement legalizes
+       from there, as it did after the reverts.
+     - runs T1, T5, T6 and T7 (``runs/third_pass.rst``)
+   * - OW-18
+     - ``eq_ready`` (480 ps outside of 889) reaches the 286 data enables of the aligner's output register. Hold
+       at FF needs about 30 ps on those paths, because the port-register step clocked the output registers 51 ps
+       after the budgets' reference, and hold repair then put a BUFx2 on an eleven-load branch of the enable
+       tree. Setup missed by up to 63.1 ps after the tree.
+     - high
+     - Open. The port-register leaves now aim at the free registers' median (commit 0b80841), not yet run.
+     - run TC6
+   * - OW-19
+     - One net of the partition (``u_corner_turn/net4944``, a BUFx10 placed by repair with 90 loads) reaches
+       325.1 ps of slew at FF against 320 ps. The flow repairs slew with no margin in the partition.
+     - medium
+     - Open. The ECO stage repairs it (5 buffers), but its detailed routing started over on every net and was
+       stopped (trial E2).
+     - sign-off run S3; trial E2
+   * - OW-20
+     - The first hold repair call at the top stops once the shared ``scan_en`` tree is buffered, with thousands of
+       endpoints left (TC5: 10 buffers, TNS -18.5 ns; TC6: 2,134 buffers, -89.6 ps).
+     - medium
+     - Worked around. The top's wrapper calls hold repair twice; the second call reached the margin in TC5 and
+       TC6.
+     - trials TC5, run TC6
 
 Revised entry rule
 ==================
