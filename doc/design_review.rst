@@ -301,15 +301,17 @@ listed with what was seen and what has been done since.
        after the budgets' reference, and hold repair then put a BUFx2 on an eleven-load branch of the enable
        tree. Setup missed by up to 63.1 ps after the tree.
      - high
-     - Open. The port-register leaves now aim at the free registers' median (commit 0b80841), not yet run.
-     - run TC6
+     - Open. With the port-register leaves aimed at the free registers' median (commit 0b80841, trial TC7) the
+       worst setup stayed at -49.6 ps, so the enable tree itself must carry the hold delay at its leaves.
+     - runs TC6 and TC7
    * - OW-19
      - One net of the partition (``u_corner_turn/net4944``, a BUFx10 placed by repair with 90 loads) reaches
        325.1 ps of slew at FF against 320 ps. The flow repairs slew with no margin in the partition.
      - medium
-     - Open. The ECO stage repairs it (5 buffers), but its detailed routing started over on every net and was
-       stopped (trial E2).
-     - sign-off run S3; trial E2
+     - Open. The ECO stage repairs it (5 buffers). In trial E2 its router started over on every net, because RCX
+       extraction in the editing session rewrites every net's wiring; the stage now extracts in a child session
+       and trial E3 kept the wiring (423 violations after the first iteration), still routing at the landing.
+     - sign-off run S3; trials E2 and E3
    * - OW-20
      - The first hold repair call at the top stops once the shared ``scan_en`` tree is buffered, with thousands of
        endpoints left (TC5: 10 buffers, TNS -18.5 ns; TC6: 2,134 buffers, -89.6 ps).

@@ -140,3 +140,34 @@ way, one of them a BUFx2 on an eleven-load branch of the enable tree (87.7 ps at
 buffers only at FF, where the output registers are clocked 51 ps after the register that the port budgets count
 from (the mean arrival): the port-register step aligns those leaves to the latest leaf of the clock, not to the
 mean. At SS the same paths keep 48 to 75 ps of hold.
+
+Partition ECO trial E3 (routing at landing)
+===========================================
+
+Trial E2's router started over because RCX extraction in the editing session rewrote every net's wiring: a DEF
+written before and after ``extract_parasitics`` in one session on ``5_2_route.odb`` went from 923,607 to 215,679
+lines in its NETS section, and net4944 came back as via chains in place of its M2 and M3 segments. The stage now
+extracts its input in a child session of its own (``logs/eco_before.spef``), reads that SPEF per corner in the
+session that edits and routes, and extracts again only after ``write_db``. The repair was that of E2 (5 buffers, one
+cell resized, 6 cells moved, 7 nets rerouted).
+
+At four threads on a copy of the routed database, the first router iteration kept the wiring: 137 violations at 30%
+(E2: 563,930), 423 at its end, with 283,786 um of wire and 448,932 vias against 283,871 um and 448,812 before.
+Each early iteration still visits the whole block (42 min), so the run was in its second iteration at this landing
+(370 violations at 40%) and gives no figure after routing yet.
+
+Top tree with the port leaves on the median (TC7)
+=================================================
+
+The tree stage ran again on the placement of T7 in a scratch folder at six threads with the port-register step of
+commit 0b80841. The ``clk`` port leaves spread from 689.2 to 720.9 ps against the median of 700.1 ps (TC6: 704.4 to
+724.8 ps) with 5 delay buffers in place of 27. The stage ended at +6.5 ps of hold and -49.6 ps of setup (TNS -1.77
+ns), against +6.5 and -49.7 ps in TC6, with 2,197 hold buffers in place of 4,416: the eq_ready paths of OW-18 do
+not depend on the port leaves, and stay open.
+
+Top global routing (TR2, at landing)
+====================================
+
+Global routing of TC6's database started at 20:52 and was still removing overflow at this landing, in its 54th
+extra iteration of 100 (the first pass's top needed 19 and ended at 18% of the derated resources). The log of this
+stage prints no overflow until it ends, so the hot spots are not known yet.

@@ -6,6 +6,33 @@ source flow/scripts/load.tcl
 set ::clock_tree_built 1
 load_design $::env(STAGE_INPUT)
 
+# Extraction
+proc write_extraction {spef} {
+  global platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+
+proc read_extraction {spef} {
+  global corners
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Extraction of the routed input, in a session of its own
+# RCX rewrites every wire of the block in its own order, and detailed routing
+# then routes every net again (563,930 violations at 30% of its first
+# iteration in trial E2). The script therefore runs once more to extract the
+# input and exits, and the session that edits and routes only reads the SPEF.
+set before_spef $flow_dir/logs/eco_before.spef
+if {[info exists ::env(ECO_EXTRACTION)]} {
+  write_extraction $before_spef
+  exit
+}
+exec env ECO_EXTRACTION=1 openroad -no_init -threads [thread_count] -exit [info script] >@ stdout 2>@ stderr
+
 set block [ord::get_db_block]
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
@@ -33,23 +60,12 @@ proc eco_figures {label} {
   }
 }
 
-# Extracted parasitics
-proc read_extraction {spef} {
-  global platform corners
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
-}
-
 # Parasitics of the routed level
 # Placement estimates come first and the SPEF then replaces them, so that the
 # repair estimates the nets that it changes instead of leaving them without
 # wires (EST-0027).
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-read_extraction $flow_dir/logs/eco_before.spef
+read_extraction $before_spef
 eco_figures "routed, extracted"
 
 # Cells and nets before the ECO
@@ -183,6 +199,8 @@ global_connect
 write_db $::env(STAGE_OUTPUT)
 
 # Figures on a new extraction
+# Only now, with the database written, may RCX reorder the wires.
+write_extraction $flow_dir/logs/eco_after.spef
 read_extraction $flow_dir/logs/eco_after.spef
 eco_figures "routed, extracted"
 report_design_area
