@@ -310,7 +310,7 @@ listed with what was seen and what has been done since.
      - medium
      - Open. The ECO stage repairs it (5 buffers). In trial E2 its router started over on every net, because RCX
        extraction in the editing session rewrites every net's wiring; the stage now extracts in a child session
-       and trial E3 kept the wiring (423 violations after the first iteration), still routing at the landing.
+       and trial E3 kept the wiring (423 violations after the first iteration); its rerun was routing at the landing.
      - sign-off run S3; trials E2 and E3
    * - OW-20
      - The first hold repair call at the top stops once the shared ``scan_en`` tree is buffered, with thousands of

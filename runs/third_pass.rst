@@ -153,8 +153,9 @@ cell resized, 6 cells moved, 7 nets rerouted).
 
 At four threads on a copy of the routed database, the first router iteration kept the wiring: 137 violations at 30%
 (E2: 563,930), 423 at its end, with 283,786 um of wire and 448,932 vias against 283,871 um and 448,812 before.
-Each early iteration still visits the whole block (42 min), so the run was in its second iteration at this landing
-(370 violations at 40%) and gives no figure after routing yet.
+Each early iteration still visits the whole block (42 min). That run ended in its second iteration (370 violations
+at 40%) without a database, and the same stage was started again at eight threads on the same copy; it was routing
+at this landing and gives no figure after routing yet.
 
 Top tree with the port leaves on the median (TC7)
 =================================================
