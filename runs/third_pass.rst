@@ -172,3 +172,7 @@ Top global routing (TR2, at landing)
 Global routing of TC6's database started at 20:52 and was still removing overflow at this landing, in its 54th
 extra iteration of 100 (the first pass's top needed 19 and ended at 18% of the derated resources). The log of this
 stage prints no overflow until it ends, so the hot spots are not known yet.
+
+The picture of the routed partition of run S3 is ``nfhd_part_s3_route.png``, written by ``make part-image``
+(``flow/scripts/image.tcl`` and ``image.py``) from its final database: the eight banks along the north edge in four
+facing pairs, the pipeline below them.
