@@ -54,18 +54,19 @@ parasitics), not from sign-off.
 | Flat boundary slack, SS func | >= 0 | setup -37.0 ps (`beat_ready`, `u_part3`), hold -322.4 ps (open) | run F2, bef1d8b |
 | Setup at SS, `func`, top | WNS >= 0 at 889 ps | -174.2 ps, 108 endpoints, slot gate enables (open) | sign-off run TS1, a5f0b62 |
 | Hold at SS, TT and FF, top | >= 0 | func -341.7, -244.3, -184.8 ps; shift to -397.5 ps; not repaired in this pass (open) | sign-off run TS1, a5f0b62 |
+| Setup and hold after the tree, top (flow figures, SS and FF together) | >= 0 | setup -49.7 ps, TNS -1.80 ns (`eq_ready` to the output register's enables, OW-18); hold +6.5 ps after 4,416 hold buffers | run TC6, 736020a |
 | Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | 120.3 ps on 22 pins; 222.9 ps at SS (open) | sign-off run TS1, a5f0b62 |
 | Routing overflow before detailed routing | 0 | 0 at both levels | runs R1, TR1 |
 | Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S3, 736020a |
 | Router markers, DRC, LVS, top | 0 | 0 router markers, LVS clean; DRC 245 markers in the grid's via stacks (open) | sign-off run TS1, a5f0b62 |
-| Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, ca4c2b7 |
-| Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port, also across a tile edge | `make check-latency`, ca4c2b7 |
+| Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, 7716885 |
+| Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port, also across a tile edge | `make check-latency`, 7716885 |
 | Partition outline | about 5:3, 53% start | 175.824 x 104.76 um core (1.678:1), 52.97% | `make check-physical`, 8f473b0 |
 | Top outline | 2x2, strip between the rows | 366.336 x 315.36 um, strip 101.52 um | flow, 8f473b0 |
 | SLVT share | <= 25% | partition 19.1%, top 18.0%, both routed | `make check-physical`, a5f0b62 |
 | Top column channel | <= 12 um | 10.368 um | `make check-physical`, 8f473b0 |
 | Partition cells | planned 50,000, size bar 1.5 times | 34,532 after synthesis | sign-off run S3, 736020a |
-| Top own cells | planned 33,000, size bar 1.5 times | 47,740 after synthesis (five capture slots a port) | top synthesis of the second pass, runs/second_pass.rst |
+| Top own cells | planned 33,000, size bar 1.5 times | 48,518 after synthesis (five capture slots a port, registered slot select, output register on data enables) | top synthesis of the third pass, 736020a |
 | Coverage, lines and branches | >= 90% each | partition 100% / 99.3%, top 99.7% / 99.1% | sign-off run S3 (736020a); top `signoff run --only coverage,mutants` at 7716885 |
 | Mutants, top | 85% of 30, 70% of 20 control | 87% (26 of 30), control 95% | `signoff run --only coverage,mutants`, 7716885 |
 | Mutants, partition | 85% of 30, 70% of 20 control | 77% (23 of 30), control 95%; the seven survivors are unreachable (open) | sign-off run S3, 736020a |
