@@ -169,9 +169,22 @@ not depend on the port leaves, and stay open.
 Top global routing (TR2, at landing)
 ====================================
 
-Global routing of TC6's database started at 20:52 and was still removing overflow at this landing, in its 54th
-extra iteration of 100 (the first pass's top needed 19 and ended at 18% of the derated resources). The log of this
-stage prints no overflow until it ends, so the hot spots are not known yet.
+Global routing of TC6's database started at 20:52 and was still removing overflow at this landing, in its 58th
+extra iteration of 100 (the first pass's top needed 19 and ended at 18% of the derated resources). Its log prints no
+overflow until it ends, so a short global route (three congestion iterations, congestion allowed) ran on TC7's
+database at four threads to find the hot spots::
+
+    M2              674884        233981           34.67%             3 /  0 / 107
+    M4              686542        218496           31.83%             2 /  0 / 173
+    M6              630992        208841           33.10%             2 /  0 / 307
+    Total          4348543       1082908           24.90%             8 /  1 / 590
+
+Of its 531 overflowed cells, most lie in two columns, x = 100 to 130 um and x = 260 to 300 um, from y = 100 to 160
+um: where the south partitions' output beats (``out_data``) enter the facing pairs of alignment buffers, whose five
+capture slots, source multiplexer and SRAM write inputs share the strip with the sequencer. The nets named there are
+``out_data`` (1,506 mentions), ``u_aligner`` (1,416) and the alignment buffers (1,106). The overflow is horizontal
+(M2, M4, M6), at 25% average use. Spreading the capture slots (padding or partial blockages over those columns)
+is the first change for the top's next placement.
 
 The picture of the routed partition of run S3 is ``nfhd_part_s3_route.png``, written by ``make part-image``
 (``flow/scripts/image.tcl`` and ``image.py``) from its final database: the eight banks along the north edge in four
