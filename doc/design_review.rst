@@ -310,7 +310,8 @@ listed with what was seen and what has been done since.
      - medium
      - Open. The ECO stage repairs it (5 buffers). In trial E2 its router started over on every net, because RCX
        extraction in the editing session rewrites every net's wiring; the stage now extracts in a child session
-       and trial E3 kept the wiring (423 violations after the first iteration); its rerun was routing at the landing.
+       and trial E3 routed clean in 1 h 0 min at eight threads with no slew violator left (setup +34.6 ps, hold
+       +8.4 ps); it is not yet in the flow's chain.
      - sign-off run S3; trials E2 and E3
    * - OW-20
      - The first hold repair call at the top stops once the shared ``scan_en`` tree is buffered, with thousands of

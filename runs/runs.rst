@@ -57,6 +57,8 @@ TC5  nfhd_top   4_cts (trial)  -34.6     -0.23     -20.0   \-        \-   \-    
 T7   nfhd_top   3_place        -2.7      -0.003    \-      \-        \-   50,469  \-
 TC6  nfhd_top   4_cts          -49.7     -1.80     +6.5    \-        \-   \-      \-
 TC7  nfhd_top   4_cts (trial)  -49.6     -1.77     +6.5    \-        \-   \-      \-
+E3   nfhd_part  5_3_eco (RCX)  +34.6     0.0       +8.4    \-        0    \-      \-
+TR2  nfhd_top   5_1 (GRT)      \-        \-        \-      106       \-   \-      \-
 ===  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run C1 on, slack is with the tree built and propagated clocks, at SS and FF together (hold with ``scan_en``
@@ -89,7 +91,7 @@ The records of these runs are:
 - ``flat_timing.rst`` also holds run F2, both levels routed and extracted, with its tables in ``flat/f2/``.
 - ``third_pass.rst``: the partition's tree C5, global routing R3 and sign-off S3 with the grouped SRAM branch, the
   ECO trials E2 and E3, the top's trials T6 and TC5 on the views of run S2b, the top's placement T7 and trees TC6
-  and TC7 on the views of run S3, and the top's global routing TR2 (in progress at the landing).
+  and TC7 on the views of run S3, and the top's global routing TR2 (stopped with GRT-0116).
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.

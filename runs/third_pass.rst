@@ -154,8 +154,20 @@ cell resized, 6 cells moved, 7 nets rerouted).
 At four threads on a copy of the routed database, the first router iteration kept the wiring: 137 violations at 30%
 (E2: 563,930), 423 at its end, with 283,786 um of wire and 448,932 vias against 283,871 um and 448,812 before.
 Each early iteration still visits the whole block (42 min). That run ended in its second iteration (370 violations
-at 40%) without a database, and the same stage was started again at eight threads on the same copy; it was routing
-at this landing and gives no figure after routing yet.
+at 40%) without a database, and the same stage ran again at eight threads on the same copy. Detailed routing took
+1 h 0 min (423, 268, 268 and 0 violations after its iterations), and on a new extraction of the result:
+
+==================================  ==============================  ==============================
+Figure                              Routed input (extracted)        After E3 (extracted)
+==================================  ==============================  ==============================
+Setup WNS, func mode, SS and FF     +32.3 ps                        +34.6 ps
+Hold WNS, flow constraints          +8.5 ps                         +8.4 ps
+Max-slew violators at FF            10 pins, up to 325.1 ps         none
+Router violations                   0                               0
+==================================  ==============================  ==============================
+
+The ECO database lies in a scratch copy. It enters the flow once ``FINAL_AFTER_ECO`` names the partition, which
+rebuilds the partition's fill, extraction, views and GDS and, through the new views, the top from its floorplan.
 
 Top tree with the port leaves on the median (TC7)
 =================================================
@@ -169,9 +181,9 @@ not depend on the port leaves, and stay open.
 Top global routing (TR2, at landing)
 ====================================
 
-Global routing of TC6's database started at 20:52 and was still removing overflow at this landing, in its 58th
-extra iteration of 100 (the first pass's top needed 19 and ended at 18% of the derated resources). Its log prints no
-overflow until it ends, so a short global route (three congestion iterations, congestion allowed) ran on TC7's
+Global routing of TC6's database started at 20:52 and ran all 100 extra iterations (the first pass's top needed 19
+and ended at 18% of the derated resources). It stopped with ``GRT-0116`` at 00:05, with 106 overflow left at 27.3%
+average use (76 of it on M4). Its log prints no overflow until it ends, so before that a short global route (three congestion iterations, congestion allowed) ran on TC7's
 database at four threads to find the hot spots::
 
     M2              674884        233981           34.67%             3 /  0 / 107
