@@ -15,7 +15,8 @@ partition's grid and tree and moved the top onto the routed partition's abstract
 sign-off S2b: SIGNOFF OPEN, only its mutant draw open). The third pass (`runs/third_pass.rst`) rebuilt the partition
 with the grouped SRAM branch of the tree (sign-off S3: SIGNOFF FAIL on one net's slew at FF, 5 ps over the limit,
 with every timing, clock, IR and DRC check passing), registered the top's slot select (OW-16), fixed the top's block
-feed (OW-15) and took the top through its tree on the new partition views. Every figure below names the run that
+feed (OW-15) and took the top through its tree on the new partition views; the top's global routing then stopped
+on congestion where the partitions' beats enter the alignment buffers (run TR2), so the top was not routed again. Every figure below names the run that
 made it. Every open item stands in `signoff/pending`, and the weaknesses found so far are listed in the design
 review (`doc/design_review.rst`, section 2). The runs are recorded in `runs/runs.rst`.
 
