@@ -318,11 +318,12 @@ $(eval $(call stage,cts,4_cts.odb,3_3_scan_stitch.odb))
 # A level with blocks sources the tree's block parts as well
 ifneq ($(BLOCK_VIEWS),)
 $(FLOW_DIR)/cts.sha256: flow/scripts/cts_feed.tcl flow/scripts/cts_ports.tcl
+$(FLOW_DIR)/macros.sha256: flow/nfhd_top/srams.tcl
 endif
 $(eval $(call stage,global_route,5_1_global_route.odb,4_cts.odb))
 $(eval $(call stage,route,5_2_route.odb,5_1_global_route.odb))
 # The ECO's database goes on to fill once the level is listed here
-FINAL_AFTER_ECO :=
+FINAL_AFTER_ECO := nfhd_part
 ifneq ($(ECO_CONFIG),)
 $(eval $(call stage,eco,5_3_eco.odb,5_2_route.odb))
 $(FLOW_DIR)/eco.sha256: $(ECO_CONFIG)
