@@ -25,3 +25,9 @@ proc repair_timing {args} {
 }
 
 source $::env(STAGE_SCRIPT)
+
+# Macro placement
+# The alignment SRAMs are placed again, back to back (srams.tcl)
+if {[file tail $::env(STAGE_SCRIPT)] eq "macros.tcl"} {
+  source flow/nfhd_top/srams.tcl
+}
