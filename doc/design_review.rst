@@ -301,9 +301,13 @@ listed with what was seen and what has been done since.
        after the budgets' reference, and hold repair then put a BUFx2 on an eleven-load branch of the enable
        tree. Setup missed by up to 63.1 ps after the tree.
      - high
-     - Open. With the port-register leaves aimed at the free registers' median (commit 0b80841, trial TC7) the
-       worst setup stayed at -49.6 ps, so the enable tree itself must carry the hold delay at its leaves.
-     - runs TC6 and TC7
+     - Fixed in the RTL (fourth pass). The output register and its skid became a two-entry queue read by a
+       pointer: ``eq_*`` are the entry at the read index, the entries load on clock gates enabled from registers,
+       and ``eq_ready`` reaches only the queue's count, full and valid flops and the read index. The latency
+       stays at 20 cycles (``make check-latency``) and the workload at 4.264 samples per cycle (bench 16 of
+       16). With the port-register leaves aimed at the free registers' median (commit 0b80841, trial TC7) the
+       worst setup had stayed at -49.6 ps.
+     - runs TC6 and TC7; bench and check-latency on the fourth pass's RTL
    * - OW-19
      - One net of the partition (``u_corner_turn/net4944``, a BUFx10 placed by repair with 90 loads) reaches
        325.1 ps of slew at FF against 320 ps. The flow repairs slew with no margin in the partition.
@@ -320,6 +324,17 @@ listed with what was seen and what has been done since.
      - Worked around. The top's wrapper calls hold repair twice; the second call reached the margin in TC5 and
        TC6.
      - trials TC5, run TC6
+   * - OW-21
+     - The plan's facing pairs of alignment SRAMs put the 1,048 signal pins of a pair into one channel of 8 um,
+       which could not hold their logic: the placer put each port's capture slots and read registers on the
+       outer sides of the pair, so every pin net crossed an SRAM on M6, the only free horizontal layer over it.
+       The top's global routing overflowed over and beside the SRAMs (TC7: 590 after three iterations, on M2,
+       M4 and M6 at x 80 to 130 and 250 to 300 um; TR2: GRT-0116 with 106 after 100 iterations).
+     - high
+     - Changed in the floorplan (fourth pass, ``flow/nfhd_top/srams.tcl``). Each pair stands back to back with
+       its pins facing out (north port R0, pins west; south port MY, pins east), 66 um from its column's west
+       edge, so that each SRAM's pins face its own port's logic. A deviation from the plan's facing pairs.
+     - runs TC7 and TR2; the fourth pass's top run
 
 Revised entry rule
 ==================

@@ -520,7 +520,8 @@ Absence ends when the port's head beat is not older than (E, C). At a symbol bou
 sequencer waits until an enabled port holds a beat. It then drops heads whose symbol is not newer than the last
 symbol emitted (counted in ``old``), and starts at E = the oldest head symbol among the enabled ports, C = 0. The
 beats of a disabled port are never emitted, and its buffer is drained and discarded. Each zero beat counts in
-``zero_filled`` of its port. A beat waits in the ``eq_*`` register while ``eq_ready`` is low.
+``zero_filled`` of its port. A beat waits at ``eq_*`` while ``eq_ready`` is low. ``eq_*`` are driven from a two-entry queue through a
+multiplexer on its read pointer, and ``eq_ready`` reaches only the queue's pointer, count and valid flops.
 
 MAC FIFO and resets
 ===================

@@ -33,11 +33,11 @@ module nfhd_aligner (
     // Equalizer
     output reg           eq_valid,
     input  wire          eq_ready,
-    output reg  [255:0]  eq_data,
-    output reg  [1:0]    eq_port,
-    output reg  [11:0]   eq_subcarrier,
-    output reg  [7:0]    eq_symbol,
-    output reg  [7:0]    eq_missing,
+    output wire [255:0]  eq_data,
+    output wire [1:0]    eq_port,
+    output wire [11:0]   eq_subcarrier,
+    output wire [7:0]    eq_symbol,
+    output wire [7:0]    eq_missing,
 
     // Counters
     output wire [63:0]   old_count,
@@ -317,11 +317,10 @@ module nfhd_aligner (
     reg [1:0]           overflow_count;
     reg [1:0]           overflow_write_index;
     reg [1:0]           overflow_read_index;
-    reg                 skid_valid;
-    reg [BEAT_BITS-1:0] skid_beat;
+    reg                 queue_full;
 
     wire                 overflow_empty = (overflow_count == 2'd0);
-    wire                 stage_ready    = !skid_valid;
+    wire                 stage_ready    = !queue_full;
     wire                 stage_valid    = !overflow_empty | channel_valid;
     wire [BEAT_BITS-1:0] stage_beat     = overflow_empty ? channel_beat : overflow_beats[BEAT_BITS*overflow_read_index +: BEAT_BITS];
 
@@ -385,47 +384,64 @@ module nfhd_aligner (
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Equalizer output register and skid
+    // Equalizer output queue
     // ------------------------------------------------------------------------
 
-    // eq_ready reaches only the output register's load enable and the two
-    // valid flops. The output register takes its enable on each flop's data
-    // input, not on a clock gate: a gate's enable is due a gated branch's
-    // insertion ahead of the registers' edge plus the gate's setup, which the
-    // equalizer's 480 ps for eq_ready leaves no room for (-20.7 ps in tree
-    // trial TC3).
-    wire main_load = eq_ready | !eq_valid;
-    wire skid_clk;
+    // Two entries read by a pointer; eq_* are the entry at the read index.
+    // eq_ready reaches only the queue's count, full and valid flops and the
+    // read index. The entries load on clock gates whose enables come from
+    // registers, so no eq_ready path fans out to the 286 beat flops. With an
+    // output register loaded on eq_ready, the flow's hold repair at FF put
+    // delay on that enable tree, and the paths from eq_ready missed setup by
+    // 49.7 ps (tree run TC6, finding OW-18). A beat written into an empty
+    // queue is at the outputs on the next cycle, as with the output register.
+    // The write index is the read index plus the count, so an entry that is
+    // written never holds the beat on the outputs while eq_valid is high.
+    reg  [1:0]           queue_count;
+    reg                  queue_write_index;
+    reg                  queue_read_index;
+    reg  [BEAT_BITS-1:0] queue_beat [0:1];
 
-    nfhd_clock_gate u_gate_skid (
-        .clk      (clk),
-        .enable   (stage_ready),
-        .scan_en  (scan_en),
-        .in_reset (reset),
-        .gclk     (skid_clk)
-    );
-
-    always @(posedge clk) begin
-        if (main_load) begin
-            {eq_port, eq_symbol, eq_subcarrier, eq_missing, eq_data} <= skid_valid ? skid_beat : stage_beat;
-        end
-    end
-
-    always @(posedge skid_clk) begin
-        skid_beat <= stage_beat;
-    end
+    wire       queue_write      = stage_valid & stage_ready;
+    wire       queue_depart     = eq_valid & eq_ready;
+    wire [1:0] queue_count_next = queue_count + {1'b0, queue_write} - {1'b0, queue_depart};
 
     always @(posedge clk) begin
         if (reset) begin
-            eq_valid   <= 1'b0;
-            skid_valid <= 1'b0;
+            queue_count       <= 2'd0;
+            queue_full        <= 1'b0;
+            queue_write_index <= 1'b0;
+            queue_read_index  <= 1'b0;
+            eq_valid          <= 1'b0;
         end else begin
-            if (main_load) begin
-                eq_valid <= skid_valid | stage_valid;
-            end
-            skid_valid <= !main_load & (skid_valid | stage_valid);
+            queue_count       <= queue_count_next;
+            queue_full        <= (queue_count_next == 2'd2);
+            queue_write_index <= queue_write_index ^ queue_write;
+            queue_read_index  <= queue_read_index ^ queue_depart;
+            eq_valid          <= (queue_count_next != 2'd0);
         end
     end
+
+    generate
+        for (q = 0; q < 2; q = q + 1) begin : g_queue
+            wire queue_clk;
+
+            nfhd_clock_gate u_gate (
+                .clk      (clk),
+                .enable   (queue_write & (queue_write_index == q[0])),
+                .scan_en  (scan_en),
+                .in_reset (reset),
+                .gclk     (queue_clk)
+            );
+
+            always @(posedge queue_clk) begin
+                queue_beat[q] <= stage_beat;
+            end
+        end
+    endgenerate
+
+    assign {eq_port, eq_symbol, eq_subcarrier, eq_missing, eq_data} =
+        queue_read_index ? queue_beat[1] : queue_beat[0];
 
     // ------------------------------------------------------------------------
     // Credits for the output storage
