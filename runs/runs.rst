@@ -59,6 +59,8 @@ TC6  nfhd_top   4_cts          -49.7     -1.80     +6.5    \-        \-   \-    
 TC7  nfhd_top   4_cts (trial)  -49.6     -1.77     +6.5    \-        \-   \-      \-
 E3   nfhd_part  5_3_eco (RCX)  +34.6     0.0       +8.4    \-        0    \-      \-
 TR2  nfhd_top   5_1 (GRT)      \-        \-        \-      106       \-   \-      \-
+S4   nfhd_part  sign-off       +34.3     0.0       +5.9    \-        0    \-      5,104
+T8   nfhd_top   3_place        -0.2      0.000     \-      \-        \-   50,187  \-
 ===  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run C1 on, slack is with the tree built and propagated clocks, at SS and FF together (hold with ``scan_en``
@@ -92,6 +94,8 @@ The records of these runs are:
 - ``third_pass.rst``: the partition's tree C5, global routing R3 and sign-off S3 with the grouped SRAM branch, the
   ECO trials E2 and E3, the top's trials T6 and TC5 on the views of run S2b, the top's placement T7 and trees TC6
   and TC7 on the views of run S3, and the top's global routing TR2 (stopped with GRT-0116).
+- ``fourth_pass.rst``: the partition's ECO in the chain and sign-off S4, and the top's run on the output queue and
+  the SRAM pairs back to back (T8 and after).
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.
