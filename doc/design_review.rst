@@ -335,6 +335,17 @@ listed with what was seen and what has been done since.
        its pins facing out (north port R0, pins west; south port MY, pins east), 66 um from its column's west
        edge, so that each SRAM's pins face its own port's logic. A deviation from the plan's facing pairs.
      - runs TC7 and TR2; the fourth pass's top run
+   * - OW-22
+     - The rx FIFO's read side has no reset on ``read_state``. From a random power-up state in ``READ_ACK`` with
+       the write side's request present, it raised its acknowledge without clearing its read pointer, and after
+       the power-up reset it forwarded the stale words behind that pointer. The bench's framing run failed so from
+       2 of 25 random start states (seeds 7 and 19 with ``+verilator+rand+reset+2``: port 2's first packet lost,
+       or port 1 with 25 packets of 26 and 5 frames discarded), which breaks the interface specification's rule
+       that the acknowledge follows the pointer's reset, also from a random start state.
+     - high
+     - Fixed in the RTL (fourth pass). The read pointer is also cleared in ``READ_ACK``, where nothing is popped.
+       Seeds 7 and 19 pass the framing run on the fixed RTL and fail it on the old one.
+     - bench ``test=framing`` at seeds 7 and 19 from random start states
 
 Revised entry rule
 ==================

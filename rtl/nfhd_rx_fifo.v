@@ -233,8 +233,12 @@ module nfhd_rx_fifo (
     end
 
     // Read pointer
+    // It is also cleared in READ_ACK, where nothing is popped: from a random
+    // power-up state in READ_ACK with the request present, the acknowledge
+    // would otherwise go out with a stale pointer, and the words behind it
+    // would be forwarded after the reset.
     always @(posedge clk) begin
-        if ((read_state == READ_DRAIN) & request_sync & drain_done) begin
+        if (((read_state == READ_DRAIN) & request_sync & drain_done) | (read_state == READ_ACK)) begin
             read_pointer <= 4'd0;
             read_gray    <= 4'd0;
         end else if (pop) begin

@@ -333,7 +333,8 @@ module nfhd_tb;
     // This run builds its own frames, script and expected beats. Its samples are
     // plain 16-bit, or 8-bit block floating point with small exponents, so each
     // output word follows from its input word alone. Its symbols 16 to 31 have
-    // bit 4 set, which the file cases never use, and port 1 then sends 31 to 33.
+    // bit 4 set, which the file cases never use. Port 1 then sends 31 to 33,
+    // port 2 sends 34, and port 1 sends 33 again after a reset.
     localparam int          FRAMING_CARRIER     = 20;
     localparam int          FRAMING_SUBCARRIERS = 12 * FRAMING_CARRIER;
     localparam int          FRAMING_FIRST       = 16;
@@ -571,6 +572,7 @@ module nfhd_tb;
         int header;
         int records [$];
         int lengths [$];
+        int reset_lengths [$];
         int symbols [$];
 
         build_words = 0;
@@ -775,6 +777,66 @@ module nfhd_tb;
             check_count(1, select, 0);
         end
         check_count(2, 0, build_packets[2]);
+
+        // Port 2 alone. Stream 0 opens tile 0 in slot 0, then stream 1 sends
+        // altered PRBs 0 to 3 in a packet that ends with in_error, whose
+        // rollback must clear them from that slot before the good frame.
+        script(CONTROL, OP_SET_EVENT, 2);
+        script(2, OP_WAIT_EVENT, 2);
+        records = {(REG_CARRIER_PRBS << 16) | FRAMING_CARRIER, (TOP_PORT_ENABLE << 16) | 4};
+        for (int stream = 0; stream < 8; stream++) begin
+            records.push_back(((REG_COMP + stream) << 16) | COMP_PLAIN);
+        end
+        send_config(2, records);
+        for (int stream = 0; stream < 8; stream++) begin
+            iq_frame(stream, FRAMING_FIRST + 18, 1'b0);
+            send(2, 0);
+            build_packets[2]++;
+            if (stream == 0) begin
+                put_addresses();
+                header = put_iq_headers(1, FRAMING_FIRST + 18);
+                put_section(1, FRAMING_FIRST + 18, 0, 4, 1'b1);
+                finish_ecpri(header);
+                send(2, 0, 1'b1);
+            end
+        end
+        expect_symbol(FRAMING_FIRST + 18, 2);
+        script(CONTROL, OP_WAIT_EQ, build_expect);
+        check_count(2, 0, build_packets[2]);
+        check_count(2, 2, 1);
+        check_count(2, 3, 0);
+
+        // rst_n alone with every port idle, at the minimum length and then at
+        // 18 cycles, each time followed by port 1's last symbol again. The
+        // parser holds the fields of its last section through the reset, and
+        // the scoreboard must start empty, so the symbol is taken whole.
+        // Stream 1 comes last with PRB 13 in a section of its own, and tile 0
+        // must wait for it.
+        reset_lengths = {16, 18};
+        foreach (reset_lengths[i]) begin
+            script(CONTROL, OP_RESET, RESET_CLK | (reset_lengths[i] << 8));
+            script(CONTROL, OP_SET_EVENT, 3 + i);
+            script(1, OP_WAIT_EVENT, 3 + i);
+            build_packets[1] = 0;
+            records = {(REG_CARRIER_PRBS << 16) | FRAMING_CARRIER, (TOP_PORT_ENABLE << 16) | 2,
+                       (TOP_CARRIER_PRBS << 16) | FRAMING_CARRIER, (TOP_ALIGN_TIMEOUT << 16) | 30000};
+            for (int stream = 0; stream < 8; stream++) begin
+                records.push_back(((REG_COMP + stream) << 16) | COMP_PLAIN);
+            end
+            send_config(1, records);
+            split_frame(1, 0, FRAMING_FIRST + 17, {0, 3, 10, 12, 18}, {3, 7, 2, 6, 2});
+            for (int stream = 2; stream < 8; stream += 2) begin
+                split_frame(1, stream, FRAMING_FIRST + 17, {0, 3, 10, 12, 18}, {3, 7, 2, 6, 2});
+                split_frame(1, stream + 1, FRAMING_FIRST + 17, {0, 2, 5, 15, 18}, {2, 3, 10, 3, 2});
+            end
+            split_frame(1, 1, FRAMING_FIRST + 17, {14, 0, 13}, {6, 13, 1});
+            expect_symbol(FRAMING_FIRST + 17, 1);
+            script(CONTROL, OP_WAIT_EQ, build_expect);
+            check_count(1, 0, build_packets[1]);
+            for (int select = 1; select < 8; select++) begin
+                check_count(1, select, 0);
+            end
+        end
         for (int port = 0; port < PORTS; port++) begin
             script(port, OP_END, 0);
         end
