@@ -317,7 +317,7 @@ $(eval $(call stage,scan_stitch,3_3_scan_stitch.odb,3_place.odb))
 $(eval $(call stage,cts,4_cts.odb,3_3_scan_stitch.odb))
 # A level with blocks sources the tree's block parts as well
 ifneq ($(BLOCK_VIEWS),)
-$(FLOW_DIR)/cts.sha256: flow/scripts/cts_feed.tcl flow/scripts/cts_ports.tcl
+$(FLOW_DIR)/cts.sha256: flow/scripts/cts_feed.tcl flow/scripts/cts_ports.tcl flow/nfhd_top/stage.tcl
 $(FLOW_DIR)/macros.sha256: flow/nfhd_top/srams.tcl
 endif
 $(eval $(call stage,global_route,5_1_global_route.odb,4_cts.odb))

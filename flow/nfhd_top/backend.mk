@@ -41,6 +41,9 @@ export CTS_SRAM_LEAD          = 80
 export CTS_SRAM_GROUP         = 30
 export CTS_SRAM_RUN           = 60
 export HOLD_SLACK_MARGIN      = 15
+# Hold buffers at most, in percent of the instances (repair_timing's default
+# is 20, which the tree stage reached with the SRAM pairs back to back)
+export HOLD_MAX_BUFFER_PERCENT = 40
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -63,5 +66,5 @@ export FILL_CELLS             = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FI
 
 export STAGE_WRAPPER_macros       = flow/nfhd_top/stage.tcl
 export STAGE_WRAPPER_global_place = flow/nfhd_top/stage.tcl
-export STAGE_WRAPPER_cts          = flow/nfhd_top/stage.tcl
+export STAGE_WRAPPER_cts          = flow/nfhd_top/cts_stage.tcl
 export STAGE_WRAPPER_global_route = flow/nfhd_top/stage.tcl
