@@ -346,6 +346,18 @@ listed with what was seen and what has been done since.
      - Fixed in the RTL (fourth pass). The read pointer is also cleared in ``READ_ACK``, where nothing is popped.
        Seeds 7 and 19 pass the framing run on the fixed RTL and fail it on the old one.
      - bench ``test=framing`` at seeds 7 and 19 from random start states
+   * - OW-23
+     - The tree builder gives some gated slot trees at the top only two levels over their 285 registers, which
+       follow the partition's output pins over about 120 um: one BUFx12 then drives 13 leaf buffers over long
+       wires (218 to 231 ps of estimated slew at the leaf inputs), and the slots of port 1 spread by up to 133
+       ps at SS against 35 to 45 ps for the best trees. With the SRAM pairs back to back, hold repair after the
+       tree found 19,349 failing endpoints (-151 ps at FF, mostly the slot beats' SI and D pins) and stopped at
+       its buffer budget (RSZ-0060 after 11,236 buffers). A trial that put a repeater halfway along each slow
+       tree wire widened the spread to 210 ps, since the trees were not balanced again.
+     - high
+     - Worked around. The top's hold repair has a budget of 40% of the instances. The trees themselves are not
+       yet rebuilt.
+     - tree run TC8 (stopped with RSZ-0060) and its database before hold repair
 
 Revised entry rule
 ==================

@@ -43,3 +43,65 @@ Wire length                                283,871 um                    283,795
 
 The only open item is the mutant draw (23 of 30 against 85%), whose seven survivors no stimulus reaches
 (``signoff/pending``). The partition's pin order and outline are unchanged.
+
+Output queue and rx FIFO (RTL)
+==============================
+
+The aligner's output register with its skid became a two-entry queue read by a pointer (OW-18), so that
+``eq_ready`` reaches five flops and no longer the enables of the 286 output flops, where hold repair at FF had put
+delay on the enable tree (TC6: -49.7 ps). A second change came from the bench: from a random power-up state in
+``READ_ACK`` with the request present, the rx FIFO's read side acknowledged with a stale read pointer and forwarded
+old words after the reset (OW-22). The framing run failed so at seeds 7 and 19 of 25 random start states; the read
+pointer is now also cleared in ``READ_ACK``, and both seeds pass. On the final RTL (commit d7f83c9)::
+
+    PASS  bench        16 of 16 items passed, 180 s
+    PASS  coverage     3 of 3 items passed, 184 s
+    PASS  mutants      2 of 2 items passed, 424 s     (27 of 30, control 18 of 20)
+    check_latency: PASS, worst 20 cycles of 20, 4 straddling cases
+
+The workload still gives 4.264 samples per cycle. The top's mutant draw on the queue's RTL caught 24 of 30; the
+framing run was extended with a rollback on port 2 and two resets of ``rst_n`` alone on port 1, which catch three
+more (20, 21 and 28). The three survivors that stay cannot be reached: 14 inverts one address bit of a bank at
+its pin, which only permutes the bank's words since reads and writes share the pin; 19 holds open the gate of
+scoreboard entry 10, which is never allocated (OW-1); 27 lets the aligner's timeout run while the port is absent,
+and every way out of that state reloads the timer.
+
+SRAM pairs back to back (OW-21)
+===============================
+
+Each column's alignment SRAMs now stand back to back, pins facing out, 66 um from the column's west edge
+(``flow/nfhd_top/srams.tcl``). A short global route (three congestion iterations, congestion allowed, no pin
+access) on the stitched placement of run T8 gave::
+
+    M2              673389        200424           29.76%             2 /  0 / 24
+    M4              685414        205620           30.00%             1 /  0 / 15
+    M6              630992        184741           29.28%             1 /  0 /  8
+    Total          4345929        956478           22.01%             4 /  0 / 47
+
+against 590 overflow in the same short route on TC7's database with the facing pairs (which held the tree's
+buffers as well). What is left lies in the bands above and below the west pair (x 90 to 130 um), where port 0's
+read data and beats cross it.
+
+Top placement T8 and tree TC8
+=============================
+
+Placement T8 (commit 1daf710, eight threads, views of run S4) ended at -0.2 ps in the ``func`` mode with ideal
+clocks, 50,187 logic cells. The placer put port 0's and port 3's capture slots toward their partitions' output
+pins rather than their SRAM's pins, so their SRAM nets cross the pair. The tree stage TC8 ended setup repair at
+-58.3 ps on one endpoint (``scan_out[18]``, the top's own chain in the func mode's half-period budget) and then
+stopped in hold repair::
+
+    [INFO RSZ-0046] Found 19349 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -151.180 | -207421.672 | g_port[1]...g_slot[2].beat[166]/SI
+    [INFO RSZ-0032] Inserted 11236 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+A copy of the stage written just before hold repair showed the cause (OW-23). The failing endpoints at FF are
+mostly the slot beats' SI pins (about 6,700, down to -123.7 ps) and D pins (about 4,900, down to -106.7 ps). The
+tree builder gave the slot trees two levels, so one buffer drives 13 leaf buffers over long wires, and the worst
+slot trees spread by 123 to 133 ps (port 1, slots 2 and 3) against 35 to 45 ps for the best. A trial that put a
+repeater halfway along each slow tree wire (302 repeaters) widened the spread to 210 ps, since nothing balanced
+the trees again afterwards, and was dropped. The top's hold repair now has a budget of 40% of the instances
+(``flow/nfhd_top/cts_stage.tcl``).
+
+Placement T9 (commit d7f83c9, the rx FIFO fix) ended at -0.4 ps with 50,214 logic cells.

@@ -61,6 +61,8 @@ E3   nfhd_part  5_3_eco (RCX)  +34.6     0.0       +8.4    \-        0    \-    
 TR2  nfhd_top   5_1 (GRT)      \-        \-        \-      106       \-   \-      \-
 S4   nfhd_part  sign-off       +34.3     0.0       +5.9    \-        0    \-      5,104
 T8   nfhd_top   3_place        -0.2      0.000     \-      \-        \-   50,187  \-
+TC8  nfhd_top   4_cts (stop)   -58.3     -0.058    -151    \-        \-   \-      \-
+T9   nfhd_top   3_place        -0.4      -0.001    \-      \-        \-   50,214  \-
 ===  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run C1 on, slack is with the tree built and propagated clocks, at SS and FF together (hold with ``scan_en``
