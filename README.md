@@ -30,6 +30,8 @@ RTL freeze: commit 89d1adc. Later RTL changes, each with its reason:
 | 295b6de | the map rollback clears each stream's row under a constant base | OW-11: Verilator misread the variable part-select in the netlist that the mutant check simulates |
 | f075ba7 | functions declared automatic | the mutant check's netlist shared one function's static local between a clocked and a combinational call |
 | 8036d54 | the alignment buffer's one-hot source select is a register, loaded from the slots held in the next cycle; the aligner's output register loads on a data enable instead of through a clock gate | tree trials on the TC3 placement: the SRAM write inputs need about 80 ps of clock lead for hold at FF, which the search ahead of the select left no room for (OW-16); `eq_ready` at the output gate's enable -20.7 ps (TC3) |
+| 1daf710 | the aligner's `eq_*` come from a two-entry queue read by a pointer, so that `eq_ready` reaches five flops | tree run TC6: hold delay on `eq_ready`'s enable tree to the 286 output flops cost setup, -49.7 ps (OW-18) |
+| d7f83c9 | the rx FIFO's read side also clears its read pointer in `READ_ACK` | bench `test=framing` from random start states (seeds 7 and 19): an acknowledge with a stale pointer forwarded old words after reset (OW-22) |
 
 ## Deviations from the requirements
 
@@ -48,33 +50,33 @@ parasitics), not from sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, `func`, partition | WNS >= 0 at 889 ps | +32.3 ps (TT +102.1, FF +136.3) | sign-off run S3, 736020a |
-| Hold at SS, TT and FF, both modes, partition | >= 0 | +21.8, +11.1, +6.0 ps | sign-off run S3, 736020a |
-| Clock-pin slew and port skew, partition | <= 60 ps at TT, 5% of the period | 42.4 ps; 21.2 ps at SS | sign-off run S3, 736020a |
-| Max slew, partition | <= 320 ps at every corner | 325.1 ps at FF on 10 pins of one net (open, `signoff/pending`) | sign-off run S3, 736020a |
+| Setup at SS, `func`, partition | WNS >= 0 at 889 ps | +34.3 ps (TT +102.2, FF +136.2) | sign-off run S4, 95bfdd4 |
+| Hold at SS, TT and FF, both modes, partition | >= 0 | +21.9, +11.1, +5.9 ps | sign-off run S4, 95bfdd4 |
+| Clock-pin slew and port skew, partition | <= 60 ps at TT, 5% of the period | 42.4 ps; 21.1 ps at SS | sign-off run S4, 95bfdd4 |
+| Max slew, partition | <= 320 ps at every corner | 271.5 ps at FF (the ECO stage's repair of S3's 325.1 ps) | sign-off run S4, 95bfdd4 |
 | Flat boundary slack, SS func | >= 0 | setup -37.0 ps (`beat_ready`, `u_part3`), hold -322.4 ps (open) | run F2, bef1d8b |
 | Setup at SS, `func`, top | WNS >= 0 at 889 ps | -174.2 ps, 108 endpoints, slot gate enables (open) | sign-off run TS1, a5f0b62 |
 | Hold at SS, TT and FF, top | >= 0 | func -341.7, -244.3, -184.8 ps; shift to -397.5 ps; not repaired in this pass (open) | sign-off run TS1, a5f0b62 |
 | Setup and hold after the tree, top (flow figures, SS and FF together) | >= 0 | setup -49.7 ps, TNS -1.80 ns (`eq_ready` to the output register's enables, OW-18); hold +6.5 ps after 4,416 hold buffers | run TC6, 736020a |
 | Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | 120.3 ps on 22 pins; 222.9 ps at SS (open) | sign-off run TS1, a5f0b62 |
 | Routing overflow before detailed routing | 0 | 0 at both levels | runs R1, TR1 |
-| Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S3, 736020a |
+| Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S4, 95bfdd4 |
 | Router markers, DRC, LVS, top | 0 | 0 router markers, LVS clean; DRC 245 markers in the grid's via stacks (open) | sign-off run TS1, a5f0b62 |
-| Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, 7716885 |
-| Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port, also across a tile edge | `make check-latency`, 7716885 |
+| Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, d7f83c9 |
+| Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port, also across a tile edge | `make check-latency`, d7f83c9 |
 | Partition outline | about 5:3, 53% start | 175.824 x 104.76 um core (1.678:1), 52.97% | `make check-physical`, 8f473b0 |
 | Top outline | 2x2, strip between the rows | 366.336 x 315.36 um, strip 101.52 um | flow, 8f473b0 |
 | SLVT share | <= 25% | partition 19.1%, top 18.0%, both routed | `make check-physical`, a5f0b62 |
 | Top column channel | <= 12 um | 10.368 um | `make check-physical`, 8f473b0 |
-| Partition cells | planned 50,000, size bar 1.5 times | 34,532 after synthesis | sign-off run S3, 736020a |
+| Partition cells | planned 50,000, size bar 1.5 times | 34,532 after synthesis | sign-off run S4, 95bfdd4 |
 | Top own cells | planned 33,000, size bar 1.5 times | 48,518 after synthesis (five capture slots a port, registered slot select, output register on data enables) | top synthesis of the third pass, 736020a |
-| Coverage, lines and branches | >= 90% each | partition 100% / 99.3%, top 99.7% / 99.1% | sign-off run S3 (736020a); top `signoff run --only coverage,mutants` at 7716885 |
-| Mutants, top | 85% of 30, 70% of 20 control | 87% (26 of 30), control 95% | `signoff run --only coverage,mutants`, 7716885 |
-| Mutants, partition | 85% of 30, 70% of 20 control | 77% (23 of 30), control 95%; the seven survivors are unreachable (open) | sign-off run S3, 736020a |
+| Coverage, lines and branches | >= 90% each | partition 100% / 99.3% (S4); top passes (3 of 3 items) | sign-off run S4 (95bfdd4); top `signoff run --only lock,design,bench,coverage,mutants` at d7f83c9 |
+| Mutants, top | 85% of 30, 70% of 20 control | 90% (27 of 30), control 90% (18 of 20); survivors 14, 19 and 27 unreachable | `signoff run --only lock,design,bench,coverage,mutants`, d7f83c9 |
+| Mutants, partition | 85% of 30, 70% of 20 control | 77% (23 of 30), control 95%; the seven survivors are unreachable (open) | sign-off run S4, 95bfdd4 |
 | Four-state outputs after reset | no X or Z on a control output | 0 unknown at both levels | `make check-fourstate`, 33bbdb4 |
-| Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | partition 0.40% VDD, 0.41% VSS (S3); top not measured yet: its first run stopped on OW-12 and its bumps missed the grid (open) | sign-off runs S3 (736020a), TS1 |
+| Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | partition 0.40% VDD, 0.41% VSS (S4); top not measured yet: its first run stopped on OW-12 and its bumps missed the grid (open) | sign-off runs S4 (95bfdd4), TS1 |
 | Scan chains | every flop on a chain, flush intact | partition 4 chains, top 16 partition and 4 own chains, every flop on a chain; flush passes on both routed netlists | `make scan-flush`, a5f0b62 |
-| Power, partition workload | (no limit) | 61.2 mW at TT, 49.5 mW of it the banks | sign-off run S3, 736020a |
+| Power, partition workload | (no limit) | 61.2 mW at TT | sign-off run S4, 95bfdd4 |
 | Signal layers | M1 to M6 (partition), M1 to M7 (top) | flow settings | flow/*/config.mk |
 
 ## Layout
