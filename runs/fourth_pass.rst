@@ -105,3 +105,42 @@ the trees again afterwards, and was dropped. The top's hold repair now has a bud
 (``flow/nfhd_top/cts_stage.tcl``).
 
 Placement T9 (commit d7f83c9, the rx FIFO fix) ended at -0.4 ps with 50,214 logic cells.
+
+Top tree TC9
+============
+
+The tree stage ran again on placement T9 with the larger hold budget (commit 8f059e6, ten threads). Setup repair
+ended at -46.2 ps on ``scan_out[18]`` alone. Hold repair found 17,880 failing endpoints (-173.1 ps, TNS -224.3 ns);
+its first call stopped after 1,127 buffers at -145.9 ps (OW-20) and the second reached the margin with 10,073
+more::
+
+    cts: hold, flow constraints, corners slow fast
+    worst slack min 12.5
+    cts: setup, func mode, corners slow fast
+    worst slack max -65.3
+    tns max -1564.2
+
+The 11,200 hold buffers cost setup where they sit on shared logic: the worst paths now run from port 2's
+``head_fresh`` through the sequencer's read decision back into port 2's tail registers, with two hold buffers
+(88.7 ps at SS) on the way (-65.3 ps at ``tail_next[7]``). Without them the path would keep about +23 ps.
+
+Tree builder settings (OW-23)
+-----------------------------
+
+The tree builder alone was run on the stitched placement of T9 with the stage's settings and with others, and
+the spread of the slot beats' clock arrivals (SS, placement parasitics) measured for each of the 20 slot trees:
+
+=============================================================================================  =================  =========
+Settings added to clock_tree_synthesis                                                         Worst spread (ps)  Mean (ps)
+=============================================================================================  =================  =========
+none (the stage's)                                                                             111.2              46.6
+-sink_clustering_levels 2, also with -balance_levels                                           111.2              46.6
+-distance_between_buffers 30                                                                   111.2              47.3
+-sink_clustering_max_diameter 25 -sink_clustering_size 10                                      85.3               43.4
+-sink_clustering_max_diameter 15 -sink_clustering_size 6                                       114.6              63.2
+-sink_clustering_max_diameter 20 -sink_clustering_size 8 -branching_point_buffers_distance 20  101.7              46.0
+-sink_buffer_max_cap_derate 0.5                                                                117.8              63.9
+=============================================================================================  =================  =========
+
+None of them brings every slot tree near the best trees' 35 to 45 ps, so the top's next tree needs its slot
+trees built per region rather than settings alone.

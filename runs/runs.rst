@@ -63,6 +63,7 @@ S4   nfhd_part  sign-off       +34.3     0.0       +5.9    \-        0    \-    
 T8   nfhd_top   3_place        -0.2      0.000     \-      \-        \-   50,187  \-
 TC8  nfhd_top   4_cts (stop)   -58.3     -0.058    -151    \-        \-   \-      \-
 T9   nfhd_top   3_place        -0.4      -0.001    \-      \-        \-   50,214  \-
+TC9  nfhd_top   4_cts          -65.3     -1.56     +12.5   \-        \-   \-      \-
 ===  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run C1 on, slack is with the tree built and propagated clocks, at SS and FF together (hold with ``scan_en``
