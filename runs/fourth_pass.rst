@@ -144,3 +144,62 @@ none (the stage's)                                                              
 
 None of them brings every slot tree near the best trees' 35 to 45 ps, so the top's next tree needs its slot
 trees built per region rather than settings alone.
+
+Top global routing TR3 (stopped)
+================================
+
+Global routing of TC9's database started at 02:51 and was stopped at its 28th extra iteration. The short global
+route (three congestion iterations, no pin access) on the same database gave::
+
+    M2              673344        233086           34.62%             3 /  0 / 206
+    M4              685414        235524           34.36%             4 /  0 / 411
+    M6              630992        221837           35.16%             3 /  0 / 719
+    Total          4345884       1130136           26.00%            12 /  3 / 1395
+
+against 47 on the stitched placement before the tree. Most of it lies over and north of the west SRAM of column 0
+(x 70 to 120 um, y 160 to 210 um): port 0's logic sits east of the pair with its partition's output pins, so the
+524 pin nets of its SRAM, whose pins face west, cross both SRAMs on M6 and in the band above them, and the 11,200
+hold buffers add to that band. The pins of each SRAM must face the side where its port's logic goes, which the
+partition's output pins decide.
+
+Floorplan trials at placement
+-----------------------------
+
+Three other SRAM arrangements were taken to a stitched placement in scratch folders (four threads each) and given
+the same short global route. The pins of each SRAM face the side named:
+
+=====  ===============================================  ===============================================  ========
+Trial  Column 0 (ports 0 and 2)                         Column 1 (ports 1 and 3)                         Overflow
+=====  ===============================================  ===============================================  ========
+T9     back to back at 66.0 um, west and east           back to back at 254.3 um, west and east          47
+fpA    both east, at 55.4 and 117.8 um                  both west, at 245.0 and 307.4 um                 182
+fpB    both east, at 55.4 and 117.8 um                  back to back at 254.3 um, west and east          131
+fpC    back to back at 66.0 um, west and east           both west, at 245.0 and 307.4 um                 457
+=====  ===============================================  ===============================================  ========
+
+The back-to-back pairs stay. The figure before the tree does not show the hold buffers, which decided TR3.
+
+Tree TC10 with smaller leaf clusters
+------------------------------------
+
+The tree stage ran on placement T9 in a scratch folder at three threads with leaf clusters of 10 sinks within 25
+um (``-sink_clustering_max_diameter 25 -sink_clustering_size 10``), the only setting of the table above that
+narrowed the worst slot tree. Hold repair found 17,488 failing endpoints (-128.5 ps); the first call stopped after
+101 buffers (OW-20) and the second reached the margin with 5,830 more::
+
+    cts: hold, flow constraints, corners slow fast
+    worst slack min 14.5
+    cts: setup, func mode, corners slow fast
+    worst slack max -105.0
+    tns max -120.8
+
+The worst setup path is ``scan_out[18]``, the top's own chain in the func mode's half-period budget: the port
+buffer that scan stitching put beside the chain's last flop (x 330 um) drives the pin on the west edge over an
+unbuffered wire of 364.8 ps at SS, which the tree stage's timing repair does not buffer; global routing's repair
+of slew is expected to. The next paths are ``eq_ready`` into ``u_aligner/eq_valid`` (-4.2 ps) and port 0's
+``source_select`` into its SRAM (-2.9 ps). The short global route on this database gave 364 overflow (M4 186, M6
+111, M2 64), over the west SRAM of column 0's north band (x 70 to 100 um) and between the SRAMs of column 1.
+
+The stage script took these settings (commit 2148538), and TC10's database was taken into the build folder as the
+tree stage's result with the stage's stamp: its inputs were the committed ones, the stage wrapper differing only in
+its comments and in the order of its two procedure definitions. Global routing TR4 started from it at twelve threads.

@@ -14,59 +14,62 @@ macros (SRAMs, and at the top the four partitions). Overflow is the global place
 the signal layers were not set on the loaded database, so their zero (in parentheses) is not a valid estimate; runs
 P3 and T2 set them (M2 to M6 and M2 to M7).
 
-===  =========  =============  ========  ========  ======  ========  ===  ======  ========
-Run  Level      Stage reached  WNS (ps)  TNS (ns)  Hold    Overflow  DRC  Cells   Area um2
-===  =========  =============  ========  ========  ======  ========  ===  ======  ========
-P1   nfhd_part  3_place        -84.7     -93.4     \-      (0)       \-   38,279  5,319
-P2   nfhd_part  3_place        -0.5      -0.001    \-      (0)       \-   35,265  4,906
-T1   nfhd_top   3_place        +0.3      0.0       \-      (0)       \-   42,075  7,413
-P3   nfhd_part  3_place        -4.2      -0.094    \-      69.1      \-   35,284  4,910
-P4   nfhd_part  3_place        +0.6      0.0       \-      \-        \-   35,128  4,908
-C1   nfhd_part  4_cts          -186.5    -14.2     \-      \-        \-   35,942  \-
-C2   nfhd_part  4_cts          -25.6     -3.84     +2.5    \-        \-   \-      5,268
-R1   nfhd_part  5_1 (GRT)      -20.4     -2.13     +5.5    0         \-   \-      5,298
-T3   nfhd_top   3_place        -3.1      -0.006    \-      \-        \-   41,874  \-
-TC1  nfhd_top   4_cts          -306.0    -23.9     -290    \-        \-   \-      \-
-TC2  nfhd_top   4_cts (next)   -180.9    -9.30     -172    \-        \-   \-      \-
-TR1  nfhd_top   5_1 (GRT)      -464.8    -20.7     -415    0         \-   \-      \-
-R1   nfhd_part  6_final (RCX)  -30.8     -3.42     +2.9    \-        0    39,256  5,224
-S1   nfhd_part  sign-off       -30.8     -3.45     +2.9    \-        0    39,256  5,224
-S1b  nfhd_part  sign-off       -30.8     -3.45     +2.9    \-        0    39,256  5,224
-E1   nfhd_part  5_3_eco (RCX)  -109.4    -19.85    +9.8    \-        0    \-      5,386
-F1   flat       5_1 top        -78.6     \-        -348    \-        \-   \-      \-
-TR1  nfhd_top   6_final (RCX)  -338.9    -10.8     -398    0         0    \-      \-
-TS1  nfhd_top   sign-off       -174.2    -7.41     -398    \-        245  44,205  7,790
-F2   flat       6_final both   -37.0     \-        -322    \-        \-   \-      \-
-P5   nfhd_part  3_place        +19.2     0.0       \-      \-        \-   35,140  \-
-C3   nfhd_part  4_cts          -24.6     -3.52     +6.0    \-        \-   \-      \-
-P6   nfhd_part  3_place        +24.4     0.0       \-      \-        \-   34,113  \-
-P7   nfhd_part  3_place        +35.3     0.0       \-      \-        \-   33,497  \-
-C4   nfhd_part  4_cts          +19.9     0.0       +14.7   \-        \-   \-      \-
-R2   nfhd_part  5_1 (GRT)      +22.3     0.0       +14.9   0         \-   \-      \-
-T4   nfhd_top   3_place        -4.5      -0.023    \-      \-        \-   49,774  \-
-TC3  nfhd_top   4_cts (trial)  -49.9     -0.20     -108    \-        \-   \-      \-
-R2   nfhd_part  6_final (RCX)  +20.3     0.0       +11.1   \-        0    37,550  5,096
-S2   nfhd_part  sign-off       +20.3     0.0       +11.1   \-        0    37,550  5,096
-S2b  nfhd_part  sign-off       +20.3     0.0       +11.1   \-        0    37,550  5,096
-T5   nfhd_top   3_place        -3.4      \-        \-      \-        \-   49,777  \-
-C5   nfhd_part  4_cts          +19.9     0.0       +14.7   \-        \-   \-      \-
-R3   nfhd_part  5_1 (GRT)      +21.4     0.0       +15.0   0         \-   \-      \-
-S3   nfhd_part  sign-off       +32.3     0.0       +6.0    \-        0    \-      5,103
-T6   nfhd_top   3_place (tr.)  -14.0     -0.072    \-      \-        \-   50,347  \-
-TC5  nfhd_top   4_cts (trial)  -34.6     -0.23     -20.0   \-        \-   \-      \-
-T7   nfhd_top   3_place        -2.7      -0.003    \-      \-        \-   50,469  \-
-TC6  nfhd_top   4_cts          -49.7     -1.80     +6.5    \-        \-   \-      \-
-TC7  nfhd_top   4_cts (trial)  -49.6     -1.77     +6.5    \-        \-   \-      \-
-E3   nfhd_part  5_3_eco (RCX)  +34.6     0.0       +8.4    \-        0    \-      \-
-TR2  nfhd_top   5_1 (GRT)      \-        \-        \-      106       \-   \-      \-
-S4   nfhd_part  sign-off       +34.3     0.0       +5.9    \-        0    \-      5,104
-T8   nfhd_top   3_place        -0.2      0.000     \-      \-        \-   50,187  \-
-TC8  nfhd_top   4_cts (stop)   -58.3     -0.058    -151    \-        \-   \-      \-
-T9   nfhd_top   3_place        -0.4      -0.001    \-      \-        \-   50,214  \-
-TC9  nfhd_top   4_cts          -65.3     -1.56     +12.5   \-        \-   \-      \-
-===  =========  =============  ========  ========  ======  ========  ===  ======  ========
+====  =========  =============  ========  ========  ======  ========  ===  ======  ========
+Run   Level      Stage reached  WNS (ps)  TNS (ns)  Hold    Overflow  DRC  Cells   Area um2
+====  =========  =============  ========  ========  ======  ========  ===  ======  ========
+P1    nfhd_part  3_place        -84.7     -93.4     \-      (0)       \-   38,279  5,319
+P2    nfhd_part  3_place        -0.5      -0.001    \-      (0)       \-   35,265  4,906
+T1    nfhd_top   3_place        +0.3      0.0       \-      (0)       \-   42,075  7,413
+P3    nfhd_part  3_place        -4.2      -0.094    \-      69.1      \-   35,284  4,910
+P4    nfhd_part  3_place        +0.6      0.0       \-      \-        \-   35,128  4,908
+C1    nfhd_part  4_cts          -186.5    -14.2     \-      \-        \-   35,942  \-
+C2    nfhd_part  4_cts          -25.6     -3.84     +2.5    \-        \-   \-      5,268
+R1    nfhd_part  5_1 (GRT)      -20.4     -2.13     +5.5    0         \-   \-      5,298
+T3    nfhd_top   3_place        -3.1      -0.006    \-      \-        \-   41,874  \-
+TC1   nfhd_top   4_cts          -306.0    -23.9     -290    \-        \-   \-      \-
+TC2   nfhd_top   4_cts (next)   -180.9    -9.30     -172    \-        \-   \-      \-
+TR1   nfhd_top   5_1 (GRT)      -464.8    -20.7     -415    0         \-   \-      \-
+R1    nfhd_part  6_final (RCX)  -30.8     -3.42     +2.9    \-        0    39,256  5,224
+S1    nfhd_part  sign-off       -30.8     -3.45     +2.9    \-        0    39,256  5,224
+S1b   nfhd_part  sign-off       -30.8     -3.45     +2.9    \-        0    39,256  5,224
+E1    nfhd_part  5_3_eco (RCX)  -109.4    -19.85    +9.8    \-        0    \-      5,386
+F1    flat       5_1 top        -78.6     \-        -348    \-        \-   \-      \-
+TR1   nfhd_top   6_final (RCX)  -338.9    -10.8     -398    0         0    \-      \-
+TS1   nfhd_top   sign-off       -174.2    -7.41     -398    \-        245  44,205  7,790
+F2    flat       6_final both   -37.0     \-        -322    \-        \-   \-      \-
+P5    nfhd_part  3_place        +19.2     0.0       \-      \-        \-   35,140  \-
+C3    nfhd_part  4_cts          -24.6     -3.52     +6.0    \-        \-   \-      \-
+P6    nfhd_part  3_place        +24.4     0.0       \-      \-        \-   34,113  \-
+P7    nfhd_part  3_place        +35.3     0.0       \-      \-        \-   33,497  \-
+C4    nfhd_part  4_cts          +19.9     0.0       +14.7   \-        \-   \-      \-
+R2    nfhd_part  5_1 (GRT)      +22.3     0.0       +14.9   0         \-   \-      \-
+T4    nfhd_top   3_place        -4.5      -0.023    \-      \-        \-   49,774  \-
+TC3   nfhd_top   4_cts (trial)  -49.9     -0.20     -108    \-        \-   \-      \-
+R2    nfhd_part  6_final (RCX)  +20.3     0.0       +11.1   \-        0    37,550  5,096
+S2    nfhd_part  sign-off       +20.3     0.0       +11.1   \-        0    37,550  5,096
+S2b   nfhd_part  sign-off       +20.3     0.0       +11.1   \-        0    37,550  5,096
+T5    nfhd_top   3_place        -3.4      \-        \-      \-        \-   49,777  \-
+C5    nfhd_part  4_cts          +19.9     0.0       +14.7   \-        \-   \-      \-
+R3    nfhd_part  5_1 (GRT)      +21.4     0.0       +15.0   0         \-   \-      \-
+S3    nfhd_part  sign-off       +32.3     0.0       +6.0    \-        0    \-      5,103
+T6    nfhd_top   3_place (tr.)  -14.0     -0.072    \-      \-        \-   50,347  \-
+TC5   nfhd_top   4_cts (trial)  -34.6     -0.23     -20.0   \-        \-   \-      \-
+T7    nfhd_top   3_place        -2.7      -0.003    \-      \-        \-   50,469  \-
+TC6   nfhd_top   4_cts          -49.7     -1.80     +6.5    \-        \-   \-      \-
+TC7   nfhd_top   4_cts (trial)  -49.6     -1.77     +6.5    \-        \-   \-      \-
+E3    nfhd_part  5_3_eco (RCX)  +34.6     0.0       +8.4    \-        0    \-      \-
+TR2   nfhd_top   5_1 (GRT)      \-        \-        \-      106       \-   \-      \-
+S4    nfhd_part  sign-off       +34.3     0.0       +5.9    \-        0    \-      5,104
+T8    nfhd_top   3_place        -0.2      0.000     \-      \-        \-   50,187  \-
+TC8   nfhd_top   4_cts (stop)   -58.3     -0.058    -151    \-        \-   \-      \-
+T9    nfhd_top   3_place        -0.4      -0.001    \-      \-        \-   50,214  \-
+TC9   nfhd_top   4_cts          -65.3     -1.56     +12.5   \-        \-   \-      \-
+TR3   nfhd_top   5_1 (stop)     \-        \-        \-      (1,395)   \-   \-      \-
+TC10  nfhd_top   4_cts          -105.0    -0.121    +14.5   (364)     \-   \-      \-
+====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
-From run C1 on, slack is with the tree built and propagated clocks, at SS and FF together (hold with ``scan_en``
+From run TR2 on, the overflow column gives global routing's total overflow, in parentheses where it comes from a short
+global route of three congestion iterations. From run C1 on, slack is with the tree built and propagated clocks, at SS and FF together (hold with ``scan_en``
 free, setup in the func mode), and with global-route parasitics in runs R1 and TR1. Run P4 is the partition placed
 again after the scoreboard's gate enable changed (commit 89d1adc). Run C1 was stopped in setup repair; its figures
 are before repair. The top's runs T3, TC1 and TR1 read the partition's early views, and TC1 and TR1 leave hold
