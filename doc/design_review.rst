@@ -355,9 +355,11 @@ listed with what was seen and what has been done since.
        its buffer budget (RSZ-0060 after 11,236 buffers). A trial that put a repeater halfway along each slow
        tree wire widened the spread to 210 ps, since the trees were not balanced again.
      - high
-     - Worked around. The top's hold repair has a budget of 40% of the instances. The trees themselves are not
-       yet rebuilt.
-     - tree run TC8 (stopped with RSZ-0060) and its database before hold repair
+     - Reduced. The top's tree stage builds leaf clusters of 10 sinks within 25 um (worst slot spread 85 ps
+       against 111 ps on the same placement; seven other settings gave no gain), and its hold repair has a
+       budget of 40% of the instances. Tree run TC10 then needed 5,931 hold buffers against 11,200 in TC9.
+       Slot trees as tight as the best (35 to 45 ps) still need trees built per region.
+     - tree runs TC8 (stopped with RSZ-0060), TC9 and TC10; tree-builder trials on placement T9
 
 Revised entry rule
 ==================
