@@ -333,8 +333,10 @@ listed with what was seen and what has been done since.
      - high
      - Changed in the floorplan (fourth pass, ``flow/nfhd_top/srams.tcl``). Each pair stands back to back with
        its pins facing out (north port R0, pins west; south port MY, pins east), 66 um from its column's west
-       edge, so that each SRAM's pins face its own port's logic. A deviation from the plan's facing pairs.
-     - runs TC7 and TR2; the fourth pass's top run
+       edge, so that each SRAM's pins face its own port's logic. A deviation from the plan's facing pairs. The
+       placer still puts port 0's logic east of the pair, with its partition's output pins, so that SRAM's pin
+       nets cross the pair (TR3). Three other arrangements gave more overflow before the tree (fpA to fpC).
+     - runs TC7, TR2, T8, TR3 and floorplan trials fpA to fpC
    * - OW-22
      - The rx FIFO's read side has no reset on ``read_state``. From a random power-up state in ``READ_ACK`` with
        the write side's request present, it raised its acknowledge without clearing its read pointer, and after

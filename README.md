@@ -73,7 +73,7 @@ parasitics), not from sign-off.
 | Coverage, lines and branches | >= 90% each | partition 100% / 99.3% (S4); top passes (3 of 3 items) | sign-off run S4 (95bfdd4); top `signoff run --only lock,design,bench,coverage,mutants` at d7f83c9 |
 | Mutants, top | 85% of 30, 70% of 20 control | 90% (27 of 30), control 90% (18 of 20); survivors 14, 19 and 27 unreachable | `signoff run --only lock,design,bench,coverage,mutants`, d7f83c9 |
 | Mutants, partition | 85% of 30, 70% of 20 control | 77% (23 of 30), control 95%; the seven survivors are unreachable (open) | sign-off run S4, 95bfdd4 |
-| Four-state outputs after reset | no X or Z on a control output | 0 unknown at both levels | `make check-fourstate`, 33bbdb4 |
+| Four-state outputs after reset | no X or Z on a control output | 0 unknown at both levels | `make check-fourstate`, 4dab6c8 (RTL of d7f83c9) |
 | Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | partition 0.40% VDD, 0.41% VSS (S4); top not measured yet: its first run stopped on OW-12 and its bumps missed the grid (open) | sign-off runs S4 (95bfdd4), TS1 |
 | Scan chains | every flop on a chain, flush intact | partition 4 chains, top 16 partition and 4 own chains, every flop on a chain; flush passes on both routed netlists | `make scan-flush`, a5f0b62 |
 | Power, partition workload | (no limit) | 61.2 mW at TT | sign-off run S4, 95bfdd4 |
