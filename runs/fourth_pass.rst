@@ -203,3 +203,7 @@ of slew is expected to. The next paths are ``eq_ready`` into ``u_aligner/eq_vali
 The stage script took these settings (commit 2148538), and TC10's database was taken into the build folder as the
 tree stage's result with the stage's stamp: its inputs were the committed ones, the stage wrapper differing only in
 its comments and in the order of its two procedure definitions. Global routing TR4 started from it at twelve threads.
+
+The placement of run T9 is pictured in ``nfhd_top_t9_place.png``, written by ``make top-image IMAGE_STAGE=3_place``
+(``flow/scripts/image.tcl`` and ``image.py``): the SRAM pairs back to back in each column, the FIFO fences along
+the input pins in the west of each column, and the densest logic between the pairs and at the east edge.
