@@ -51,8 +51,9 @@ export HOLD_MAX_BUFFER_PERCENT = 40
 
 # Global routing derates every layer by this share. At 0.3 the tree of run TC10
 # left 364 overflow after three congestion iterations, and a run of 100 from
-# 590 had ended at 106 (TR2); at 0.2 the same database left 29, at 22% use.
-export ROUTING_ADJUSTMENT     = 0.2
+# 590 had ended at 106 (TR2); at 0.2 the same database left 29, at 22% use,
+# and global routing TR5 stopped with 4 on M6 after six extra iterations.
+export ROUTING_ADJUSTMENT     = 0.15
 # Slew margin of the repair on global-route parasitics, in percent. With 10%
 # the first pass ended 7 data pins up to 9% over the 320 ps limit after
 # detailed routing and extraction.
