@@ -207,3 +207,20 @@ its comments and in the order of its two procedure definitions. Global routing T
 The placement of run T9 is pictured in ``nfhd_top_t9_place.png``, written by ``make top-image IMAGE_STAGE=3_place``
 (``flow/scripts/image.tcl`` and ``image.py``): the SRAM pairs back to back in each column, the FIFO fences along
 the input pins in the west of each column, and the densest logic between the pairs and at the east edge.
+
+Global routing TR4 and TR5
+==========================
+
+Global routing TR4 ran on TC10's database at the old derating of 0.3 and reached its 44th extra iteration in 15
+minutes without converging; it was stopped. The short check on the same database at a derating of 0.2 left 29
+overflow, so the top's derating became 0.2 (commit 3fdc36c), which took the top through scan stitching and the tree
+stage again (run TC11, the same figures as TC10: 101 and 5,830 hold buffers, hold +14.5 ps, setup -105.0 ps on
+``scan_out[18]``). Global routing TR5 then stopped after six extra iterations with ``GRT-0116``::
+
+    M6              741491        204375           27.56%             1 /  0 /  4
+    Total          4945646       1097714           22.20%             1 /  0 /  4
+
+The processes of TR3 and TR4 were found still running at that point: stopping the make recipe had left the
+OpenROAD process behind, since its command line names the wrapper and not the stage script. Both were stopped
+before they wrote a database, and TR5's log holds lines of theirs. The derating became 0.15 (commit 2d52e87), and
+the tree stage and global routing ran again (TC12, TR6).

@@ -66,6 +66,9 @@ T9    nfhd_top   3_place        -0.4      -0.001    \-      \-        \-   50,21
 TC9   nfhd_top   4_cts          -65.3     -1.56     +12.5   \-        \-   \-      \-
 TR3   nfhd_top   5_1 (stop)     \-        \-        \-      (1,395)   \-   \-      \-
 TC10  nfhd_top   4_cts          -105.0    -0.121    +14.5   (364)     \-   \-      \-
+TR4   nfhd_top   5_1 (stop)     \-        \-        \-      \-        \-   \-      \-
+TC11  nfhd_top   4_cts          -105.0    -0.121    +14.5   (29)      \-   \-      \-
+TR5   nfhd_top   5_1 (GRT-0116) \-        \-        \-      4         \-   \-      \-
 ====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run TR2 on, the overflow column gives global routing's total overflow, in parentheses where it comes from a short
