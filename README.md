@@ -10,15 +10,17 @@ The partition `nfhd_part` serves one port and is hardened once and placed four t
 
 The design is **not signed off**. The first full pass took both levels to GDS and through a full sign-off run
 each (partition S1b: SIGNOFF OPEN; top TS1: SIGNOFF FAIL in ten classes), and flat timing of both routed levels
-(run F2) led to the one rebudget of the budget history. The second pass changed the RTL in one round, rebuilt the
-partition's grid and tree and moved the top onto the routed partition's abstract (`runs/second_pass.rst`; partition
-sign-off S2b: SIGNOFF OPEN, only its mutant draw open). The third pass (`runs/third_pass.rst`) rebuilt the partition
-with the grouped SRAM branch of the tree (sign-off S3: SIGNOFF FAIL on one net's slew at FF, 5 ps over the limit,
-with every timing, clock, IR and DRC check passing), registered the top's slot select (OW-16), fixed the top's block
-feed (OW-15) and took the top through its tree on the new partition views; the top's global routing then stopped
-on congestion where the partitions' beats enter the alignment buffers (run TR2), so the top was not routed again. Every figure below names the run that
-made it. Every open item stands in `signoff/pending`, and the weaknesses found so far are listed in the design
-review (`doc/design_review.rst`, section 2). The runs are recorded in `runs/runs.rst`.
+(run F2) led to the one rebudget of the budget history. The second and third passes changed the RTL in one round,
+rebuilt the partition's grid and tree and moved the top onto the routed partition's views (`runs/second_pass.rst`,
+`runs/third_pass.rst`). In the fourth pass (`runs/fourth_pass.rst`) the partition's ECO stage entered the flow's
+chain, and the partition's sign-off run S4 is SIGNOFF OPEN with only its mutant draw open (seven unreachable
+survivors). The top's output register became a queue (OW-18), the rx FIFO's reset handshake was fixed from a random
+start (OW-22), the alignment SRAM pairs stand back to back (OW-21), and the top's tree builds smaller leaf clusters
+(OW-23: 5,931 hold buffers against 11,200). The top has not been routed again since the first pass: its global
+routing needed a lower derating (0.15) after runs TR3 to TR5 stopped on congestion, and the latest top sign-off
+is still TS1. Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
+weaknesses found so far are listed in the design review (`doc/design_review.rst`, section 2). The runs are recorded
+in `runs/runs.rst`.
 
 RTL freeze: commit 89d1adc. Later RTL changes, each with its reason:
 
@@ -57,9 +59,9 @@ parasitics), not from sign-off.
 | Flat boundary slack, SS func | >= 0 | setup -37.0 ps (`beat_ready`, `u_part3`), hold -322.4 ps (open) | run F2, bef1d8b |
 | Setup at SS, `func`, top | WNS >= 0 at 889 ps | -174.2 ps, 108 endpoints, slot gate enables (open) | sign-off run TS1, a5f0b62 |
 | Hold at SS, TT and FF, top | >= 0 | func -341.7, -244.3, -184.8 ps; shift to -397.5 ps; not repaired in this pass (open) | sign-off run TS1, a5f0b62 |
-| Setup and hold after the tree, top (flow figures, SS and FF together) | >= 0 | setup -49.7 ps, TNS -1.80 ns (`eq_ready` to the output register's enables, OW-18); hold +6.5 ps after 4,416 hold buffers | run TC6, 736020a |
+| Setup and hold after the tree, top (flow figures, SS and FF together) | >= 0 | setup -105.0 ps on `scan_out[18]` alone (an unbuffered wire across the strip, left to global routing's repair), next -4.2 ps (`eq_ready` to `eq_valid`); hold +14.5 ps after 5,931 hold buffers | run TC11, 3fdc36c |
 | Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | 120.3 ps on 22 pins; 222.9 ps at SS (open) | sign-off run TS1, a5f0b62 |
-| Routing overflow before detailed routing | 0 | 0 at both levels | runs R1, TR1 |
+| Routing overflow before detailed routing | 0 | partition 0 (R3); top 4 on M6 at a derating of 0.2 (TR5, GRT-0116), 0.15 in the next run | runs R3, TR5 |
 | Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S4, 95bfdd4 |
 | Router markers, DRC, LVS, top | 0 | 0 router markers, LVS clean; DRC 245 markers in the grid's via stacks (open) | sign-off run TS1, a5f0b62 |
 | Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, d7f83c9 |
