@@ -224,3 +224,18 @@ The processes of TR3 and TR4 were found still running at that point: stopping th
 OpenROAD process behind, since its command line names the wrapper and not the stage script. Both were stopped
 before they wrote a database, and TR5's log holds lines of theirs. The derating became 0.15 (commit 2d52e87), and
 the tree stage and global routing ran again (TC12, TR6).
+
+Tree TC12 and global routing TR6 (at landing)
+=============================================
+
+At a derating of 0.15 the tree stage gave the figures of TC10 again (hold +14.5 ps after 5,931 hold buffers,
+setup -105.0 ps on ``scan_out[18]``), and global routing TR6 (twelve threads) converged after four extra
+iterations::
+
+    M6              743518        204268           27.47%             0 /  0 /  0
+    Total          5262848       1089742           20.71%             0 /  0 /  0
+
+Repair on global-route parasitics began at -74.2 ps; slew repair buffered the long ``scan_out[18]`` wire, and
+setup repair ended at -0.35 ps on one endpoint (``eq_data[0]``). Hold repair then found 3,231 endpoints down to
+-32.8 ps and was still running at landing; detailed routing follows it in the same chain (``make top-gds``). No
+top layout of this pass is routed or signed off yet.

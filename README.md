@@ -17,8 +17,8 @@ chain, and the partition's sign-off run S4 is SIGNOFF OPEN with only its mutant 
 survivors). The top's output register became a queue (OW-18), the rx FIFO's reset handshake was fixed from a random
 start (OW-22), the alignment SRAM pairs stand back to back (OW-21), and the top's tree builds smaller leaf clusters
 (OW-23: 5,931 hold buffers against 11,200). The top has not been routed again since the first pass: its global
-routing needed a lower derating (0.15) after runs TR3 to TR5 stopped on congestion, and the latest top sign-off
-is still TS1. Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
+routing converged (TR6, no overflow) at a derating of 0.15 after runs TR3 to TR5 stopped on congestion, detailed
+routing was still to come at this landing, and the latest top sign-off is still TS1. Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
 weaknesses found so far are listed in the design review (`doc/design_review.rst`, section 2). The runs are recorded
 in `runs/runs.rst`.
 
@@ -61,7 +61,7 @@ parasitics), not from sign-off.
 | Hold at SS, TT and FF, top | >= 0 | func -341.7, -244.3, -184.8 ps; shift to -397.5 ps; not repaired in this pass (open) | sign-off run TS1, a5f0b62 |
 | Setup and hold after the tree, top (flow figures, SS and FF together) | >= 0 | setup -105.0 ps on `scan_out[18]` alone (an unbuffered wire across the strip, left to global routing's repair), next -4.2 ps (`eq_ready` to `eq_valid`); hold +14.5 ps after 5,931 hold buffers | run TC11, 3fdc36c |
 | Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | 120.3 ps on 22 pins; 222.9 ps at SS (open) | sign-off run TS1, a5f0b62 |
-| Routing overflow before detailed routing | 0 | partition 0 (R3); top 4 on M6 at a derating of 0.2 (TR5, GRT-0116), 0.15 in the next run | runs R3, TR5 |
+| Routing overflow before detailed routing | 0 | partition 0 (R3); top 0 at a derating of 0.15 (TR6; TR5 at 0.2 stopped with 4) | runs R3, TR6 |
 | Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S4, 95bfdd4 |
 | Router markers, DRC, LVS, top | 0 | 0 router markers, LVS clean; DRC 245 markers in the grid's via stacks (open) | sign-off run TS1, a5f0b62 |
 | Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, d7f83c9 |
