@@ -237,5 +237,23 @@ iterations::
 
 Repair on global-route parasitics began at -74.2 ps; slew repair buffered the long ``scan_out[18]`` wire, and
 setup repair ended at -0.35 ps on one endpoint (``eq_data[0]``). Hold repair then found 3,231 endpoints down to
--32.8 ps and was still running at landing; detailed routing follows it in the same chain (``make top-gds``). No
-top layout of this pass is routed or signed off yet.
+-32.8 ps and stopped at -10.0 ps on 73 endpoints (RSZ-0064, the slot beats' D pins behind the partitions' output
+pins). After the incremental global route and legalization the stage read::
+
+    global_route: hold, flow constraints, corners slow fast
+    worst slack min -21.0
+    tns min -2064.2
+    global_route: setup, func mode, corners slow fast
+    worst slack max -236.9
+    tns max -2882.7
+
+The worst setup paths are port 0's SRAM write data: ``source_select`` through the fanout buffers and the AND-OR
+select to ``wd_in`` (a NAND2x1 at 254.8 ps into an 80.6 ps wire), since port 0's logic sits east of the pair and
+its SRAM's pins face west (OW-21), while the SRAM's clock leads by 80 ps. Detailed routing (``make top-gds``,
+fifteen threads) started from this database at 06:20 and was running at landing. No top layout of this pass is
+routed or signed off yet.
+
+In trial fpA, with each column's SRAMs turned the same way, the placer split each port's logic between its
+partition's output pins (the capture slots) and its SRAM's pins (source multiplexer and read registers), so the
+slot-to-multiplexer nets crossed the pairs instead. The next floorplan must bring a port's pins, slots and SRAM
+pins together, for example with the SRAMs beyond the ends of the pin span or with the slots fenced by port.

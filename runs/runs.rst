@@ -70,7 +70,7 @@ TR4   nfhd_top   5_1 (stop)     \-        \-        \-      \-        \-   \-   
 TC11  nfhd_top   4_cts          -105.0    -0.121    +14.5   (29)      \-   \-      \-
 TR5   nfhd_top   5_1 (fail)     \-        \-        \-      4         \-   \-      \-
 TC12  nfhd_top   4_cts          -105.0    -0.121    +14.5   \-        \-   \-      \-
-TR6   nfhd_top   5_1 (GRT)      -0.4      -0.001    \-      0         \-   \-      \-
+TR6   nfhd_top   5_1 (GRT)      -236.9    -2.88     -21.0   0         \-   \-      \-
 ====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run TR2 on, the overflow column gives global routing's total overflow, in parentheses where it comes from a short
