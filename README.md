@@ -60,6 +60,7 @@ parasitics), not from sign-off.
 | Setup at SS, `func`, top | WNS >= 0 at 889 ps | -174.2 ps, 108 endpoints, slot gate enables (open) | sign-off run TS1, a5f0b62 |
 | Hold at SS, TT and FF, top | >= 0 | func -341.7, -244.3, -184.8 ps; shift to -397.5 ps; not repaired in this pass (open) | sign-off run TS1, a5f0b62 |
 | Setup and hold after the tree, top (flow figures, SS and FF together) | >= 0 | setup -105.0 ps on `scan_out[18]` alone (an unbuffered wire across the strip, left to global routing's repair), next -4.2 ps (`eq_ready` to `eq_valid`); hold +14.5 ps after 5,931 hold buffers | run TC11, 3fdc36c |
+| Setup and hold after global routing, top (flow figures, SS and FF together) | >= 0 | setup -236.9 ps, TNS -2.88 ns (port 0's SRAM write data across the SRAM pair, OW-21); hold -21.0 ps | run TR6, 2d52e87 |
 | Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | 120.3 ps on 22 pins; 222.9 ps at SS (open) | sign-off run TS1, a5f0b62 |
 | Routing overflow before detailed routing | 0 | partition 0 (R3); top 0 at a derating of 0.15 (TR6; TR5 at 0.2 stopped with 4) | runs R3, TR6 |
 | Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S4, 95bfdd4 |
