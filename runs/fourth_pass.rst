@@ -250,8 +250,9 @@ pins). After the incremental global route and legalization the stage read::
 The worst setup paths are port 0's SRAM write data: ``source_select`` through the fanout buffers and the AND-OR
 select to ``wd_in`` (a NAND2x1 at 254.8 ps into an 80.6 ps wire), since port 0's logic sits east of the pair and
 its SRAM's pins face west (OW-21), while the SRAM's clock leads by 80 ps. Detailed routing (``make top-gds``,
-fifteen threads) started from this database at 06:20 and was running at landing. No top layout of this pass is
-routed or signed off yet.
+fifteen threads) started from this database at 06:20. Its first iteration ended after 43 min with 34,487
+violations (peak memory 20.8 GB), and it was in its second iteration when this record was written. No top layout
+of this pass is routed or signed off yet.
 
 In trial fpA, with each column's SRAMs turned the same way, the placer split each port's logic between its
 partition's output pins (the capture slots) and its SRAM's pins (source multiplexer and read registers), so the
