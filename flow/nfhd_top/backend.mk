@@ -70,5 +70,6 @@ export FILL_CELLS             = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FI
 
 export STAGE_WRAPPER_macros       = flow/nfhd_top/stage.tcl
 export STAGE_WRAPPER_global_place = flow/nfhd_top/stage.tcl
+export STAGE_WRAPPER_place        = flow/nfhd_top/stage.tcl
 export STAGE_WRAPPER_cts          = flow/nfhd_top/cts_stage.tcl
 export STAGE_WRAPPER_global_route = flow/nfhd_top/stage.tcl

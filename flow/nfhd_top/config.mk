@@ -40,10 +40,11 @@ export BLOCK_VIEWS            = build/flow/nfhd_part/nfhd_part
 # Two partition rows with a 100 um strip between them, two columns 10 um apart
 export STRIP_HEIGHT           = 100.0
 export COLUMN_CHANNEL         = 10.0
-# Alignment SRAM pairs back to back, pins facing out: the west SRAM's left
-# edge in its column (the FIFO fences end at 54.2 um), and the gap between
-# the two SRAMs of a pair, their two halos
-export RAM_PAIR_X             = 66.0
+# Alignment SRAM pairs back to back, pins facing out, centred between the
+# FIFO fences and the column's east edge (srams.tcl): the gap between the two
+# SRAMs of a pair, their two halos, and the band along the die's east edge
+# kept for the equalizer port buffers and output registers
+export EQ_BAND                = 6.0
 export RAM_CHANNEL            = 2.16
 export FIFO_BAND              = 24.0
 export CORE_MARGIN            = 0.0

@@ -1,5 +1,5 @@
 # ==============================================================================
-# srams.tcl - the top's alignment SRAMs back to back, after the shared macros
+# srams.tcl - alignment SRAMs and port fences, after the shared macros
 # ==============================================================================
 
 # The shared macros stage places each column's pair of alignment SRAMs facing
@@ -11,12 +11,17 @@
 # iterations; TR2, GRT-0116 with 106 overflow after 100 iterations).
 #
 # Here the pairs stand back to back with their pins facing out: the north
-# port's SRAM in R0 (pins west), the south port's in MY (pins east), so that
-# each SRAM's pins face its own port's logic and only the read data and the
-# beats of the far port cross a pair. RAM_PAIR_X is the west SRAM's left edge
-# in its column, east of the FIFO fences, and RAM_CHANNEL the gap between the
-# two SRAMs of a pair. Sourced by the top's stage wrapper after macros.tcl,
-# with that script's procedures and design loaded.
+# port's SRAM in R0 (pins west), the south port's in MY (pins east). Both
+# ports of a column have their output pins over the same span, so without a
+# fence the placer put port 0's logic east of the pair with port 2's, and its
+# SRAM's write data crossed the pair (TR6, -236.9 ps). Each pair is therefore
+# centred between the FIFO fences and the column's east edge, and each port's
+# alignment buffer is fenced on the side that its SRAM's pins face. The east
+# column keeps EQ_BAND clear along the die's east edge for the equalizer port
+# buffers and output registers, which could not be legalized out of a fence
+# reaching the edge. RAM_CHANNEL is the gap between the two SRAMs of a pair.
+# Sourced by the top's stage wrapper after macros.tcl, with that script's
+# procedures and design loaded.
 
 set buffers [instances_of fakeram7_256x256]
 if {[llength $buffers] != 4} {
@@ -27,8 +32,12 @@ set y [expr {double([lindex [[lindex $buffers 0] getLocation] 1]) / $dbu}]
 foreach inst $buffers {
   $inst setPlacementStatus PLACED
 }
-foreach {north south column_left} [list 0 2 $core_left 1 3 $east_column] {
-  set x [expr {$column_left + $::env(RAM_PAIR_X)}]
+set pair_width [expr {2 * $ram_width + $::env(RAM_CHANNEL)}]
+foreach {north south band} [list 0 2 0.0 1 3 $::env(EQ_BAND)] {
+  set fifo  [lindex [[$block findRegion fifo$north] getBoundaries] 0]
+  set left  [expr {[$fifo xMax] / double($dbu) + $::env(MACRO_HALO_X)}]
+  set right [expr {[[[lindex [instances_of nfhd_part] $north] getBBox] xMax] / double($dbu) - $band}]
+  set x [expr {($left + $right - $pair_width - $::env(MACRO_HALO_X)) / 2}]
   place_fixed [lindex $buffers $north] $x                                        $y R0
   place_fixed [lindex $buffers $south] [expr {$x + $ram_width + $::env(RAM_CHANNEL)}] $y MY
 }
@@ -46,6 +55,54 @@ foreach region [$block getRegions] {
       }
     }
   }
+}
+
+# Port fences
+# From the FIFO fence to the north SRAM, and from the south SRAM to the
+# column's east edge, over the strip's height inside the halos. The global
+# placer left most cells of a fence of two boxes outside it (fpD), so each
+# fence is one box.
+set partitions [instances_of nfhd_part]
+set strip_bottom [expr {[[[lindex $partitions 2] getBBox] yMax] / double($dbu) + $::env(MACRO_HALO_Y)}]
+set strip_top    [expr {[[[lindex $partitions 0] getBBox] yMin] / double($dbu) - $::env(MACRO_HALO_Y)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    continue
+  }
+  if {[regexp {^g_port\\?\[(\d)\\?\]\.u_align_buffer/} [$inst getName] -> port]} {
+    dict lappend port_cells $port $inst
+  }
+}
+for {set port 0} {$port < 4} {incr port} {
+  if {![dict exists $port_cells $port]} {
+    error "srams: no cells of the alignment buffer of port $port"
+  }
+  set ram [[lindex $buffers $port] getBBox]
+  if {$port < 2} {
+    set fifo  [lindex [[$block findRegion fifo$port] getBoundaries] 0]
+    set left  [expr {[$fifo xMax] / double($dbu)}]
+    set right [expr {[$ram xMin] / double($dbu) - $::env(MACRO_HALO_X)}]
+  } else {
+    set left  [expr {[$ram xMax] / double($dbu) + $::env(MACRO_HALO_X)}]
+    set right [expr {[[[lindex $partitions $port] getBBox] xMax] / double($dbu)}]
+    if {$port == 3} {
+      set right [expr {$right - $::env(EQ_BAND)}]
+    }
+  }
+  set region [odb::dbRegion_create $block port$port]
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($strip_bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($strip_top * $dbu)}]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region port$port]
+  set area 0.0
+  foreach inst [dict get $port_cells $port] {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+  puts [format "srams: port %d, %d cells of %.0f um2, fenced in %.1f %.1f %.1f %.1f (%.0f%%)" \
+    $port [llength [dict get $port_cells $port]] $area $left $strip_bottom $right $strip_top \
+    [expr {100.0 * $area / (($right - $left) * ($strip_top - $strip_bottom))}]]
 }
 
 write_db $::env(STAGE_OUTPUT)
