@@ -8,6 +8,8 @@
 
 # Clock, then the scan_in and scan_out bits of its chains
 export SCAN_CHAINS            = clk {16 17 18} mac_clk {19}
+# Each chain runs through one clock branch after another (scan_stitch.tcl)
+export SCAN_ORDER             = branch
 
 # ------------------------------------------------------------------------------
 # Clock tree and repair

@@ -81,6 +81,39 @@ proc chain_order {registers} {
   return [concat [snake $west 1] [snake $east 0]]
 }
 
+# Register order by clock branch
+# With SCAN_ORDER set to branch, the registers of each clock gate, and those
+# on the ungated clock, are snaked as groups from west to east. A shift path
+# then crosses between branches only where one group ends, instead of between
+# neighbours on different gates, whose arrivals differ by up to 180 ps at the
+# top's fast corner (tree trial TC1: 22,640 hold buffers, most on SI pins).
+proc branch_order {registers} {
+  set groups [dict create]
+  foreach entry $registers {
+    set driver [net_driver [[[lindex $entry 0] findITerm CLK] getNet]]
+    set branch root
+    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set branch [[$driver getInst] getName]
+    }
+    dict lappend groups $branch $entry
+  }
+  set ranked {}
+  dict for {branch members} $groups {
+    set sum 0.0
+    foreach entry $members {
+      set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    lappend ranked [list [expr {$sum / [llength $members]}] $branch]
+  }
+  set order {}
+  set ascending 1
+  foreach item [lsort -real -index 0 $ranked] {
+    lappend order {*}[snake [dict get $groups [lindex $item 1]] $ascending]
+    set ascending [expr {!$ascending}]
+  }
+  return $order
+}
+
 # Synchronizer pairs
 # A synchronizer's first stage is followed at once by its second stage, so
 # that its output reaches only the next flop of the synchronizer. The second
@@ -199,7 +232,12 @@ foreach {clock bits} $chain_plan {
     set bit   [lindex $bits $index]
     set first [expr {$index * $total / $chains}]
     set last  [expr {($index + 1) * $total / $chains - 1}]
-    set order [join_pairs [chain_order [lrange $registers $first $last]] $seconds]
+    set members [lrange $registers $first $last]
+    if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "branch"} {
+      set order [join_pairs [branch_order $members] $seconds]
+    } else {
+      set order [join_pairs [chain_order $members] $seconds]
+    }
 
     # Input port to the first flop
     set in_bterm [$block findBTerm "scan_in\[$bit\]"]
