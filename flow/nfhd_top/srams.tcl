@@ -105,4 +105,31 @@ for {set port 0} {$port < 4} {incr port} {
     [expr {100.0 * $area / (($right - $left) * ($strip_top - $strip_bottom))}]]
 }
 
+# Aligner fence
+# Between the FIFO fences of the east column. Unfenced, the placer left the
+# aligner's overflow entries there and its output queue by the equalizer pins,
+# 130 um apart, and the overflow select to the queue missed setup by 252 ps
+# after global routing (TR7). The queue now stays with the entries, and only
+# the equalizer port buffers stand by the pins.
+set north [lindex [[$block findRegion fifo1] getBoundaries] 0]
+set south [lindex [[$block findRegion fifo3] getBoundaries] 0]
+set region [odb::dbRegion_create $block aligner]
+odb::dbBox_create $region [$north xMin] [$south yMax] [$north xMax] [$north yMin]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region aligner]
+set area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_aligner/* [$inst getName]] && [[$inst getMaster] getType] ne "BLOCK"} {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    incr cells
+  }
+}
+puts [format "srams: aligner, %d cells of %.0f um2, fenced in %.1f %.1f %.1f %.1f (%.0f%%)" $cells $area \
+  [expr {[$north xMin] / double($dbu)}] [expr {[$south yMax] / double($dbu)}] \
+  [expr {[$north xMax] / double($dbu)}] [expr {[$north yMin] / double($dbu)}] \
+  [expr {100.0 * $area * $dbu * $dbu / ([$north getDX] * double([$north yMin] - [$south yMax]))}]]
+
 write_db $::env(STAGE_OUTPUT)
