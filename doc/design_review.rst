@@ -334,9 +334,13 @@ listed with what was seen and what has been done since.
      - Changed in the floorplan (fourth pass, ``flow/nfhd_top/srams.tcl``). Each pair stands back to back with
        its pins facing out (north port R0, pins west; south port MY, pins east), 66 um from its column's west
        edge, so that each SRAM's pins face its own port's logic. A deviation from the plan's facing pairs. The
-       placer still puts port 0's logic east of the pair, with its partition's output pins, so that SRAM's pin
-       nets cross the pair (TR3). Three other arrangements gave more overflow before the tree (fpA to fpC).
-     - runs TC7, TR2, T8, TR3 and floorplan trials fpA to fpC
+       placer still put port 0's logic east of the pair, with its partition's output pins, so that SRAM's pin
+       nets crossed the pair (TR6: -236.9 ps on its write data). Three other arrangements gave more overflow
+       before the tree (fpA to fpC). In the fifth pass each pair stands midway between its column's FIFO fence
+       and its east edge, each port's alignment buffer is fenced on its SRAM's pin side, the aligner is fenced
+       between the east column's FIFO fences, and a 6 um band along the east edge stays free for the
+       equalizer port buffers. The write data no longer fail (T10, TR7).
+     - runs TC7, TR2, T8, TR3, TR6, floorplan trials fpA to fpC, fpD and fpE, runs T10, TR7 and T11
    * - OW-22
      - The rx FIFO's read side has no reset on ``read_state``. From a random power-up state in ``READ_ACK`` with
        the write side's request present, it raised its acknowledge without clearing its read pointer, and after
@@ -360,8 +364,20 @@ listed with what was seen and what has been done since.
      - Reduced. The top's tree stage builds leaf clusters of 10 sinks within 25 um (worst slot spread 85 ps
        against 111 ps on the same placement; seven other settings gave no gain), and its hold repair has a
        budget of 40% of the instances. Tree run TC10 then needed 5,931 hold buffers against 11,200 in TC9.
-       Slot trees as tight as the best (35 to 45 ps) still need trees built per region.
-     - tree runs TC8 (stopped with RSZ-0060), TC9 and TC10; tree-builder trials on placement T9
+       Slot trees as tight as the best (35 to 45 ps) still need trees built per region. With the port fences
+       of the fifth pass, the location-ordered chains ran between neighbours on different clock gates, and hold
+       repair needed 22,640 buffers (TC13), most on SI pins. The top's chains now run through one clock branch
+       after another (``SCAN_ORDER = branch``), and TC14 needed 6,002.
+     - tree runs TC8 (stopped with RSZ-0060), TC9, TC10, TC13 and TC14; tree-builder trials on placement T9
+   * - OW-24
+     - After repair on global-route parasitics, the top's incremental global route and legalization move the
+       figures far from those that repair reached: TR6 from -0.35 to -236.9 ps of setup, TR7 from +0.1 to
+       -252.4 ps of setup and from +6.5 to -58.5 ps of hold. In TR7 one hold buffer in front of an aligner
+       queue register came out with 241 ps of delay.
+     - high
+     - Open. The cause was not found in the fifth pass. Repair on the routed database, as the partition's ECO
+       stage does, is the planned remedy at the top.
+     - runs TR6 and TR7
 
 Revised entry rule
 ==================

@@ -71,6 +71,11 @@ TC11  nfhd_top   4_cts          -105.0    -0.121    +14.5   (29)      \-   \-   
 TR5   nfhd_top   5_1 (fail)     \-        \-        \-      4         \-   \-      \-
 TC12  nfhd_top   4_cts          -105.0    -0.121    +14.5   \-        \-   \-      \-
 TR6   nfhd_top   5_1 (GRT)      -236.9    -2.88     -21.0   0         \-   \-      \-
+S5    nfhd_part  sign-off       +34.3     0.0       +5.9    \-        0    \-      5,104
+T10   nfhd_top   3_place        -99.5     -2.81     \-      (54)      \-   49,364  \-
+TC13  nfhd_top   4_cts (trial)  -129.1    -14.06    +14.2   \-        \-   \-      \-
+TC14  nfhd_top   4_cts          -122.6    -11.71    +13.9   \-        \-   \-      \-
+TR7   nfhd_top   5_1 (GRT)      -252.4    -23.21    -58.5   0         \-   \-      \-
 ====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run TR2 on, the overflow column gives global routing's total overflow, in parentheses where it comes from a short
@@ -107,6 +112,10 @@ The records of these runs are:
   and TC7 on the views of run S3, and the top's global routing TR2 (stopped with GRT-0116).
 - ``fourth_pass.rst``: the partition's ECO in the chain and sign-off S4, and the top's run on the output queue and
   the SRAM pairs back to back (T8 and after).
+- ``fifth_pass.rst``: the partition built again from an empty build folder and signed off (S5), the top's port
+  fences (floorplan trials fpD and fpE, placement T10), and its trees TC13 and TC14 with the scan chains in
+  location and in clock-branch order. T10's overflow is that of the short global route on trial fpD6, the same
+  placement on the partition's early views.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.

@@ -10,15 +10,16 @@ The partition `nfhd_part` serves one port and is hardened once and placed four t
 
 The design is **not signed off**. The first full pass took both levels to GDS and through a full sign-off run
 each (partition S1b: SIGNOFF OPEN; top TS1: SIGNOFF FAIL in ten classes), and flat timing of both routed levels
-(run F2) led to the one rebudget of the budget history. The second and third passes changed the RTL in one round,
-rebuilt the partition's grid and tree and moved the top onto the routed partition's views (`runs/second_pass.rst`,
-`runs/third_pass.rst`). In the fourth pass (`runs/fourth_pass.rst`) the partition's ECO stage entered the flow's
-chain, and the partition's sign-off run S4 is SIGNOFF OPEN with only its mutant draw open (seven unreachable
-survivors). The top's output register became a queue (OW-18), the rx FIFO's reset handshake was fixed from a random
-start (OW-22), the alignment SRAM pairs stand back to back (OW-21), and the top's tree builds smaller leaf clusters
-(OW-23: 5,931 hold buffers against 11,200). The top has not been routed again since the first pass: its global
-routing converged (TR6, no overflow) at a derating of 0.15 after runs TR3 to TR5 stopped on congestion, detailed
-routing was still to come at this landing, and the latest top sign-off is still TS1. Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
+(run F2) led to the one rebudget of the budget history. The second to fourth passes changed the RTL in one round,
+rebuilt the partition's grid and tree, took the partition's ECO into the flow's chain and moved the top onto the
+routed partition's views (`runs/second_pass.rst` to `runs/fourth_pass.rst`). In the fifth pass
+(`runs/fifth_pass.rst`) the partition was built again from an empty build folder and signed off (S5: SIGNOFF OPEN,
+only its mutant draw open, every figure equal to S4). The top's floorplan now fences each port's alignment buffer
+on the side its SRAM's pins face and the aligner between the east column's FIFO fences, and its scan chains run
+through one clock branch after another (OW-21, OW-23). Port 0's SRAM write data no longer fail, but after global
+routing the aligner's queue paths did (TR7: -252.4 ps, OW-24), and the aligner fence that answers them had reached
+the tree stage at this landing. The top has not been routed since the first pass, and its latest sign-off is still
+TS1. Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
 weaknesses found so far are listed in the design review (`doc/design_review.rst`, section 2). The runs are recorded
 in `runs/runs.rst`.
 
@@ -52,17 +53,17 @@ parasitics), not from sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, `func`, partition | WNS >= 0 at 889 ps | +34.3 ps (TT +102.2, FF +136.2) | sign-off run S4, 95bfdd4 |
+| Setup at SS, `func`, partition | WNS >= 0 at 889 ps | +34.3 ps (TT +102.2, FF +136.2) | sign-off runs S4 (95bfdd4) and S5 (3d7c332, the same figures) |
 | Hold at SS, TT and FF, both modes, partition | >= 0 | +21.9, +11.1, +5.9 ps | sign-off run S4, 95bfdd4 |
 | Clock-pin slew and port skew, partition | <= 60 ps at TT, 5% of the period | 42.4 ps; 21.1 ps at SS | sign-off run S4, 95bfdd4 |
 | Max slew, partition | <= 320 ps at every corner | 271.5 ps at FF (the ECO stage's repair of S3's 325.1 ps) | sign-off run S4, 95bfdd4 |
 | Flat boundary slack, SS func | >= 0 | setup -37.0 ps (`beat_ready`, `u_part3`), hold -322.4 ps (open) | run F2, bef1d8b |
 | Setup at SS, `func`, top | WNS >= 0 at 889 ps | -174.2 ps, 108 endpoints, slot gate enables (open) | sign-off run TS1, a5f0b62 |
 | Hold at SS, TT and FF, top | >= 0 | func -341.7, -244.3, -184.8 ps; shift to -397.5 ps; not repaired in this pass (open) | sign-off run TS1, a5f0b62 |
-| Setup and hold after the tree, top (flow figures, SS and FF together) | >= 0 | setup -105.0 ps on `scan_out[18]` alone (an unbuffered wire across the strip, left to global routing's repair), next -4.2 ps (`eq_ready` to `eq_valid`); hold +14.5 ps after 5,931 hold buffers | run TC11, 3fdc36c |
-| Setup and hold after global routing, top (flow figures, SS and FF together) | >= 0 | setup -236.9 ps, TNS -2.88 ns (port 0's SRAM write data across the SRAM pair, OW-21); hold -21.0 ps | run TR6, 2d52e87 |
+| Setup and hold after the tree, top (flow figures, SS and FF together) | >= 0 | setup -122.6 ps, TNS -11.71 ns (the aligner's queue registers); hold +13.9 ps after 6,002 hold buffers | run TC14, 5a0f751 |
+| Setup and hold after global routing, top (flow figures, SS and FF together) | >= 0 | setup -252.4 ps, TNS -23.21 ns (the aligner's overflow select to its queue, 130 um apart); hold -58.5 ps (OW-24) | run TR7, 5a0f751 |
 | Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | 120.3 ps on 22 pins; 222.9 ps at SS (open) | sign-off run TS1, a5f0b62 |
-| Routing overflow before detailed routing | 0 | partition 0 (R3); top 0 at a derating of 0.15 (TR6; TR5 at 0.2 stopped with 4) | runs R3, TR6 |
+| Routing overflow before detailed routing | 0 | partition 0 (R3, again in the fifth pass's rebuild); top 0 at a derating of 0.15 (TR7, after 24 extra iterations) | runs R3, TR7 |
 | Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S4, 95bfdd4 |
 | Router markers, DRC, LVS, top | 0 | 0 router markers, LVS clean; DRC 245 markers in the grid's via stacks (open) | sign-off run TS1, a5f0b62 |
 | Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, d7f83c9 |
