@@ -98,7 +98,7 @@ placer leaves part of the aligner's output queue at x 190 to 320 um, with its in
 port 1's fence, and the wire from there to the east edge was not buffered (433 ps of slew on a queue flop's output).
 The others are port 3's alignment buffer (-36.9 ps on ``source_select``), whose request and grant loop through the
 aligner's decision logic about 140 um west of its fence. Port 0's SRAM write data, the worst path of TR6, is no
-longer among them. The placement is pictured in ``nfhd_top_t10_place.png``.
+longer among them.
 
 Tree TC13 and the scan order
 ============================
@@ -166,3 +166,58 @@ entries, 130 um of buffered wire to the queue by the east edge, and a hold buffe
 ``queue_beat[1][166]``. As in TR6, the incremental route after repair moved the figures far from those that repair
 reached. Port 0's SRAM write data, TR6's worst path, no longer fails. Detailed routing was not started on this
 database: the aligner's placement decides its worst paths, and the next trial fences it.
+
+Aligner fence: placement T11 and tree TC15
+==========================================
+
+The aligner was fenced between the east column's FIFO fences (x 189.7 to 242.5 um, y 132.0 to 183.4 um, 44% used
+by its synthesized cells; commit 56df45b), so that its overflow entries and output queue stay together and only the
+equalizer port buffers stand by the east edge. The run went from the macros stage in a scratch folder at eight
+threads (placement T11) and fourteen threads (tree TC15, global routing TR8), on the routed partition's views.
+
+==================================  ================  ================
+Figure                              T10, TC14         T11, TC15
+==================================  ================  ================
+Setup WNS at placement              -99.5 ps          -55.3 ps
+Setup TNS at placement              -2.81 ns          -2.62 ns
+Failing endpoints at placement      124               129 (96 ``eq_data``)
+Setup WNS before hold repair        -19.1 ps          -62.3 ps (``stat_count[15]``)
+Hold endpoints before repair        9,579             9,039
+Worst hold before repair            -125.1 ps         -119.7 ps
+Hold buffers                        6,002             4,486 (one call)
+Setup WNS after the stage           -122.6 ps         -62.9 ps
+Setup TNS after the stage           -11.71 ns         -0.55 ns
+Hold WNS after the stage            +13.9 ps          +14.2 ps
+==================================  ================  ================
+
+After TC15, 28 endpoints fail setup: 18 FIFO read-data registers, three SRAM write-data pins and the aligner's
+queue count, full and valid flops, with ``stat_count[15]`` as the worst. No queue register fails.
+
+Global routing TR8
+==================
+
+Global routing of TC15's database converged after 11 extra iterations with no overflow, at 22.7% use (TR7: 24
+iterations, 24.7%). Repair buffered 284 nets for slew, took setup from -148.5 ps (``eq_valid``) to -29.6 ps on two
+endpoints, and hold repair inserted 763 buffers. After the incremental route and legalization the stage read::
+
+    global_route: hold, flow constraints, corners slow fast
+    worst slack min -0.6
+    tns min -0.6
+    global_route: setup, func mode, corners slow fast
+    worst slack max -29.6
+    tns max -153.3
+
+==================================  ================  ================  ================
+Figure after global routing         TR6 (T9)          TR7 (T10)         TR8 (T11)
+==================================  ================  ================  ================
+Extra iterations to no overflow     4                 24                11
+Setup WNS                           -236.9 ps         -252.4 ps         -29.6 ps
+Setup TNS                           -2.88 ns          -23.21 ns         -0.15 ns
+Hold WNS                            -21.0 ps          -58.5 ps          -0.6 ps
+==================================  ================  ================  ================
+
+In TR8 the incremental route kept the figures that repair had reached, unlike TR6 and TR7 (OW-24). The scratch
+folder's databases of T11 to TR8 were taken into the build folder with the stages' stamps, since their inputs were
+the committed files of 56df45b, and detailed routing (``make top-gds``, fifteen threads) started from TR8's
+database. The placement of T11 is pictured in ``nfhd_top_t11_place.png``: each port's alignment buffer in its fence
+beside its SRAM's pins, and the aligner between the east column's FIFO fences.

@@ -76,6 +76,9 @@ T10   nfhd_top   3_place        -99.5     -2.81     \-      (54)      \-   49,36
 TC13  nfhd_top   4_cts (trial)  -129.1    -14.06    +14.2   \-        \-   \-      \-
 TC14  nfhd_top   4_cts          -122.6    -11.71    +13.9   \-        \-   \-      \-
 TR7   nfhd_top   5_1 (GRT)      -252.4    -23.21    -58.5   0         \-   \-      \-
+T11   nfhd_top   3_place        -55.3     -2.62     \-      \-        \-   49,088  \-
+TC15  nfhd_top   4_cts          -62.9     -0.55     +14.2   \-        \-   \-      \-
+TR8   nfhd_top   5_1 (GRT)      -29.6     -0.15     -0.6    0         \-   \-      \-
 ====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run TR2 on, the overflow column gives global routing's total overflow, in parentheses where it comes from a short
@@ -114,8 +117,9 @@ The records of these runs are:
   the SRAM pairs back to back (T8 and after).
 - ``fifth_pass.rst``: the partition built again from an empty build folder and signed off (S5), the top's port
   fences (floorplan trials fpD and fpE, placement T10), and its trees TC13 and TC14 with the scan chains in
-  location and in clock-branch order. T10's overflow is that of the short global route on trial fpD6, the same
-  placement on the partition's early views.
+  location and in clock-branch order, its global routing TR7, and the aligner's fence (T11, TC15 and after).
+  T10's overflow is that of the short global route on trial fpD6, the same placement on the partition's early
+  views.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.

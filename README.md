@@ -16,10 +16,9 @@ routed partition's views (`runs/second_pass.rst` to `runs/fourth_pass.rst`). In 
 (`runs/fifth_pass.rst`) the partition was built again from an empty build folder and signed off (S5: SIGNOFF OPEN,
 only its mutant draw open, every figure equal to S4). The top's floorplan now fences each port's alignment buffer
 on the side its SRAM's pins face and the aligner between the east column's FIFO fences, and its scan chains run
-through one clock branch after another (OW-21, OW-23). Port 0's SRAM write data no longer fail, but after global
-routing the aligner's queue paths did (TR7: -252.4 ps, OW-24), and the aligner fence that answers them had reached
-the tree stage at this landing. The top has not been routed since the first pass, and its latest sign-off is still
-TS1. Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
+through one clock branch after another (OW-21, OW-23). After global routing the top is at -29.6 ps of setup and
+-0.6 ps of hold (TR8, against -236.9 and -21.0 ps in TR6), with no overflow, and its detailed routing was running
+at this landing. The top has not been routed since the first pass, and its latest sign-off is still TS1. Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
 weaknesses found so far are listed in the design review (`doc/design_review.rst`, section 2). The runs are recorded
 in `runs/runs.rst`.
 
@@ -60,10 +59,10 @@ parasitics), not from sign-off.
 | Flat boundary slack, SS func | >= 0 | setup -37.0 ps (`beat_ready`, `u_part3`), hold -322.4 ps (open) | run F2, bef1d8b |
 | Setup at SS, `func`, top | WNS >= 0 at 889 ps | -174.2 ps, 108 endpoints, slot gate enables (open) | sign-off run TS1, a5f0b62 |
 | Hold at SS, TT and FF, top | >= 0 | func -341.7, -244.3, -184.8 ps; shift to -397.5 ps; not repaired in this pass (open) | sign-off run TS1, a5f0b62 |
-| Setup and hold after the tree, top (flow figures, SS and FF together) | >= 0 | setup -122.6 ps, TNS -11.71 ns (the aligner's queue registers); hold +13.9 ps after 6,002 hold buffers | run TC14, 5a0f751 |
-| Setup and hold after global routing, top (flow figures, SS and FF together) | >= 0 | setup -252.4 ps, TNS -23.21 ns (the aligner's overflow select to its queue, 130 um apart); hold -58.5 ps (OW-24) | run TR7, 5a0f751 |
+| Setup and hold after the tree, top (flow figures, SS and FF together) | >= 0 | setup -62.9 ps, TNS -0.55 ns (28 endpoints, `stat_count[15]` worst); hold +14.2 ps after 4,486 hold buffers | run TC15, 56df45b |
+| Setup and hold after global routing, top (flow figures, SS and FF together) | >= 0 | setup -29.6 ps, TNS -0.15 ns (`eq_valid`); hold -0.6 ps on one endpoint | run TR8, 56df45b |
 | Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | 120.3 ps on 22 pins; 222.9 ps at SS (open) | sign-off run TS1, a5f0b62 |
-| Routing overflow before detailed routing | 0 | partition 0 (R3, again in the fifth pass's rebuild); top 0 at a derating of 0.15 (TR7, after 24 extra iterations) | runs R3, TR7 |
+| Routing overflow before detailed routing | 0 | partition 0 (R3, again in the fifth pass's rebuild); top 0 at a derating of 0.15 (TR8, after 11 extra iterations) | runs R3, TR8 |
 | Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S4, 95bfdd4 |
 | Router markers, DRC, LVS, top | 0 | 0 router markers, LVS clean; DRC 245 markers in the grid's via stacks (open) | sign-off run TS1, a5f0b62 |
 | Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, d7f83c9 |
