@@ -375,9 +375,11 @@ listed with what was seen and what has been done since.
        -252.4 ps of setup and from +6.5 to -58.5 ps of hold. In TR7 one hold buffer in front of an aligner
        queue register came out with 241 ps of delay.
      - high
-     - Open. The cause was not found in the fifth pass. Repair on the routed database, as the partition's ECO
-       stage does, is the planned remedy at the top.
-     - runs TR6 and TR7
+     - Open. The cause was not found in the fifth pass. With the aligner fenced (TR8) the incremental route
+       kept the figures that repair reached (-29.6 ps of setup, -0.6 ps of hold), so the shift went with the
+       aligner's spread placement. Repair on the routed database, as the partition's ECO stage does, is the
+       planned remedy for what remains.
+     - runs TR6, TR7 and TR8
 
 Revised entry rule
 ==================
