@@ -19,15 +19,14 @@ connects the MAC streams on the west edge and the equalizer on the east edge, an
 array. What is seen at the ports is specified in the Narbonne-FHD interface specification, and the floorplan and
 clocking in the Narbonne-FHD specification.
 
-The design is not signed off. The figures below are those of the first full pass: the partition's sign-off runs S1
-and S1b on the layout routed in run R1, the top's sign-off run TS1 on the layout routed in run TR1, and flat timing
-run F2 across both. Runs P5 and C3 (the partition) and TC2 (the top's tree) belong to the next pass and give flow
-figures, not sign-off figures. Each figure names its run and will change when both levels are closed. The partition's third layout, through sign-off as run S3 (SIGNOFF FAIL on one net's slew at FF, 5 ps over the
-limit, and its mutant draw open), replaces the layouts of runs S1 and S2b; the top has been placed and its tree
-built on it (runs T7 and TC6) but not yet routed, so the figures below that come from S1 and TS1 stand until the
-top's sign-off. The pin order of S3's abstract is that of ``doc/pin_order.rst``. The closed
-levels' figures against each budget will be kept in the Narbonne-FHD partition port budgets, section "Final
-figures of the closed levels".
+The design is not signed off. The partition's latest layout was signed off as runs S4 and S5 (SIGNOFF OPEN, with
+only its mutant draw open, the same figures in both); the figures below that name S1 or S1b come from its first
+layout and stand until this document is written again on the closed levels. The top was last routed and signed off
+in the first pass (runs TR1 and TS1, SIGNOFF FAIL), and flat timing across both levels last ran as run F2. The
+top's floorplan has changed since then: its alignment SRAMs, port fences and aligner fence are those of the
+Narbonne-FHD specification, section "Floorplan" (placement T11 of the fifth pass). Each figure names its run. The
+pin order of the partition's abstract is that of ``doc/pin_order.rst``. The closed levels' figures against each
+budget will be kept in the Narbonne-FHD partition port budgets, section "Final figures of the closed levels".
 
 Outlines and orientation
 ========================
