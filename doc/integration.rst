@@ -396,8 +396,8 @@ Scan
 Chains
 ------
 
-Scan uses inverting ``SDFH`` flops, swapped in before placement and stitched by location after it. The chains of
-the first pass are listed below. Lengths come from the stitch reports of the first pass and polarity from the scan
+Scan uses inverting ``SDFH`` flops, swapped in before placement and stitched by location after it (at the top,
+by clock branch and then by location, from the fifth pass on). The chains of the first pass are listed below. Lengths come from the stitch reports of the first pass and polarity from the scan
 flush of the final netlists of S1's and TR1's layouts. A chain of odd length delivers the complement of the
 data shifted in.
 

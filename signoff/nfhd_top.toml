@@ -56,7 +56,7 @@ lib  = { slow = "$flow/nfhd_part/nfhd_part_slow.lib", typical = "$flow/nfhd_part
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top's own chains are swapped in and stitched by location after global placement, so the RTL ties scan_out[19:16] low"
+reason = "the top's own chains are swapped in and stitched by clock branch and location after global placement, so the RTL ties scan_out[19:16] low"
 
 # ------------------------------------------------------------------------------
 # Port budgets
