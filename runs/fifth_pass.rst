@@ -221,3 +221,43 @@ folder's databases of T11 to TR8 were taken into the build folder with the stage
 the committed files of 56df45b, and detailed routing (``make top-gds``, fifteen threads) started from TR8's
 database. The placement of T11 is pictured in ``nfhd_top_t11_place.png``: each port's alignment buffer in its fence
 beside its SRAM's pins, and the aligner between the east column's FIFO fences.
+
+Detailed routing, fill and extraction of TR8
+============================================
+
+Detailed routing (``make top-gds``, fifteen threads) ended without violations after 14 iterations in 2 h 6 min,
+with 698,982 um of wire and 746,902 vias on M2 to M7 (``build/flow/nfhd_top/logs/route.log``):
+
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          34,031
+1          6,268
+2          5,249
+3          506
+4 to 7     295 to 144
+8 to 12    136 to 22
+13         0
+=========  ==========
+
+Most of the early violations were on M2 and M3 (end-of-line keep-out, spacing and shorts), where the fences pack
+the cells densest. The final stage placed 86,519 filler and decap cells, the GDS has the four routed partitions
+merged in, and ``make top-extract`` (twelve threads) extracted the top at both corners and read, with the flow's
+constraints:
+
+====================================  ============================  ============================
+Figure                                TR1, first pass               TR8, fifth pass
+====================================  ============================  ============================
+Setup WNS, func mode, SS and FF       -338.9 ps                     -41.4 ps
+Setup TNS, func mode                  -10.8 ns                      -0.48 ns
+Hold WNS, flow constraints            -397.5 ps (not repaired)      -4.5 ps
+Hold TNS                              -780.6 ns                     -9.0 ps
+Slew violators                        7 pins, up to 350 ps          3 pins, up to 339.9 ps
+Router violations                     0                             0
+====================================  ============================  ============================
+
+The worst setup endpoint is port 2's SRAM write data from its registered source select, then the FIFOs' read
+registers. The three slew violators are two equalizer output buffers and one repair buffer, against 320 ps. No
+sign-off run was made on this layout in this pass; ``nfhd_top_route.png`` pictures it (M4 to M7 over the cells).
+The remaining misses are small and spread, which is what an ECO stage on the routed database repairs at the
+partition (OW-24).

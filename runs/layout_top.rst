@@ -100,7 +100,7 @@ Iteration  Violations
 The wire length is 457,827 um with 492,355 vias, on M2 to M7. ``make top-final``, ``top-extract``, ``top-gds``
 and ``top-image`` then filled the rows (89,865 filler and decap cells), extracted the top with the partition's
 routed views (one session for each of the slow and fast corners), streamed the GDS with the four routed
-partitions merged in (144 MB), and drew ``nfhd_top_route.png`` (M4 to M7 over the cells). The extraction gave,
+partitions merged in (144 MB), and drew ``nfhd_top_tr1_route.png`` (M4 to M7 over the cells). The extraction gave,
 with the flow's constraints:
 
 ====================================  ============

@@ -79,6 +79,7 @@ TR7   nfhd_top   5_1 (GRT)      -252.4    -23.21    -58.5   0         \-   \-   
 T11   nfhd_top   3_place        -55.3     -2.62     \-      \-        \-   49,088  \-
 TC15  nfhd_top   4_cts          -62.9     -0.55     +14.2   \-        \-   \-      \-
 TR8   nfhd_top   5_1 (GRT)      -29.6     -0.15     -0.6    0         \-   \-      \-
+TR8   nfhd_top   6_final (RCX)  -41.4     -0.48     -4.5    \-        0    \-      \-
 ====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run TR2 on, the overflow column gives global routing's total overflow, in parentheses where it comes from a short

@@ -6,7 +6,7 @@ carrier in eCPRI packets, decompresses block floating point, mu-law or plain 16-
 tiles, turns them in an eight-bank buffer and hands the equalizer each subcarrier of all 32 streams as 16-bit I/Q.
 The partition `nfhd_part` serves one port and is hardened once and placed four times in the top `nfhd_top`.
 
-![Routed top: four partitions around the strip of FIFOs, alignment SRAMs and sequencer (run TR1)](runs/nfhd_top_route.png)
+![Routed top: four partitions around the strip of FIFOs, alignment SRAMs, port fences and aligner (run TR8)](runs/nfhd_top_route.png)
 
 The design is **not signed off**. The first full pass took both levels to GDS and through a full sign-off run
 each (partition S1b: SIGNOFF OPEN; top TS1: SIGNOFF FAIL in ten classes), and flat timing of both routed levels
@@ -16,9 +16,9 @@ routed partition's views (`runs/second_pass.rst` to `runs/fourth_pass.rst`). In 
 (`runs/fifth_pass.rst`) the partition was built again from an empty build folder and signed off (S5: SIGNOFF OPEN,
 only its mutant draw open, every figure equal to S4). The top's floorplan now fences each port's alignment buffer
 on the side its SRAM's pins face and the aligner between the east column's FIFO fences, and its scan chains run
-through one clock branch after another (OW-21, OW-23). After global routing the top is at -29.6 ps of setup and
--0.6 ps of hold (TR8, against -236.9 and -21.0 ps in TR6), with no overflow, and its detailed routing was running
-at this landing. The top has not been routed since the first pass, and its latest sign-off is still TS1. Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
+through one clock branch after another (OW-21, OW-23). The top was routed again (TR8: no router violation) and,
+extracted, misses setup by 41.4 ps and hold by 4.5 ps in the flow's figures, against -338.9 and -397.5 ps in the
+first pass. No sign-off run was made on it yet, so the latest top sign-off is still TS1. Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
 weaknesses found so far are listed in the design review (`doc/design_review.rst`, section 2). The runs are recorded
 in `runs/runs.rst`.
 
@@ -61,6 +61,7 @@ parasitics), not from sign-off.
 | Hold at SS, TT and FF, top | >= 0 | func -341.7, -244.3, -184.8 ps; shift to -397.5 ps; not repaired in this pass (open) | sign-off run TS1, a5f0b62 |
 | Setup and hold after the tree, top (flow figures, SS and FF together) | >= 0 | setup -62.9 ps, TNS -0.55 ns (28 endpoints, `stat_count[15]` worst); hold +14.2 ps after 4,486 hold buffers | run TC15, 56df45b |
 | Setup and hold after global routing, top (flow figures, SS and FF together) | >= 0 | setup -29.6 ps, TNS -0.15 ns (`eq_valid`); hold -0.6 ps on one endpoint | run TR8, 56df45b |
+| Setup and hold after detailed routing, top (flow figures on RCX parasitics, SS and FF together) | >= 0 | setup -41.4 ps, TNS -0.48 ns (port 2's SRAM write data); hold -4.5 ps; 3 slew violators up to 339.9 ps | run TR8, 56df45b |
 | Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | 120.3 ps on 22 pins; 222.9 ps at SS (open) | sign-off run TS1, a5f0b62 |
 | Routing overflow before detailed routing | 0 | partition 0 (R3, again in the fifth pass's rebuild); top 0 at a derating of 0.15 (TR8, after 11 extra iterations) | runs R3, TR8 |
 | Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S4, 95bfdd4 |
