@@ -261,3 +261,39 @@ registers. The three slew violators are two equalizer output buffers and one rep
 sign-off run was made on this layout in this pass; ``nfhd_top_route.png`` pictures it (M4 to M7 over the cells).
 The remaining misses are small and spread, which is what an ECO stage on the routed database repairs at the
 partition (OW-24).
+
+Partial sign-off TS2 and scan flush on TR8
+==========================================
+
+With no time left in the pass for a full sign-off run of the top, ``signoff run signoff/nfhd_top.toml --only
+parasitics,slack,clocks,electrical,corners --out ... -j 8`` ran on TR8's layout in about 9 minutes (run TS2, not
+recorded in ``runs/signoff.csv``; the other checks, DRC, LVS, IR and the simulations among them, were not run)::
+
+    PASS  parasitics   3 of 3 items passed, 157 s
+    OPEN  electrical   11 of 13 items passed, 157 s
+    FAIL  slack        31 of 37 items passed, 158 s
+    PASS  corners      11 of 11 items passed, 158 s
+    FAIL  clocks       13 of 17 items passed, 518 s
+    figures: period_ns=0.889 setup_slack_ns=-0.041449 hold_slack_ns=-0.004549
+
+===================================  ==============================  ==============================================
+Item                                 TS1 (first pass)                TS2 (TR8)
+===================================  ==============================  ==============================================
+Setup, func, SS                      -174.2 ps, 108 endpoints        -41.4 ps, 49 of 16,841 endpoints
+Output setup, func, SS               passed                          -35.2 ps, 5 of 327 (queue read index to
+                                                                     ``eq_data``)
+Hold, func (SS / TT / FF)            -341.7 / -244.3 / -184.8 ps     passed / passed / -1.1 ps (one endpoint)
+Hold, shift (SS / TT / FF)           -397.5 / -296.3 / -235.3 ps     passed / -0.6 / -4.5 ps (up to 3 SI pins)
+Output hold                          -16.8 ps at FF                  passed
+Port register skew (SS / TT / FF)    222.9 ps at SS                  113.8 / 94.4 / 80.8 ps against 44.45 ps
+Clock-pin slew                       120.3 ps on 22 pins at TT       passed
+Data slew                            7 pins up to 350 ps             3 pins up to 339.9 ps
+===================================  ==============================  ==============================================
+
+The port-skew miss is in the alignment buffers' record and slot registers, which sit behind their gates at up to
+781 ps at SS against a mean of 668 ps (OW-23). Sign-off asked for the pending rows of output hold and clock-pin slew
+to be removed, since nothing fails under them any more; they were removed, the other top rows of ``signoff/pending``
+now give TS2's figures, and a row was added for the output setup miss.
+
+``make scan-flush-nfhd_top`` on TR8's final netlist shifted every chain, the top's own chains 16 to 19 in their
+new clock-branch order among them, with 0 failures (15,294 flops on the own chains, 36,182 cycles a clock).

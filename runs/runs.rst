@@ -80,6 +80,7 @@ T11   nfhd_top   3_place        -55.3     -2.62     \-      \-        \-   49,08
 TC15  nfhd_top   4_cts          -62.9     -0.55     +14.2   \-        \-   \-      \-
 TR8   nfhd_top   5_1 (GRT)      -29.6     -0.15     -0.6    0         \-   \-      \-
 TR8   nfhd_top   6_final (RCX)  -41.4     -0.48     -4.5    \-        0    \-      \-
+TS2   nfhd_top   sign-off (p.)  -41.4     -0.42     -4.5    \-        \-   \-      \-
 ====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run TR2 on, the overflow column gives global routing's total overflow, in parentheses where it comes from a short
@@ -118,7 +119,9 @@ The records of these runs are:
   the SRAM pairs back to back (T8 and after).
 - ``fifth_pass.rst``: the partition built again from an empty build folder and signed off (S5), the top's port
   fences (floorplan trials fpD and fpE, placement T10), and its trees TC13 and TC14 with the scan chains in
-  location and in clock-branch order, its global routing TR7, and the aligner's fence (T11, TC15 and after).
+  location and in clock-branch order, its global routing TR7, the aligner's fence (T11, TC15 and TR8, routed and
+  extracted), and the partial sign-off run TS2 on TR8's layout (slack, clocks, electrical, parasitics and corners
+  only).
   T10's overflow is that of the short global route on trial fpD6, the same placement on the partition's early
   views.
 

@@ -18,7 +18,8 @@ only its mutant draw open, every figure equal to S4). The top's floorplan now fe
 on the side its SRAM's pins face and the aligner between the east column's FIFO fences, and its scan chains run
 through one clock branch after another (OW-21, OW-23). The top was routed again (TR8: no router violation) and,
 extracted, misses setup by 41.4 ps and hold by 4.5 ps in the flow's figures, against -338.9 and -397.5 ps in the
-first pass. No sign-off run was made on it yet, so the latest top sign-off is still TS1. Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
+first pass. A partial sign-off run on it (TS2: slack, clocks, electrical, parasitics and corners) gives setup
+-41.4 ps, hold -4.5 ps and port skew 113.8 ps against 44.45 ps; the latest full top sign-off is still TS1. Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
 weaknesses found so far are listed in the design review (`doc/design_review.rst`, section 2). The runs are recorded
 in `runs/runs.rst`.
 
@@ -57,15 +58,15 @@ parasitics), not from sign-off.
 | Clock-pin slew and port skew, partition | <= 60 ps at TT, 5% of the period | 42.4 ps; 21.1 ps at SS | sign-off run S4, 95bfdd4 |
 | Max slew, partition | <= 320 ps at every corner | 271.5 ps at FF (the ECO stage's repair of S3's 325.1 ps) | sign-off run S4, 95bfdd4 |
 | Flat boundary slack, SS func | >= 0 | setup -37.0 ps (`beat_ready`, `u_part3`), hold -322.4 ps (open) | run F2, bef1d8b |
-| Setup at SS, `func`, top | WNS >= 0 at 889 ps | -174.2 ps, 108 endpoints, slot gate enables (open) | sign-off run TS1, a5f0b62 |
-| Hold at SS, TT and FF, top | >= 0 | func -341.7, -244.3, -184.8 ps; shift to -397.5 ps; not repaired in this pass (open) | sign-off run TS1, a5f0b62 |
+| Setup at SS, `func`, top | WNS >= 0 at 889 ps | -41.4 ps, 49 of 16,841 endpoints (port 2's SRAM write data); outputs -35.2 ps on 5 `eq_data` (open) | partial sign-off run TS2 on layout TR8, 56df45b |
+| Hold at SS, TT and FF, top | >= 0 | func -1.1 ps at FF on one endpoint; shift -0.6 ps at TT and -4.5 ps at FF on up to 3 SI pins (open) | partial sign-off run TS2 on layout TR8, 56df45b |
 | Setup and hold after the tree, top (flow figures, SS and FF together) | >= 0 | setup -62.9 ps, TNS -0.55 ns (28 endpoints, `stat_count[15]` worst); hold +14.2 ps after 4,486 hold buffers | run TC15, 56df45b |
 | Setup and hold after global routing, top (flow figures, SS and FF together) | >= 0 | setup -29.6 ps, TNS -0.15 ns (`eq_valid`); hold -0.6 ps on one endpoint | run TR8, 56df45b |
 | Setup and hold after detailed routing, top (flow figures on RCX parasitics, SS and FF together) | >= 0 | setup -41.4 ps, TNS -0.48 ns (port 2's SRAM write data); hold -4.5 ps; 3 slew violators up to 339.9 ps | run TR8, 56df45b |
-| Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | 120.3 ps on 22 pins; 222.9 ps at SS (open) | sign-off run TS1, a5f0b62 |
+| Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | clock-pin slew passes; port skew 113.8 ps at SS, 435 of 603 port registers (open) | partial sign-off run TS2 on layout TR8, 56df45b |
 | Routing overflow before detailed routing | 0 | partition 0 (R3, again in the fifth pass's rebuild); top 0 at a derating of 0.15 (TR8, after 11 extra iterations) | runs R3, TR8 |
 | Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S4, 95bfdd4 |
-| Router markers, DRC, LVS, top | 0 | 0 router markers, LVS clean; DRC 245 markers in the grid's via stacks (open) | sign-off run TS1, a5f0b62 |
+| Router markers, DRC, LVS, top | 0 | 0 router markers (TR8); DRC and LVS last run on TS1: LVS clean, DRC 245 markers in the grid's via stacks (open) | run TR8, 56df45b; sign-off run TS1, a5f0b62 |
 | Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, d7f83c9 |
 | Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port, also across a tile edge | `make check-latency`, d7f83c9 |
 | Partition outline | about 5:3, 53% start | 175.824 x 104.76 um core (1.678:1), 52.97% | `make check-physical`, 8f473b0 |
@@ -79,7 +80,7 @@ parasitics), not from sign-off.
 | Mutants, partition | 85% of 30, 70% of 20 control | 77% (23 of 30), control 95%; the seven survivors are unreachable (open) | sign-off run S4, 95bfdd4 |
 | Four-state outputs after reset | no X or Z on a control output | 0 unknown at both levels | `make check-fourstate`, 4dab6c8 (RTL of d7f83c9) |
 | Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | partition 0.40% VDD, 0.41% VSS (S4); top not measured yet: its first run stopped on OW-12 and its bumps missed the grid (open) | sign-off runs S4 (95bfdd4), TS1 |
-| Scan chains | every flop on a chain, flush intact | partition 4 chains, top 16 partition and 4 own chains, every flop on a chain; flush passes on both routed netlists | `make scan-flush`, a5f0b62 |
+| Scan chains | every flop on a chain, flush intact | partition 4 chains, top 16 partition and 4 own chains, every flop on a chain; flush passes on both routed netlists | `make scan-flush`, a5f0b62; top again on TR8's netlist (own chains in clock-branch order), 56df45b |
 | Power, partition workload | (no limit) | 61.2 mW at TT | sign-off run S4, 95bfdd4 |
 | Signal layers | M1 to M6 (partition), M1 to M7 (top) | flow settings | flow/*/config.mk |
 
