@@ -317,13 +317,13 @@ $(eval $(call stage,scan_stitch,3_3_scan_stitch.odb,3_place.odb))
 $(eval $(call stage,cts,4_cts.odb,3_3_scan_stitch.odb))
 # A level with blocks sources the tree's block parts as well
 ifneq ($(BLOCK_VIEWS),)
-$(FLOW_DIR)/cts.sha256: flow/scripts/cts_feed.tcl flow/scripts/cts_ports.tcl flow/nfhd_top/stage.tcl
+$(FLOW_DIR)/cts.sha256: flow/scripts/cts_feed.tcl flow/scripts/cts_retap.tcl flow/scripts/cts_ports.tcl flow/nfhd_top/stage.tcl
 $(FLOW_DIR)/macros.sha256: flow/nfhd_top/srams.tcl
 endif
 $(eval $(call stage,global_route,5_1_global_route.odb,4_cts.odb))
 $(eval $(call stage,route,5_2_route.odb,5_1_global_route.odb))
 # The ECO's database goes on to fill once the level is listed here
-FINAL_AFTER_ECO := nfhd_part
+FINAL_AFTER_ECO := nfhd_part nfhd_top
 ifneq ($(ECO_CONFIG),)
 $(eval $(call stage,eco,5_3_eco.odb,5_2_route.odb))
 $(FLOW_DIR)/eco.sha256: $(ECO_CONFIG)

@@ -380,6 +380,25 @@ listed with what was seen and what has been done since.
        aligner's spread placement. Repair on the routed database, as the partition's ECO stage does, is the
        planned remedy for what remains.
      - runs TR6, TR7 and TR8
+   * - OW-25
+     - Sign-off's port registers of ``clk`` at the top are the aligner's output queue and its read index,
+       ``eq_valid``, the status and select registers and the scan-out registers. In TS2 432 of the queue's 572
+       registers lay 35 to 58 ps ahead of the mean arrival of all of the clock's registers (610 to 633 against
+       667.5 ps at SS). The mean was late because port 2's alignment buffer, a fifth of the clock's registers,
+       was clocked 140 ps after port 1's. The tree builder put that branch's buffers at the centres of their
+       sinks, over the SRAM pair and inside port 2's fence; the tree stage aligned the gated branches on that
+       tree (TC15: port 2's slots at 731 ps against a median of 708 ps) and legalized it only afterwards, which
+       moved those buffers by up to 40 um (812 ps on the stage's output, same estimate). On the same queue, the
+       read index fanned out to 286 output selects in 180 ps, and ``eq_data`` missed its output budget by
+       35.2 ps with the queue 50 ps early; clocked at the mean it would miss by about 85 ps.
+     - high
+     - Changed in the sixth pass. The RTL holds the read index in eight flops, each selecting a slice of 36
+       output bits; each toggles on its own output, so that synthesis keeps them apart (eight in the netlist),
+       and the bench passes unchanged (16 of 16, latency 20 cycles). The top's tree stage legalizes the tree
+       before it measures any branch, and a branch later than its clock's free-register median by more than
+       the alignment tolerance takes its clock from the net one level up, up to four levels
+       (``flow/scripts/cts_retap.tcl``); the early branches then get delay buffers as before.
+     - partial sign-off TS2 on layout TR8; tree run TC15 against its own output
 
 Revised entry rule
 ==================

@@ -397,10 +397,20 @@ module nfhd_aligner (
     // queue is at the outputs on the next cycle, as with the output register.
     // The write index is the read index plus the count, so an entry that is
     // written never holds the beat on the outputs while eq_valid is high.
-    reg  [1:0]           queue_count;
-    reg                  queue_write_index;
-    reg                  queue_read_index;
-    reg  [BEAT_BITS-1:0] queue_beat [0:1];
+    //
+    // The read index is held in SELECT_COPIES flops, each selecting one slice
+    // of SELECT_SLICE output bits. With one flop, its fanout of 286 selects
+    // took 180 ps of the eq_data paths, which missed their output budget by
+    // 35.2 ps (partial sign-off TS2 on layout TR8, OW-25). Each copy toggles
+    // on its own output, so that synthesis keeps the copies apart; all hold
+    // the same value in every cycle.
+    localparam SELECT_COPIES = 8;
+    localparam SELECT_SLICE  = (BEAT_BITS + SELECT_COPIES - 1) / SELECT_COPIES;
+
+    reg  [1:0]               queue_count;
+    reg                      queue_write_index;
+    reg  [SELECT_COPIES-1:0] queue_read_index;
+    reg  [BEAT_BITS-1:0]     queue_beat [0:1];
 
     wire       queue_write      = stage_valid & stage_ready;
     wire       queue_depart     = eq_valid & eq_ready;
@@ -411,13 +421,13 @@ module nfhd_aligner (
             queue_count       <= 2'd0;
             queue_full        <= 1'b0;
             queue_write_index <= 1'b0;
-            queue_read_index  <= 1'b0;
+            queue_read_index  <= {SELECT_COPIES{1'b0}};
             eq_valid          <= 1'b0;
         end else begin
             queue_count       <= queue_count_next;
             queue_full        <= (queue_count_next == 2'd2);
             queue_write_index <= queue_write_index ^ queue_write;
-            queue_read_index  <= queue_read_index ^ queue_depart;
+            queue_read_index  <= queue_read_index ^ {SELECT_COPIES{queue_depart}};
             eq_valid          <= (queue_count_next != 2'd0);
         end
     end
@@ -440,8 +450,15 @@ module nfhd_aligner (
         end
     endgenerate
 
-    assign {eq_port, eq_symbol, eq_subcarrier, eq_missing, eq_data} =
-        queue_read_index ? queue_beat[1] : queue_beat[0];
+    wire [BEAT_BITS-1:0] queue_head;
+
+    generate
+        for (q = 0; q < BEAT_BITS; q = q + 1) begin : g_head
+            assign queue_head[q] = queue_read_index[q / SELECT_SLICE] ? queue_beat[1][q] : queue_beat[0][q];
+        end
+    endgenerate
+
+    assign {eq_port, eq_symbol, eq_subcarrier, eq_missing, eq_data} = queue_head;
 
     // ------------------------------------------------------------------------
     // Credits for the output storage

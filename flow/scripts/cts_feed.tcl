@@ -13,6 +13,9 @@
 # insertion that the view gives; a chain of delay buffers ahead of the register
 # tree, or ahead of the feed tree, brings the two together.
 
+# The tree is legalized and its late branches moved up first (cts_retap.tcl)
+source flow/scripts/cts_retap.tcl
+
 # The view's clock tree arcs span the block's earliest and latest clock pin.
 # The earliest is an SRAM on the block's early branch, which leads its
 # registers by design (130 ps in run C4), so the registers' arrival is the
