@@ -240,6 +240,11 @@ else
 CONFIG      := flow/$(LEVEL)/config.mk
 BACKEND     := flow/$(LEVEL)/backend.mk
 include $(CONFIG) $(BACKEND)
+# A level may keep the global-routing stage's settings apart
+GRT_CONFIG  := $(wildcard flow/$(LEVEL)/grt.mk)
+ifneq ($(GRT_CONFIG),)
+include $(GRT_CONFIG)
+endif
 # A level with ECO settings gets the eco stage after routing
 ECO_CONFIG  := $(wildcard flow/$(LEVEL)/eco.mk)
 ifneq ($(ECO_CONFIG),)
@@ -319,11 +324,16 @@ $(eval $(call stage,cts,4_cts.odb,3_3_scan_stitch.odb))
 ifneq ($(BLOCK_VIEWS),)
 $(FLOW_DIR)/cts.sha256: flow/scripts/cts_feed.tcl flow/scripts/cts_retap.tcl flow/scripts/cts_ports.tcl flow/nfhd_top/stage.tcl
 $(FLOW_DIR)/macros.sha256: flow/nfhd_top/srams.tcl
+$(FLOW_DIR)/global_route.sha256: flow/nfhd_top/stage.tcl $(GRT_CONFIG)
 endif
 $(eval $(call stage,global_route,5_1_global_route.odb,4_cts.odb))
 $(eval $(call stage,route,5_2_route.odb,5_1_global_route.odb))
-# The ECO's database goes on to fill once the level is listed here
-FINAL_AFTER_ECO := nfhd_part nfhd_top
+# The ECO's database goes on to fill once the level is listed here. The top's
+# ECO stage (flow/nfhd_top/eco.mk) is run on its own: on layout TR8 its
+# detailed routing went over the whole top at 30 minutes an iteration, with
+# 2,420 violations left in the second (trial TE1), so the top's fill reads the
+# routed database.
+FINAL_AFTER_ECO := nfhd_part
 ifneq ($(ECO_CONFIG),)
 $(eval $(call stage,eco,5_3_eco.odb,5_2_route.odb))
 $(FLOW_DIR)/eco.sha256: $(ECO_CONFIG)

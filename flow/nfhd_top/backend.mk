@@ -20,11 +20,13 @@ export CTS_ROOT_BUFFER        = BUFx12_ASAP7_75t_R
 export CTS_BUFFERS            = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 # Buffer of each group of SRAM clock pins, delay buffer of the alignment
 # chains, and the tolerance in ps and longest chain of the alignment. The
-# tolerance is half the delay buffer's 32 ps at SS, so that a chain cannot
-# swing from one side of the blocks' arrival to the other.
+# tolerance is half the delay buffer's step at SS, so that a chain cannot
+# swing from one side of its target to the other. The step was 32 ps until
+# the SRAM groups' chains of tree run TC16 took 33.2 ps a buffer and one of
+# them ended 16.9 ps late after 16.3 ps early, which stops the stage.
 export CTS_SRAM_BUFFER        = BUFx24_ASAP7_75t_R
 export CTS_DELAY_BUFFER       = BUFx4_ASAP7_75t_R
-export CTS_ALIGN_TOLERANCE    = 16
+export CTS_ALIGN_TOLERANCE    = 18
 export CTS_ALIGN_STEPS        = 40
 # Levels up the tree that a late branch may take its clock from (cts_retap.tcl)
 export CTS_RETAP_LEVELS       = 4

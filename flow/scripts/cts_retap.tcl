@@ -16,9 +16,9 @@
 detailed_placement
 estimate_parasitics -placement
 
-# Late branches
-# A branch is a clock gate with the registers behind it, or a leaf buffer of
-# registers with no gate. One whose registers' mean arrival at the slow
+# Late gated branches
+# A branch is a clock gate with the registers behind it. One whose registers'
+# mean arrival at the slow
 # corner is later than its clock's free-register median by more than
 # CTS_ALIGN_TOLERANCE takes its clock from the net one level up the tree, in
 # rounds, at most CTS_RETAP_LEVELS levels. The branches that end up early get
@@ -54,8 +54,10 @@ proc retap_remove_unloaded {net} {
   return $removed
 }
 
-# Branches by the pin that takes the clock: the gate's clock pin or the leaf
-# buffer's input
+# Branches by the gate's clock pin. Leaf buffers of free registers stay where
+# the tree builder put them: moved up a level, they came 30 to 60 ps early,
+# with nothing to delay them again, and the free registers then spread from
+# 574 to 1018 ps (first trial of tree run TC16).
 set retap_branches [dict create]
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -65,11 +67,6 @@ foreach pin [all_registers -clock_pins] {
   set gate [gate_of [$iterm getNet]]
   if {$gate ne ""} {
     dict lappend retap_branches [$gate getName]/CLK $pin
-    continue
-  }
-  set driver [net_driver [$iterm getNet]]
-  if {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    dict lappend retap_branches [[$driver getInst] getName]/A $pin
   }
 }
 
@@ -79,11 +76,17 @@ dict for {port pins} $free_registers {
 }
 
 set retapped 0
+set reverted 0
 set removed 0
 set late {}
+set fixed {}
+set vacated {}
 for {set level 1} {$level <= $::env(CTS_RETAP_LEVELS)} {incr level} {
   set late {}
   dict for {input pins} $retap_branches {
+    if {$input in $fixed} {
+      continue
+    }
     set iterm [sta::sta_to_db_pin [get_pins $input]]
     set port [root_port [$iterm getNet]]
     if {![dict exists $retap_targets $port]} {
@@ -98,37 +101,68 @@ for {set level 1} {$level <= $::env(CTS_RETAP_LEVELS)} {incr level} {
   if {![llength $late]} {
     break
   }
-  set moved 0
+  set moves {}
   foreach entry $late {
     lassign $entry input mean target
     set iterm [sta::sta_to_db_pin [get_pins $input]]
     set net [$iterm getNet]
     set driver [net_driver $net]
     if {$driver eq ""} {
+      lappend fixed $input
       continue
     }
     set driver_inst [$driver getInst]
     if {[regexp {^(clkbuf_root|clkbuf_feed|clkbuf_block|clkbuf_sram|clkdly)} [$driver_inst getName]] ||
         ![regexp {^BUF} [[$driver_inst getMaster] getName]]} {
+      lappend fixed $input
       continue
     }
     set upper [[$driver_inst findITerm A] getNet]
     if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0} {
+      lappend fixed $input
       continue
     }
-    set from [$net getName]
     $iterm disconnect
     $iterm connect $upper
-    incr removed [retap_remove_unloaded $net]
-    puts [format "cts:   %-60s %6.1f ps against %6.1f, from %s to %s" $input $mean $target \
-      $from [$upper getName]]
-    incr moved
-    incr retapped
+    lappend moves [list $input $net $upper $mean $target]
   }
-  if {!$moved} {
+  if {![llength $moves]} {
     break
   }
   estimate_parasitics -placement
+
+  # A move whose branch came no earlier goes back, since the wire up to the
+  # next level can cost more than the buffers it skips; the branch then stays.
+  set back 0
+  foreach move $moves {
+    lassign $move input net upper mean target
+    set now [mean_arrival [dict get $retap_branches $input]]
+    if {$now >= $mean - 1.0} {
+      set iterm [sta::sta_to_db_pin [get_pins $input]]
+      $iterm disconnect
+      $iterm connect $net
+      lappend fixed $input
+      incr back
+      incr reverted
+      puts [format "cts:   %-60s %6.1f ps against %6.1f, stays on %s (%.1f ps from %s)" $input $mean $target \
+        [$net getName] $now [$upper getName]]
+    } else {
+      lappend vacated [$net getName]
+      incr retapped
+      puts [format "cts:   %-60s %6.1f ps against %6.1f, now %6.1f ps from %s instead of %s" $input $mean \
+        $target $now [$upper getName] [$net getName]]
+    }
+  }
+  if {$back} {
+    estimate_parasitics -placement
+  }
 }
-puts "cts: $retapped branch inputs moved up the tree, $removed buffers left without loads removed,\
-  [llength $late] branches still late"
+foreach name [lsort -unique $vacated] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    incr removed [retap_remove_unloaded $net]
+  }
+}
+estimate_parasitics -placement
+puts "cts: $retapped moves up the tree, $reverted moves taken back, $removed buffers left without loads removed,\
+  [llength $late] branches late in the last round"

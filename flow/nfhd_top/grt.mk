@@ -1,0 +1,10 @@
+# ==============================================================================
+# grt.mk - nfhd_top settings of the global-routing stage
+# ==============================================================================
+
+# Kept apart from backend.mk, which every stage from scan stitching on reads,
+# so that a change here runs global routing and the stages after it again.
+
+# Setup margin in ps of the repair on global-route parasitics (grt_stage.tcl)
+export GRT_SETUP_MARGIN       = 15
+export STAGE_WRAPPER_global_route = flow/nfhd_top/grt_stage.tcl
