@@ -81,6 +81,10 @@ TC15  nfhd_top   4_cts          -62.9     -0.55     +14.2   \-        \-   \-   
 TR8   nfhd_top   5_1 (GRT)      -29.6     -0.15     -0.6    0         \-   \-      \-
 TR8   nfhd_top   6_final (RCX)  -41.4     -0.48     -4.5    \-        0    \-      \-
 TS2   nfhd_top   sign-off (p.)  -41.4     -0.42     -4.5    \-        \-   \-      \-
+F3    flat       sign-off both  -20.1     \-        -6.5    \-        \-   \-      \-
+TE1   nfhd_top   5_3_eco (tr.)  -29.4     -0.05     +5.0    \-        \-   \-      \-
+T12   nfhd_top   3_place        -52.0     -0.64     \-      \-        \-   48,932  \-
+TC16  nfhd_top   4_cts          -80.2     -0.12     +13.9   \-        \-   \-      \-
 ====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run TR2 on, the overflow column gives global routing's total overflow, in parentheses where it comes from a short
@@ -124,6 +128,11 @@ The records of these runs are:
   only).
   T10's overflow is that of the short global route on trial fpD6, the same placement on the partition's early
   views.
+- ``sixth_pass.rst``: the top's port registers in TS2 read against the mean arrival (OW-25), the aligner's read
+  index in eight copies, the tree stage legalized before its branches are measured and late branches moved up
+  (T12 and TC16 with its two stopped trials), and the top ECO trial TE1 on TR8 (its figures are after repair,
+  before routing, which was stopped in its second iteration). Run F3, flat timing on the sign-off exports of S5
+  and TS2, is in ``flat_timing.rst`` with its tables in ``flat/f3/``.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.
