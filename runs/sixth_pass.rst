@@ -125,3 +125,21 @@ The stage ended at +13.9 ps of hold and -80.2 ps of setup (TNS -124.6 ps) in the
 end at the ``scan_out`` ports on the west edge under the func mode's budget of half the period: port 3's record
 register that ends chain 18, 340 um east of its port (-80.2 ps), and the ``scan_out`` pins of ``u_part3`` and
 ``u_part1`` (-21.5 and -15.9 ps).
+
+Global routing TR9a
+===================
+
+``make LEVEL=nfhd_top gds`` at fourteen threads routed TC16 globally with no overflow (23.96% use, 854,049 um).
+Repair on global-route parasitics buffered 365 nets for slew (635 buffers), took setup from -60.4 to +11.9 ps
+against its 15 ps margin (one endpoint left, ``scan_out[15]``), and hold from 3,015 failing endpoints to 16 at
+-17.9 ps (slot SI pins of port 2). After the incremental route and legalization (max displacement 19.4 um, 266
+cells moved out of fences) the stage read -272.5 ps of setup (TNS -5.35 ns) and -15.9 ps of hold with both
+corners loaded. A session with the slow corner alone read the same worst path at -75.0 ps: port 2's source select
+to its SRAM's write data, launched at 778.0 ps and captured by the SRAM at 583.1 ps, so that the SRAM's clock led
+that register by 195 ps instead of the 80 ps that the tree stage aims at, and one of the select's slew buffers
+(``load_slew2569``) took 197.7 ps. The SRAM groups are timed against the free registers' median, and port 2's
+source select lies on a late leaf. Detailed routing was stopped at its pin access.
+
+The tree stage now also times each SRAM group against the latest register in the fan-in of its SRAMs' inputs, and
+puts delay buffers ahead of a group whose lead exceeds ``CTS_SRAM_LEAD`` by more than the tolerance
+(``flow/scripts/cts_ports.tcl``); hold on the write inputs from earlier registers is left to hold repair.

@@ -105,6 +105,57 @@ for {set step 0} {$step <= 4} {incr step} {
 }
 puts "cts: $delayed delay buffers ahead of port register leaves"
 
+# SRAM groups against the registers that drive them
+# The SRAM groups lead the free registers' median by CTS_SRAM_LEAD, but the
+# registers that select an SRAM's write data can sit on a later leaf: in run
+# TR9a (tree TC16) port 2's source select was clocked 195 ps after its SRAM on
+# global-route estimates and its write data missed setup by 75 ps. A group
+# whose SRAM clocks lead the latest register in the fan-in of their inputs by
+# more than CTS_SRAM_LEAD and the tolerance gets delay buffers ahead of its
+# group buffer. Hold on the write inputs from earlier registers is left to
+# hold repair, which has the setup to spend there.
+set sram_delayed 0
+foreach {port group branch_input sram_pins} $sram_branches {
+  set launchers {}
+  foreach clock_pin $sram_pins {
+    set inst [[sta::sta_to_db_pin $clock_pin] getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" &&
+          [[$iterm getMTerm] getName] ne "clk"} {
+        lappend inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+      if {[$pin is_top_level_port] || ![$pin is_leaf]} {
+        continue
+      }
+      set start [sta::sta_to_db_inst [$pin instance]]
+      if {$start ne "NULL" && [string match SDFH* [[$start getMaster] getName]]} {
+        lappend launchers [get_pins [$start getName]/CLK]
+      }
+    }
+  }
+  if {![llength $launchers]} {
+    continue
+  }
+  set loads [list $branch_input]
+  for {set step 0} {$step <= $::env(CTS_ALIGN_STEPS)} {incr step} {
+    estimate_parasitics -placement
+    set latest [tcl::mathfunc::max {*}[lmap pin [lsort -unique $launchers] {get_property $pin arrival_max_rise}]]
+    set arrival [mean_arrival $sram_pins]
+    set lead [expr {$latest - $arrival}]
+    puts [format "cts: %s: group %d SRAM clocks at %.1f ps, latest of %d driving registers at %.1f ps, lead %.1f" \
+      $port $group $arrival [llength [lsort -unique $launchers]] $latest $lead]
+    if {$lead - $::env(CTS_SRAM_LEAD) <= $::env(CTS_ALIGN_TOLERANCE) || $step == $::env(CTS_ALIGN_STEPS)} {
+      break
+    }
+    set loads [list [delay_ahead $loads clkdly_sramlead_${port}_${group}_$sram_delayed]]
+    incr sram_delayed
+  }
+}
+puts "cts: $sram_delayed delay buffers ahead of SRAM groups for their driving registers"
+
 # Blocks against their boundary registers
 # The feed was aligned to the free registers' mean before the gated branches
 # were brought to the median, and most of the top's registers at the block

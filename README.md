@@ -35,6 +35,7 @@ RTL freeze: commit 89d1adc. Later RTL changes, each with its reason:
 | 8036d54 | the alignment buffer's one-hot source select is a register, loaded from the slots held in the next cycle; the aligner's output register loads on a data enable instead of through a clock gate | tree trials on the TC3 placement: the SRAM write inputs need about 80 ps of clock lead for hold at FF, which the search ahead of the select left no room for (OW-16); `eq_ready` at the output gate's enable -20.7 ps (TC3) |
 | 1daf710 | the aligner's `eq_*` come from a two-entry queue read by a pointer, so that `eq_ready` reaches five flops | tree run TC6: hold delay on `eq_ready`'s enable tree to the 286 output flops cost setup, -49.7 ps (OW-18) |
 | d7f83c9 | the rx FIFO's read side also clears its read pointer in `READ_ACK` | bench `test=framing` from random start states (seeds 7 and 19): an acknowledge with a stale pointer forwarded old words after reset (OW-22) |
+| 9f1db3b | the aligner's queue read index is held in eight flops, each selecting 36 of the 286 output bits | partial sign-off TS2: `eq_data` missed its output budget by 35.2 ps, 180 ps of the path in the index's fanout, and would miss by about 85 ps with the queue clocked at the mean as port skew asks (OW-25) |
 
 ## Deviations from the requirements
 
