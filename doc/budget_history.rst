@@ -200,6 +200,92 @@ use of the period from that slack and the partition's own slack at its share.
 =====================================
 
 The final figures of the closed levels against each budget follow from the closed levels' runs: the partition's
-sign-off run on its final layout, the top's sign-off run, and a flat timing run on both. They are not yet measured.
-For each group of section 2 this section will give the share that then stands, the partition's own worst slack at
-that share, and the worst flat slack of each instance at SS and FF in both modes.
+sign-off run on its final layout, the top's sign-off run, and a flat timing run on both. Neither level is closed
+yet. The latest figures are those of flat run F3 (fifth pass: the partition of sign-off run S5, the top of the
+partial sign-off run TS2 on layout TR8, both read through their sign-off SPEF with every driver annotated;
+``runs/flat_timing.rst``, tables in ``runs/flat/f3/``). The partition's own slack on that layout, at these shares,
+was +34.3 ps of setup and +5.9 ps of hold over all of its paths (run S5).
+
+.. list-table:: Budgets against flat run F3, worst over the four instances
+   :header-rows: 1
+   :widths: 16 8 10 22 22 22
+
+   * - Group
+     - Dir.
+     - Share outside
+     - Worst setup, SS func (ps)
+     - Worst setup, FF func (ps)
+     - Worst hold, any corner and mode (ps)
+   * - stream_data
+     - in
+     - 50%
+     - +237.7 (``u_part3``)
+     - +535.9 (``u_part3``)
+     - +67.8 (``u_part1``, FF)
+   * - stream_ready
+     - out
+     - 50%
+     - +334.2 (``u_part0``)
+     - +591.7 (``u_part0``)
+     - +14.1 (``u_part2``, FF)
+   * - beat_data
+     - out
+     - 50%
+     - +265.2 (``u_part2``)
+     - +492.3 (``u_part2``)
+     - -6.5 (``u_part3``, SS)
+   * - beat_ready
+     - in
+     - 50%
+     - +167.7 (``u_part3``)
+     - +477.8 (``u_part3``)
+     - +114.7 (``u_part1``, FF)
+   * - settings
+     - out
+     - 50%
+     - +513.6 (``u_part0``)
+     - +701.3 (``u_part2``)
+     - +9.6 (``u_part3``, FF)
+   * - status_select
+     - in
+     - 70%
+     - +112.1 (``u_part2``)
+     - +378.1 (``u_part2``)
+     - +108.8 (``u_part1``, FF)
+   * - status_count
+     - out
+     - 50%
+     - +509.2 (``u_part0``)
+     - +702.3 (``u_part2``)
+     - +14.0 (``u_part0``, FF)
+   * - reset
+     - in
+     - 65%
+     - +274.5 (``u_part2``)
+     - +548.9 (``u_part2``)
+     - +164.2 (``u_part1``, FF)
+   * - scan_enable
+     - in
+     - 50%
+     - constant (case analysis on ``scan_en``)
+     - constant
+     - constant
+   * - scan_data_in
+     - in
+     - 50%
+     - false in the func mode (``check-scan-paths``); shift +5,217.5 (``u_part3``)
+     - false; shift +5,459.6
+     - +56.4 (``u_part2``, FF shift)
+   * - scan_data_out
+     - out
+     - 50%
+     - -20.1 (``u_part3``)
+     - +118.9 (``u_part3``)
+     - +93.6 (``u_part0``, FF)
+
+The two misses are ``beat_data`` hold at ``u_part3`` (-6.5 ps at SS, -1.0 ps at FF, and -0.4 ps at ``u_part2`` at
+FF), which the top's own sign-off read 4 to 7 ps better through the partition's timing view, and
+``scan_data_out`` setup at ``u_part3`` in the func mode (-20.1 ps), the partition's last chain register through
+the top to ``scan_out[13]`` on the west edge. No share was changed for them: the hold misses come from the clock
+arrival between the levels (boundary skew -57.7 to -165.5 ps in F3), which no budget moves, and both sides of the
+scan output path hold half the period each in the func mode, as the top's sign-off configuration states.
