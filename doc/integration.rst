@@ -21,8 +21,9 @@ clocking in the Narbonne-FHD specification.
 
 The design is not signed off. The partition's latest layout was signed off as runs S4 and S5 (SIGNOFF OPEN, with
 only its mutant draw open, the same figures in both); the figures below that name S1 or S1b come from its first
-layout and stand until this document is written again on the closed levels. The top was last routed and signed off
-in the first pass (runs TR1 and TS1, SIGNOFF FAIL), and flat timing across both levels last ran as run F2. The
+layout and stand until this document is written again on the closed levels. The top's last full sign-off run is TS1
+on the first pass's layout (SIGNOFF FAIL); the fifth pass's layout TR8 was signed off in part (TS2: slack, clocks,
+electrical, parasitics and corners), and flat timing across both levels last ran as run F3 on S5 and TS2. The
 top's floorplan has changed since then: its alignment SRAMs, port fences and aligner fence are those of the
 Narbonne-FHD specification, section "Floorplan" (placement T11 of the fifth pass). Each figure names its run. The
 pin order of the partition's abstract is that of ``doc/pin_order.rst``. The closed levels' figures against each
@@ -629,8 +630,8 @@ Every timing exception is listed below with its reason.
 Known limitations
 =================
 
-The limitations below stand at the end of the first pass. Each figure is the current one, with its run, and will
-change with the closed levels.
+The limitations below stand in the sixth pass. Each figure is the latest one, with its run, and will change with the
+closed levels.
 
 .. list-table::
    :header-rows: 1
@@ -639,59 +640,48 @@ change with the closed levels.
    * - Item
      - Figure and cause
      - Run
-   * - Partition setup, SS, func
-     - -30.8 ps on 317 of 10,175 endpoints (3.45 ns), the scoreboard's one-cycle header match into ``slot_map_q``.
-       The next pass reads -24.6 ps after the tree, and the match needs an RTL change
-     - S1, S1b; C3
-   * - Partition clock-pin slew, TT
-     - 213.5 ps against 60 ps on 9 pins, where bank SRAM clock pins share leaf nets with registers. The next pass
-       gives each SRAM clock pin a buffer of its own (22.7 ps in run E1)
-     - S1; C3, E1
-   * - Partition IR drop
-     - 1.07% (VDD) and 1.03% (VSS) against 0.8%
-     - S1
+   * - Partition mutant draw
+     - 23 of 30 caught against 85%. No stimulus reaches the seven survivors: entries that are never allocated
+       (OW-1), bypass terms and a redundant read-request term that are proved unreachable (OW-14), and reset
+       terms of unused entries' gates (OW-9). Every other partition item passes
+     - S4, S5
    * - Top setup, SS, func
-     - -174.2 ps on 108 of 13,126 endpoints, the alignment buffers' slot gate enables (OW-7)
-     - TS1
+     - -41.4 ps on 49 of 16,841 endpoints, port 2's SRAM write data from its registered source select, which lay
+       on a late leaf of the tree (OW-25)
+     - TS2 (partial, layout TR8)
+   * - Top outputs, SS, func
+     - ``eq_data`` -35.2 ps on 5 outputs, the aligner's read index fanned out to 286 selects. The sixth pass's RTL
+       holds the index in eight copies (OW-25); not yet measured on a routed layout
+     - TS2 (partial, layout TR8)
    * - Top hold
-     - down to -341.7 ps (func) and -397.5 ps (shift) at SS and to -184.8 ps and -235.3 ps at FF, left unrepaired
-       in this pass. Output hold -16.8 ps at FF from ``u_part2/scan_out[2]`` to ``scan_out[10]``. The next pass's
-       tree read -172.2 ps on 7,357 paths before repair
-     - TS1; TC2
-   * - Top clocks
-     - port skew 222.9 ps at SS against 44.45 ps, clock-pin slew 120.3 ps at TT against 60 ps on 22 pins behind
-       ``u_aligner``'s overflow gates
-     - TS1
+     - func -1.1 ps at FF on one endpoint; shift -0.6 ps at TT and -4.5 ps at FF on up to three slot SI pins
+     - TS2 (partial, layout TR8)
+   * - Top port-register skew
+     - 113.8 ps at SS against 44.45 ps: the aligner's output queue 35 to 58 ps ahead of the clock's mean arrival,
+       which port 2's late alignment buffer pulled late (OW-25). The sixth pass's tree stage read one of the 603
+       port registers over the limit on placement estimates (TC16)
+     - TS2 (partial, layout TR8); TC16
    * - Top slew
-     - 7 pins up to 350 ps against 320 ps
+     - 3 pins up to 339.9 ps against 320 ps
+     - TS2 (partial, layout TR8)
+   * - Top DRC, IR drop, power, gate-level simulation
+     - last run on the first pass's layout: DRC 245 markers in the grid's via stacks (the grid has changed
+       since), and IR, power and the gate-level runs stopped on the recoded FIFO state that the RTL no longer
+       has (OW-12). Not yet run on a later layout
      - TS1
-   * - Top DRC
-     - 245 markers (M6.W.2 206, V7.M7.EN.1 39) in the grid's M5 to M8 via stacks over the strip
-     - TS1
-   * - Top FIFO state code
-     - Yosys recoded the rx FIFO's reset-less ``read_state`` one-hot, whose all-zero code has no way out (OW-12).
-       The RTL keeps its code from the next synthesis of the top
-     - TS1
-   * - Top layout on the early partition view
-     - the early LEF's obstructions differ from the routed abstract in 13 layers. The top is now laid out on the
-       routed views
-     - TS1
-   * - Flat boundary setup
-     - ``beat_ready`` -37.0 ps at ``u_part3`` and -8.8 ps at ``u_part2``, SS, func. The partition misses its own
-       side too (-22.9 ps at 50%), so no share holds both and the path needs a design change
-     - F2
-   * - Flat boundary hold
-     - partition outputs into the top's registers, down to -322.4 ps at SS and -172.0 ps at FF, from the clock
-       arrival between the levels
-     - F2
-   * - Top IR drop and power
-     - not measured. The bump points of ``[power.sources]`` lie on their own rail's M9 strap only in one column
-       a rail (20 of 180 points)
-     - TS1; TR1's grid
+   * - Flat boundary timing
+     - ``beat_data`` hold -6.5 ps at ``u_part3`` (SS) and down to -1.0 ps at FF; ``scan_data_out`` setup
+       -20.1 ps at ``u_part3`` in the func mode. Every other group passes at SS and FF in both modes
+     - F3 (layouts of S5 and TS2)
+   * - Boundary clock skew
+     - the top's boundary registers 57.7 to 165.5 ps after the partitions' at SS against 44.45 ps: the tree stage
+       aligns the partitions' feed on placement estimates, which put the feed's long wires 55 to 60 ps later than
+       extraction does
+     - F3
    * - SRAM timing
      - the SRAMs' Liberty is typical only, with a 10% derate, so figures that rest on it are estimates
      - all runs
    * - Latency
      - 20 cycles from a tile's last input beat to its first ``eq_*`` beat, the bound itself, so the 3 cycles of
        margin are used up (OW-4)
-     - ``make check-latency`` at ca4c2b7
+     - ``make check-latency``; bench at 9f1db3b
