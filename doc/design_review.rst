@@ -397,8 +397,12 @@ listed with what was seen and what has been done since.
        and the bench passes unchanged (16 of 16, latency 20 cycles). The top's tree stage legalizes the tree
        before it measures any branch, and a branch later than its clock's free-register median by more than
        the alignment tolerance takes its clock from the net one level up, up to four levels
-       (``flow/scripts/cts_retap.tcl``); the early branches then get delay buffers as before.
-     - partial sign-off TS2 on layout TR8; tree run TC15 against its own output
+       (``flow/scripts/cts_retap.tcl``); the early branches then get delay buffers as before. Each SRAM group is
+       then also timed against the latest register that drives its SRAMs. On the tree TC17 one of the 603 port
+       registers stays over the limit on placement estimates (port 2's scan-out register, among its records,
+       whose gates came later from every net up and stayed), and global routing TR9's repair left port 2's SRAM
+       write data without a miss. Open until a routed layout is signed off.
+     - partial sign-off TS2 on layout TR8; tree runs TC15, TC16 and TC17; global routing TR9a and TR9
 
 Revised entry rule
 ==================

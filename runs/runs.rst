@@ -85,6 +85,7 @@ F3    flat       sign-off both  -20.1     \-        -6.5    \-        \-   \-   
 TE1   nfhd_top   5_3_eco (tr.)  -29.4     -0.05     +5.0    \-        \-   \-      \-
 T12   nfhd_top   3_place        -52.0     -0.64     \-      \-        \-   48,932  \-
 TC16  nfhd_top   4_cts          -80.2     -0.12     +13.9   \-        \-   \-      \-
+TC17  nfhd_top   4_cts          -80.2     -0.12     +14.0   \-        \-   \-      \-
 ====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run TR2 on, the overflow column gives global routing's total overflow, in parentheses where it comes from a short
@@ -130,7 +131,8 @@ The records of these runs are:
   views.
 - ``sixth_pass.rst``: the top's port registers in TS2 read against the mean arrival (OW-25), the aligner's read
   index in eight copies, the tree stage legalized before its branches are measured and late branches moved up
-  (T12 and TC16 with its two stopped trials), and the top ECO trial TE1 on TR8 (its figures are after repair,
+  (T12 and TC16 with its two stopped trials), the SRAM groups timed against their driving registers (TC17, and
+  global routing TR9a on TC16 and TR9 on TC17, neither routed), and the top ECO trial TE1 on TR8 (its figures are after repair,
   before routing, which was stopped in its second iteration). Run F3, flat timing on the sign-off exports of S5
   and TS2, is in ``flat_timing.rst`` with its tables in ``flat/f3/``.
 

@@ -143,3 +143,21 @@ source select lies on a late leaf. Detailed routing was stopped at its pin acces
 The tree stage now also times each SRAM group against the latest register in the fan-in of its SRAMs' inputs, and
 puts delay buffers ahead of a group whose lead exceeds ``CTS_SRAM_LEAD`` by more than the tolerance
 (``flow/scripts/cts_ports.tcl``); hold on the write inputs from earlier registers is left to hold repair.
+
+Tree TC17 and global routing TR9
+================================
+
+The tree stage ran again on T12 with the SRAM groups timed against their driving registers (commit 17bf42a,
+fourteen threads). Up to the SRAM groups it repeated TC16 move for move. The latest register in the fan-in of
+each SRAM lay at 776.8 to 780.8 ps, 121 to 147 ps after the group's clocks, and seven delay buffers brought the
+leads to 75.2 to 87.6 ps. Hold repair then inserted 1,847 and 172 buffers (649 in TC16), since the write inputs
+from the slot registers lost about 50 ps of lead. The stage ended at +14.0 ps of hold and -80.2 ps of setup,
+again on ``scan_out[18]`` alone among the worst paths.
+
+Global routing TR9 (fourteen threads) found no overflow (24.91% use). Repair on its parasitics buffered 462 nets
+for slew (831 buffers) and took setup from -103.9 ps to -25.6 ps with one endpoint left, ``scan_out[18]``, whose
+chain ends on port 3's records 340 um from its pin; port 2's SRAM write data no longer failed. Hold repair took
+1,890 failing endpoints to a few SI pins of port 2's slots at -23.1 ps, which it could not repair within its
+margin. Legalization afterwards moved cells by up to 16.5 um (362 cells out of fences). The incremental global
+route that follows was still in its maze routing of the changed nets 40 minutes later (single-threaded, in
+``GlobalRouter::endIncremental``), where TR9a's had taken a few minutes.

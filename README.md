@@ -19,7 +19,14 @@ on the side its SRAM's pins face and the aligner between the east column's FIFO 
 through one clock branch after another (OW-21, OW-23). The top was routed again (TR8: no router violation) and,
 extracted, misses setup by 41.4 ps and hold by 4.5 ps in the flow's figures, against -338.9 and -397.5 ps in the
 first pass. A partial sign-off run on it (TS2: slack, clocks, electrical, parasitics and corners) gives setup
--41.4 ps, hold -4.5 ps and port skew 113.8 ps against 44.45 ps; the latest full top sign-off is still TS1. Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
+-41.4 ps, hold -4.5 ps and port skew 113.8 ps against 44.45 ps; the latest full top sign-off is still TS1. Flat
+timing on those two layouts (F3) passes every boundary group but two (`beat_data` hold -6.5 ps and `scan_data_out`
+setup -20.1 ps at `u_part3`). The sixth pass (`runs/sixth_pass.rst`) traced the port skew to the tree stage, which
+aligned the gated branches before legalization moved port 2's tree buffers (OW-25): the stage now legalizes first,
+moves late gated branches up the tree and times each SRAM group against its driving registers, and the aligner's
+read index is held in eight copies for `eq_data`'s output budget. On that tree (TC17) one of the 603 port registers
+lies over the limit on placement estimates, and after repair on global-route parasitics (TR9) one endpoint misses
+setup (`scan_out[18]`, -25.6 ps); TR9 is not yet routed. Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
 weaknesses found so far are listed in the design review (`doc/design_review.rst`, section 2). The runs are recorded
 in `runs/runs.rst`.
 
@@ -58,11 +65,13 @@ parasitics), not from sign-off.
 | Hold at SS, TT and FF, both modes, partition | >= 0 | +21.9, +11.1, +5.9 ps | sign-off run S4, 95bfdd4 |
 | Clock-pin slew and port skew, partition | <= 60 ps at TT, 5% of the period | 42.4 ps; 21.1 ps at SS | sign-off run S4, 95bfdd4 |
 | Max slew, partition | <= 320 ps at every corner | 271.5 ps at FF (the ECO stage's repair of S3's 325.1 ps) | sign-off run S4, 95bfdd4 |
-| Flat boundary slack, SS func | >= 0 | setup -37.0 ps (`beat_ready`, `u_part3`), hold -322.4 ps (open) | run F2, bef1d8b |
+| Flat boundary slack, SS and FF, both modes | >= 0 | setup -20.1 ps (`scan_data_out`, `u_part3`, SS func), hold -6.5 ps (`beat_data`, `u_part3`, SS); every other group passes (open) | run F3 on sign-off runs S5 and TS2, 9f1db3b |
 | Setup at SS, `func`, top | WNS >= 0 at 889 ps | -41.4 ps, 49 of 16,841 endpoints (port 2's SRAM write data); outputs -35.2 ps on 5 `eq_data` (open) | partial sign-off run TS2 on layout TR8, 56df45b |
 | Hold at SS, TT and FF, top | >= 0 | func -1.1 ps at FF on one endpoint; shift -0.6 ps at TT and -4.5 ps at FF on up to 3 SI pins (open) | partial sign-off run TS2 on layout TR8, 56df45b |
 | Setup and hold after the tree, top (flow figures, SS and FF together) | >= 0 | setup -62.9 ps, TNS -0.55 ns (28 endpoints, `stat_count[15]` worst); hold +14.2 ps after 4,486 hold buffers | run TC15, 56df45b |
+| Setup and hold after the tree, top, sixth pass (flow figures, SS and FF together) | >= 0 | setup -80.2 ps (`scan_out[18]`), TNS -0.12 ns; hold +14.0 ps after 2,019 hold buffers | run TC17, 17bf42a |
 | Setup and hold after global routing, top (flow figures, SS and FF together) | >= 0 | setup -29.6 ps, TNS -0.15 ns (`eq_valid`); hold -0.6 ps on one endpoint | run TR8, 56df45b |
+| Setup and hold in the repair on global-route parasitics, top, sixth pass | >= 0 | setup -25.6 ps on `scan_out[18]` alone; hold -23.1 ps on a few slot SI pins (before the incremental route) | run TR9, 17bf42a |
 | Setup and hold after detailed routing, top (flow figures on RCX parasitics, SS and FF together) | >= 0 | setup -41.4 ps, TNS -0.48 ns (port 2's SRAM write data); hold -4.5 ps; 3 slew violators up to 339.9 ps | run TR8, 56df45b |
 | Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | clock-pin slew passes; port skew 113.8 ps at SS, 435 of 603 port registers (open) | partial sign-off run TS2 on layout TR8, 56df45b |
 | Routing overflow before detailed routing | 0 | partition 0 (R3, again in the fifth pass's rebuild); top 0 at a derating of 0.15 (TR8, after 11 extra iterations) | runs R3, TR8 |
