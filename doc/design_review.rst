@@ -377,9 +377,11 @@ listed with what was seen and what has been done since.
      - high
      - Open. The cause was not found in the fifth pass. With the aligner fenced (TR8) the incremental route
        kept the figures that repair reached (-29.6 ps of setup, -0.6 ps of hold), so the shift went with the
-       aligner's spread placement. Repair on the routed database, as the partition's ECO stage does, is the
-       planned remedy for what remains.
-     - runs TR6, TR7 and TR8
+       aligner's spread placement. Repair on the routed database, as the partition's ECO stage does, was tried
+       at the top in the sixth pass (TE1) and routed over the whole top at 30 minutes an iteration. In TR9 the
+       incremental route itself did not end in 75 minutes, against 3 minutes for the whole first route; the
+       top's wrapper now routes every net again after repair instead (``flow/nfhd_top/grt_stage.tcl``).
+     - runs TR6, TR7 and TR8; trial TE1; run TR9
    * - OW-25
      - Sign-off's port registers of ``clk`` at the top are the aligner's output queue and its read index,
        ``eq_valid``, the status and select registers and the scan-out registers. In TS2 432 of the queue's 572

@@ -159,5 +159,8 @@ for slew (831 buffers) and took setup from -103.9 ps to -25.6 ps with one endpoi
 chain ends on port 3's records 340 um from its pin; port 2's SRAM write data no longer failed. Hold repair took
 1,890 failing endpoints to a few SI pins of port 2's slots at -23.1 ps, which it could not repair within its
 margin. Legalization afterwards moved cells by up to 16.5 um (362 cells out of fences). The incremental global
-route that follows was still in its maze routing of the changed nets 40 minutes later (single-threaded, in
-``GlobalRouter::endIncremental``), where TR9a's had taken a few minutes.
+route that follows was still in its maze routing of the changed nets 75 minutes later (single-threaded, in
+``GlobalRouter::endIncremental`` and ``FastRouteCore::mazeRouteMSMD`` at each look), where TR9a's had taken a
+few minutes and the whole first route 2 min 53 s. It was stopped as not converging, and its database was not
+written. The top's global-routing wrapper now routes every net again in place of the incremental route
+(``flow/nfhd_top/grt_stage.tcl``), which also answers OW-24.

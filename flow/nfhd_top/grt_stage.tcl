@@ -18,4 +18,24 @@ proc repair_timing {args} {
   repair_timing_grt {*}$args
 }
 
+# Routes again after repair
+# The incremental route of the nets that repair and legalization changed ran
+# for over 75 minutes in its maze routing without ending in run TR9, where the
+# whole top routes in 3 minutes; in TR6 and TR7 it also moved the figures far
+# from repair's (OW-24). The top therefore routes every net again in place of
+# the incremental route, with the stage's own settings.
+rename global_route global_route_grt
+proc global_route {args} {
+  if {"-start_incremental" in $args} {
+    return
+  }
+  if {"-end_incremental" in $args} {
+    set at [lsearch -exact $args -congestion_report_file]
+    global_route_grt -congestion_iterations 100 -verbose \
+      -congestion_report_file [lindex $args [expr {$at + 1}]]
+    return
+  }
+  global_route_grt {*}$args
+}
+
 source flow/nfhd_top/stage.tcl
