@@ -164,3 +164,14 @@ route that follows was still in its maze routing of the changed nets 75 minutes 
 few minutes and the whole first route 2 min 53 s. It was stopped as not converging, and its database was not
 written. The top's global-routing wrapper now routes every net again in place of the incremental route
 (``flow/nfhd_top/grt_stage.tcl``), which also answers OW-24.
+
+Global routing TR9b
+===================
+
+The stage ran again on TC17 with the full route after repair (commit 6dd3732, fourteen threads). Up to the end of
+repair it repeated TR9. The second full route, on the repaired and legalized top, then needed extra iterations to
+remove overflow, and the estimate reported routes missing to pins of the changed nets (EST-0026, over 1,000
+warnings). At extra iteration 19 of 100, 45 minutes into the stage's end, it was stopped to land this pass; its
+database was not written. The build folder holds TC17's tree stage output, from which the next run starts global
+routing. Before routing it, the chain that ends ``scan_out[18]`` 340 um from its pin and the congestion that repair's
+831 slew buffers and the hold buffers add to the strip need their own look.

@@ -26,7 +26,8 @@ aligned the gated branches before legalization moved port 2's tree buffers (OW-2
 moves late gated branches up the tree and times each SRAM group against its driving registers, and the aligner's
 read index is held in eight copies for `eq_data`'s output budget. On that tree (TC17) one of the 603 port registers
 lies over the limit on placement estimates, and after repair on global-route parasitics (TR9) one endpoint misses
-setup (`scan_out[18]`, -25.6 ps); TR9 is not yet routed. Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
+setup (`scan_out[18]`, -25.6 ps); the route after repair did not end in TR9 and TR9b, so the sixth pass's top
+is not yet routed. Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
 weaknesses found so far are listed in the design review (`doc/design_review.rst`, section 2). The runs are recorded
 in `runs/runs.rst`.
 
