@@ -24,6 +24,13 @@ proc repair_timing {args} {
 # whole top routes in 3 minutes; in TR6 and TR7 it also moved the figures far
 # from repair's (OW-24). The top therefore routes every net again in place of
 # the incremental route, with the stage's own settings.
+# In TR9b that second route printed EST-0026 (missing route to pin) from its
+# third overflow iteration on and was still in its 19th when stopped, where
+# the stage's first route took 7.5 minutes with its 20: the repair had left
+# the parasitics on global-route estimates, which the routes under way
+# invalidate. The second route therefore runs with the parasitics on
+# placement estimates, as the first one does, and without critical-net
+# ordering; the stage's figures after it read the new routes again.
 rename global_route global_route_grt
 proc global_route {args} {
   if {"-start_incremental" in $args} {
@@ -31,7 +38,8 @@ proc global_route {args} {
   }
   if {"-end_incremental" in $args} {
     set at [lsearch -exact $args -congestion_report_file]
-    global_route_grt -congestion_iterations 100 -verbose \
+    estimate_parasitics -placement
+    global_route_grt -congestion_iterations 100 -critical_nets_percentage 0 -verbose \
       -congestion_report_file [lindex $args [expr {$at + 1}]]
     return
   }

@@ -87,7 +87,10 @@ proc chain_order {registers} {
 # then crosses between branches only where one group ends, instead of between
 # neighbours on different gates, whose arrivals differ by up to 180 ps at the
 # top's fast corner (tree trial TC1: 22,640 hold buffers, most on SI pins).
-proc branch_order {registers} {
+# With SCAN_ORDER set to branch_return, the groups at even ranks from the west
+# are passed on the way east and those at odd ranks on the way back, so that
+# the chain ends beside the group where it starts, at the pin edge.
+proc branch_order {registers {return_west 0}} {
   set groups [dict create]
   foreach entry $registers {
     set driver [net_driver [[[lindex $entry 0] findITerm CLK] getNet]]
@@ -105,9 +108,21 @@ proc branch_order {registers} {
     }
     lappend ranked [list [expr {$sum / [llength $members]}] $branch]
   }
+  set ranked [lsort -real -index 0 $ranked]
+  if {$return_west} {
+    set outward {}
+    set back {}
+    foreach {even odd} $ranked {
+      lappend outward $even
+      if {$odd ne ""} {
+        set back [linsert $back 0 $odd]
+      }
+    }
+    set ranked [concat $outward $back]
+  }
   set order {}
   set ascending 1
-  foreach item [lsort -real -index 0 $ranked] {
+  foreach item $ranked {
     lappend order {*}[snake [dict get $groups [lindex $item 1]] $ascending]
     set ascending [expr {!$ascending}]
   }
@@ -224,7 +239,16 @@ foreach {clock bits} $chain_plan {
     error "scan_stitch: no scan flops in clock $clock"
   }
   lassign [split_pairs [dict get $by_clock $clock]] registers seconds
-  set registers [lsort -real -index 1 $registers]
+  # The clock's registers are dealt to its chains by x, so that each chain
+  # takes a slice of the level's width; with SCAN_SPLIT set to y, by y, so
+  # that each chain spans the whole width in a band and can come back to its
+  # pins (the top: chain 18 in the east third ended 355 um from scan_out[18]
+  # on the west edge, -25.6 ps in run TR9).
+  set split_index 1
+  if {[info exists ::env(SCAN_SPLIT)] && $::env(SCAN_SPLIT) eq "y"} {
+    set split_index 2
+  }
+  set registers [lsort -real -index $split_index $registers]
   puts "scan_stitch: $clock, [dict size $seconds] synchronizer pairs kept together"
   set chains [llength $bits]
   set total [llength $registers]
@@ -235,6 +259,8 @@ foreach {clock bits} $chain_plan {
     set members [lrange $registers $first $last]
     if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "branch"} {
       set order [join_pairs [branch_order $members] $seconds]
+    } elseif {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "branch_return"} {
+      set order [join_pairs [branch_order $members 1] $seconds]
     } else {
       set order [join_pairs [chain_order $members] $seconds]
     }
