@@ -21,25 +21,36 @@ proc repair_timing {args} {
 # Routes again after repair
 # The incremental route of the nets that repair and legalization changed ran
 # for over 75 minutes in its maze routing without ending in run TR9, where the
-# whole top routes in 3 minutes; in TR6 and TR7 it also moved the figures far
-# from repair's (OW-24). The top therefore routes every net again in place of
-# the incremental route, with the stage's own settings.
-# In TR9b that second route printed EST-0026 (missing route to pin) from its
-# third overflow iteration on and was still in its 19th when stopped, where
-# the stage's first route took 7.5 minutes with its 20: the repair had left
-# the parasitics on global-route estimates, which the routes under way
-# invalidate. The second route therefore runs with the parasitics on
-# placement estimates, as the first one does, and without critical-net
-# ordering; the stage's figures after it read the new routes again.
+# stage's first route takes 7.5 to 9.5 minutes; in TR6 and TR7 it also moved
+# the figures far from repair's (OW-24). TR9b routed every net again instead,
+# and printed EST-0026 (missing route to pin) from its third overflow
+# iteration on; it was still in its 19th when stopped. The repair had left the
+# parasitics on global-route estimates, which the routes under way invalidate.
+# In TR10a, with placement estimates and no critical-net ordering, the full
+# route printed no EST-0026 but needed over 52 overflow iterations, a minute
+# each and slowing, where the first route needs 20 (stopped).
+# GRT_REROUTE chooses the route after repair, both on placement estimates:
+#   incremental  the changed nets only, as the stock flow does
+#   full         every net, with GRT_REROUTE_ITERATIONS overflow iterations,
+#                leaving what overflow remains to detailed routing
 rename global_route global_route_grt
 proc global_route {args} {
   if {"-start_incremental" in $args} {
+    if {$::env(GRT_REROUTE) eq "incremental"} {
+      estimate_parasitics -placement
+      global_route_grt {*}$args
+    }
     return
   }
   if {"-end_incremental" in $args} {
+    if {$::env(GRT_REROUTE) eq "incremental"} {
+      global_route_grt {*}$args
+      return
+    }
     set at [lsearch -exact $args -congestion_report_file]
     estimate_parasitics -placement
-    global_route_grt -congestion_iterations 100 -critical_nets_percentage 0 -verbose \
+    global_route_grt -congestion_iterations $::env(GRT_REROUTE_ITERATIONS) \
+      -critical_nets_percentage 0 -allow_congestion -verbose \
       -congestion_report_file [lindex $args [expr {$at + 1}]]
     return
   }
