@@ -10,5 +10,5 @@ export GRT_SETUP_MARGIN       = 15
 export STAGE_WRAPPER_global_route = flow/nfhd_top/grt_stage.tcl
 # Route after repair (grt_stage.tcl): incremental or full, and the overflow
 # iterations of a full one
-export GRT_REROUTE            = incremental
+export GRT_REROUTE            = full
 export GRT_REROUTE_ITERATIONS = 30

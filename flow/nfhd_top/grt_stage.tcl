@@ -33,8 +33,30 @@ proc repair_timing {args} {
 #   incremental  the changed nets only, as the stock flow does
 #   full         every net, with GRT_REROUTE_ITERATIONS overflow iterations,
 #                leaving what overflow remains to detailed routing
+# SRAM clock nets without their non-default rule
+# TR10f's full route after repair was left with overflow after 30 iterations
+# and took the tree's double-spacing rule off port 3's SRAM group net, then
+# port 1's, one net each 30 iterations; TR10i's incremental route sat in its
+# maze routing as TR9's did (stack seen with gdb). The SRAMs' pins all lie on
+# their west edge, where the group buffers' nets, the delay chains ahead of
+# them and the write inputs' hold buffers meet. These nets, two pins each and
+# a few um long, route at the default spacing from the start.
+proc sram_clock_nets_default_rule {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match *sram* [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr count
+    }
+  }
+  puts "grt_stage: $count SRAM clock nets on the default rule"
+}
+
 rename global_route global_route_grt
 proc global_route {args} {
+  if {!("-start_incremental" in $args) && !("-end_incremental" in $args)} {
+    sram_clock_nets_default_rule
+  }
   if {"-start_incremental" in $args} {
     if {$::env(GRT_REROUTE) eq "incremental"} {
       estimate_parasitics -placement
@@ -48,6 +70,9 @@ proc global_route {args} {
       return
     }
     set at [lsearch -exact $args -congestion_report_file]
+    # The repaired and legalized database, from which the route can be tried
+    # again without the repair
+    write_db $::env(FLOW_DIR)/5_1_repaired.odb
     estimate_parasitics -placement
     global_route_grt -congestion_iterations $::env(GRT_REROUTE_ITERATIONS) \
       -critical_nets_percentage 0 -allow_congestion -verbose \
