@@ -381,7 +381,14 @@ listed with what was seen and what has been done since.
        at the top in the sixth pass (TE1) and routed over the whole top at 30 minutes an iteration. In TR9 the
        incremental route itself did not end in 75 minutes, against 3 minutes for the whole first route; the
        top's wrapper now routes every net again after repair instead (``flow/nfhd_top/grt_stage.tcl``).
-     - runs TR6, TR7 and TR8; trial TE1; run TR9
+       In the seventh pass the incremental route sat in its maze routing again with the parasitics on
+       placement estimates (TR10i), and the full route after repair did not converge in 30 or 52 overflow
+       iterations (TR10a, TR10f), also in a session of its own (TR10r), where the first route of the same stage
+       ends without overflow after 19 to 22. With the SRAM clock nets at the default rule (TR10) it ended at 147
+       overflow, 141 of it at the east edge of port 1's fence under ``u_part1``'s pin edge, where the pins of
+       port 1's SRAM pair meet repair's hold and slew buffers, and read -688.8 ps of setup. The route after
+       repair therefore fails on the buffers that repair adds at that corner, not on the router's state.
+     - runs TR6, TR7 and TR8; trial TE1; runs TR9 and TR10 (``runs/seventh_pass.rst``)
    * - OW-25
      - Sign-off's port registers of ``clk`` at the top are the aligner's output queue and its read index,
        ``eq_valid``, the status and select registers and the scan-out registers. In TS2 432 of the queue's 572

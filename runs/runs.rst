@@ -86,6 +86,10 @@ TE1   nfhd_top   5_3_eco (tr.)  -29.4     -0.05     +5.0    \-        \-   \-   
 T12   nfhd_top   3_place        -52.0     -0.64     \-      \-        \-   48,932  \-
 TC16  nfhd_top   4_cts          -80.2     -0.12     +13.9   \-        \-   \-      \-
 TC17  nfhd_top   4_cts          -80.2     -0.12     +14.0   \-        \-   \-      \-
+TR9   nfhd_top   5_1 (repair)   -25.6     -0.03     -23.1   0         \-   \-      \-
+TR10  nfhd_top   5_1 (repair)   -8.1      -0.02     -0.1    0         \-   \-      \-
+TR10  nfhd_top   5_1 (GRT)      -688.8    -16.8     -66.5   147       \-   \-      \-
+TC18  nfhd_top   4_cts          -21.5     -0.04     +13.7   \-        \-   \-      \-
 ====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run TR2 on, the overflow column gives global routing's total overflow, in parentheses where it comes from a short
@@ -135,6 +139,10 @@ The records of these runs are:
   global routing TR9a on TC16 and TR9 on TC17, neither routed), and the top ECO trial TE1 on TR8 (its figures are after repair,
   before routing, which was stopped in its second iteration). Run F3, flat timing on the sign-off exports of S5
   and TS2, is in ``flat_timing.rst`` with its tables in ``flat/f3/``.
+- ``seventh_pass.rst``: the top's route after repair (TR10 and its scratch runs TR10a, TR10i, TR10f and TR10r, none
+  routed in detail), the scan chains split by y and returning to their pins (TC18, scratch), and the global-routing
+  trials on TC17 named there. Rows marked ``5_1 (repair)`` give the figures that repair reached before the route
+  after it; TR10's ``5_1 (GRT)`` row gives the stage's own figures on that route, with its overflow.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.

@@ -12,3 +12,6 @@ export STAGE_WRAPPER_global_route = flow/nfhd_top/grt_stage.tcl
 # iterations of a full one
 export GRT_REROUTE            = full
 export GRT_REROUTE_ITERATIONS = 30
+# Rule of the SRAM clock nets in global routing: default, or tree (the tree's
+# double spacing)
+export GRT_SRAM_RULE          = default

@@ -40,7 +40,8 @@ proc repair_timing {args} {
 # maze routing as TR9's did (stack seen with gdb). The SRAMs' pins all lie on
 # their west edge, where the group buffers' nets, the delay chains ahead of
 # them and the write inputs' hold buffers meet. These nets, two pins each and
-# a few um long, route at the default spacing from the start.
+# a few um long, route at the default spacing from the start
+# (GRT_SRAM_RULE = default; tree keeps the tree's rule).
 proc sram_clock_nets_default_rule {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -54,7 +55,8 @@ proc sram_clock_nets_default_rule {} {
 
 rename global_route global_route_grt
 proc global_route {args} {
-  if {!("-start_incremental" in $args) && !("-end_incremental" in $args)} {
+  if {!("-start_incremental" in $args) && !("-end_incremental" in $args)
+      && $::env(GRT_SRAM_RULE) eq "default"} {
     sram_clock_nets_default_rule
   }
   if {"-start_incremental" in $args} {

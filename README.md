@@ -26,8 +26,11 @@ aligned the gated branches before legalization moved port 2's tree buffers (OW-2
 moves late gated branches up the tree and times each SRAM group against its driving registers, and the aligner's
 read index is held in eight copies for `eq_data`'s output budget. On that tree (TC17) one of the 603 port registers
 lies over the limit on placement estimates, and after repair on global-route parasitics (TR9) one endpoint misses
-setup (`scan_out[18]`, -25.6 ps); the route after repair did not end in TR9 and TR9b, so the sixth pass's top
-is not yet routed. Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
+setup (`scan_out[18]`, -25.6 ps). In the seventh pass (`runs/seventh_pass.rst`) the global route after that repair
+still did not converge, incremental or full, in the stage's session or in one of its own: repair's hold and slew
+buffers crowd the corner where port 1's SRAM pins meet `u_part1`'s pin edge (TR10: 147 overflow there after 30
+iterations, -688.8 ps on that route), so the sixth and seventh passes' top is not routed; the scan chains now can
+end beside their pins (TC18, scratch: setup -21.5 ps after the tree against -80.2 ps). Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
 weaknesses found so far are listed in the design review (`doc/design_review.rst`, section 2). The runs are recorded
 in `runs/runs.rst`.
 
@@ -73,6 +76,8 @@ parasitics), not from sign-off.
 | Setup and hold after the tree, top, sixth pass (flow figures, SS and FF together) | >= 0 | setup -80.2 ps (`scan_out[18]`), TNS -0.12 ns; hold +14.0 ps after 2,019 hold buffers | run TC17, 17bf42a |
 | Setup and hold after global routing, top (flow figures, SS and FF together) | >= 0 | setup -29.6 ps, TNS -0.15 ns (`eq_valid`); hold -0.6 ps on one endpoint | run TR8, 56df45b |
 | Setup and hold in the repair on global-route parasitics, top, sixth pass | >= 0 | setup -25.6 ps on `scan_out[18]` alone; hold -23.1 ps on a few slot SI pins (before the incremental route) | run TR9, 17bf42a |
+| Setup and hold in the repair on global-route parasitics, top, seventh pass (SRAM clock nets at the default rule) | >= 0 | setup -8.1 ps (`scan_out[4]`, 2 endpoints); hold -0.08 ps; the route after it: 147 overflow, setup -688.8 ps (open) | run TR10, 9ef2ca3 |
+| Setup and hold after the tree, top, scan chains ending at their pins (flow figures, SS and FF together) | >= 0 | setup -21.5 ps (`scan_out[12]` from `u_part3`), TNS -0.04 ns; hold +13.7 ps | scratch run TC18, 9fb4ff9 with `SCAN_SPLIT=y SCAN_ORDER=branch_return` |
 | Setup and hold after detailed routing, top (flow figures on RCX parasitics, SS and FF together) | >= 0 | setup -41.4 ps, TNS -0.48 ns (port 2's SRAM write data); hold -4.5 ps; 3 slew violators up to 339.9 ps | run TR8, 56df45b |
 | Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | clock-pin slew passes; port skew 113.8 ps at SS, 435 of 603 port registers (open) | partial sign-off run TS2 on layout TR8, 56df45b |
 | Routing overflow before detailed routing | 0 | partition 0 (R3, again in the fifth pass's rebuild); top 0 at a derating of 0.15 (TR8, after 11 extra iterations) | runs R3, TR8 |
