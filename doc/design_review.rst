@@ -383,12 +383,14 @@ listed with what was seen and what has been done since.
        top's wrapper now routes every net again after repair instead (``flow/nfhd_top/grt_stage.tcl``).
        In the seventh pass the incremental route sat in its maze routing again with the parasitics on
        placement estimates (TR10i), and the full route after repair did not converge in 30 or 52 overflow
-       iterations (TR10a, TR10f), also in a session of its own (TR10r), where the first route of the same stage
-       ends without overflow after 19 to 22. With the SRAM clock nets at the default rule (TR10) it ended at 147
-       overflow, 141 of it at the east edge of port 1's fence under ``u_part1``'s pin edge, where the pins of
-       port 1's SRAM pair meet repair's hold and slew buffers, and read -688.8 ps of setup. The route after
-       repair therefore fails on the buffers that repair adds at that corner, not on the router's state.
-     - runs TR6, TR7 and TR8; trial TE1; runs TR9 and TR10 (``runs/seventh_pass.rst``)
+       iterations (TR10a, TR10f), nor in 71 in a session of its own (TR10r, stopped), where the first route of
+       the same stage ends without overflow after 19 to 22. With the SRAM clock nets at the default rule (TR10)
+       it ended at 147 overflow, 141 of it at the east edge of port 1's fence, between port 1's SRAM pair and
+       ``u_part1``'s pin edge, and read -688.8 ps of setup. With a third of TR10's added cells (TR11c: slew
+       margin 15%, hold margin 5 ps) it failed the same way, the router taking the rule off the SRAM group nets
+       of ports 1 and 3 in turn. The cause is neither the router's state in one session nor the count of
+       repair's buffers; it lies at the SRAM pairs' pin edges of ports 1 and 3, which the next pass examines.
+     - runs TR6, TR7 and TR8; trial TE1; runs TR9, TR10 and TR11a to TR11c (``runs/seventh_pass.rst``)
    * - OW-25
      - Sign-off's port registers of ``clk`` at the top are the aligner's output queue and its read index,
        ``eq_valid``, the status and select registers and the scan-out registers. In TS2 432 of the queue's 572

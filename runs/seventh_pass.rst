@@ -79,7 +79,40 @@ A scratch run (TR10r) read TR10's repaired database (``5_1_repaired.odb``) in a 
 with the stage's settings and 100 overflow iterations, to see whether the second route suffered from the first
 route's state in the same session.
 
-.. TR10r result goes here.
+TR10r (scratch, fourteen threads, ``make run-tcl`` on commit 9ef2ca3's settings) needed as long as the
+stage's second routes: it was still removing overflow at extra iteration 71 of 100, a minute or more an iteration,
+when it was stopped to land this pass. The second route's trouble is not the first route's state in the same
+session.
+
+Trials with fewer repair buffers (TR11a to TR11c)
+=================================================
+
+Three scratch runs of the stage on TC17 (commit 973c5eb, four threads each, side by side) asked whether fewer
+buffers from repair let the route after it converge. Each changed only the settings named, from the command line:
+the slew margin of repair from 25% to 15%, the SRAM clock nets' rule (``GRT_SRAM_RULE``) and the hold margin of the
+stage's repair. The tree's output holds 61,024 cells.
+
+=====================================  ==============  ==============  ==============  ==============
+Figure                                 TR10            TR11a           TR11b           TR11c
+=====================================  ==============  ==============  ==============  ==============
+SRAM clock nets                        default rule    tree's rule     default rule    tree's rule
+Slew margin, hold margin               25%, 15 ps      15%, 15 ps      15%, 15 ps      15%, 5 ps
+Slew buffers (nets)                    838 (463)       514 (289)       562 (311)       514 (289)
+Setup, before and after repair (ps)    -60.5, -8.1     -92.1, -25.6    -64.3, -12.7    -92.1, -25.6
+Hold endpoints under the margin        3,861           1,890           3,858           355
+Hold after repair (ps)                 -0.08           -23.1           -20.1           -23.1
+Cells after legalization               63,794          62,889          63,517          62,167
+Cells moved out of fences, max move    428, 20.3 um    245, 18.9 um    315, 20.2 um    182, 14.9 um
+Route after repair, 30 iterations      147 overflow    not converged   not converged   not converged
+=====================================  ==============  ==============  ==============  ==============
+
+None of the three routes after repair converged in its 30 overflow iterations. After each 30 the router took the
+double-spacing rule off one more clock net and began 30 more: TR11a off port 1's and then port 3's SRAM group nets
+(stopped at iteration 21 of its third round), TR11c off port 3's and then port 1's two group nets (stopped at the
+end of its fourth round), and TR11b, whose SRAM nets had the default rule already, off the root net of port 2's
+slot 1 gate (stopped at iteration 16 of its second round, by then four minutes an iteration). TR11c added 1,143
+cells to the tree's output, against 2,770 in TR10, and failed the same way, so the count of repair's buffers is not
+what decides it. All were stopped to land this pass.
 
 Scan chains by their pins
 =========================
@@ -118,3 +151,24 @@ TC17's stitching, 4,277, 4,276, 4,266 and 2,482 flops). The tree stage on it ins
 incremental route after repair) repaired setup from -94.0 ps to -34.3 ps on ``scan_out[12]`` with four endpoints
 left; it was stopped in its incremental route with the others. The settings are not yet in ``backend.mk``: TR10
 routes TC17, and TC18 waits in the scratch folder for the next run from the tree.
+
+Where the top stands
+====================
+
+The build folder holds TC17's tree stage output (``build/flow/nfhd_top/4_cts.odb``) and TR10's global-routing
+database, whose stamp the later settings of ``grt.mk`` and ``grt_stage.tcl`` have changed, so that the next
+``make`` runs the stage again. No top layout of the sixth or seventh pass is routed in detail, and no sign-off run
+of the top was made in this pass; the top's sign-off figures remain those of TS1 (full) and TS2 (partial, on TR8).
+
+The route after repair fails where the added cells meet the SRAM pairs' pin edges: the overflow and the router's
+rule changes sit at port 1's and port 3's pairs. Port 1's SRAM (R0, pins west) spans x = 267.1 to 300.3 um and
+y = 115.7 to 199.7 um; port 1's fence ends 1.1 um west of it (x = 266.0 um), and 8.7 um separate its north edge from
+``u_part1`` (y = 208.4 um). Of the 2,771 cells that TR10's repair added (its repaired database against the tree's
+output), 148 lie in x = 255 to 280 um, y = 150 to 215 um, the overflow's area: 78 of repair's ``wire`` buffers and
+67 ``hold`` buffers. The stage's legalization moves every cell that is not a fence member out of the fences and
+the SRAMs to the nearest point outside both (``flow/nfhd_top/stage.tcl``); whether it puts repair's buffers into
+that gap and channel, and which nets they serve, was not measured in this pass. The next look is there: the added
+cells near each pair's pins and in the channel above it, before and after legalization, and whether room there (a
+wider gap between fence and SRAM, or a soft blockage that keeps placement's own cells out of the channel) lets the
+second route converge as the first does.
+The scan chain settings of TC18 go into ``backend.mk`` with the next run from the tree.

@@ -27,10 +27,11 @@ moves late gated branches up the tree and times each SRAM group against its driv
 read index is held in eight copies for `eq_data`'s output budget. On that tree (TC17) one of the 603 port registers
 lies over the limit on placement estimates, and after repair on global-route parasitics (TR9) one endpoint misses
 setup (`scan_out[18]`, -25.6 ps). In the seventh pass (`runs/seventh_pass.rst`) the global route after that repair
-still did not converge, incremental or full, in the stage's session or in one of its own: repair's hold and slew
-buffers crowd the corner where port 1's SRAM pins meet `u_part1`'s pin edge (TR10: 147 overflow there after 30
-iterations, -688.8 ps on that route), so the sixth and seventh passes' top is not routed; the scan chains now can
-end beside their pins (TC18, scratch: setup -21.5 ps after the tree against -80.2 ps). Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
+still did not converge, incremental or full, in the stage's session or in one of its own, also with a third of the
+added cells; its overflow sits where port 1's and port 3's SRAM pins meet the fences and the partitions' pin edge
+(TR10: 147 overflow after 30 iterations, -688.8 ps on that route). The sixth and seventh passes' top is therefore
+not routed and has no sign-off run. The scan chains now can end beside their pins (TC18, scratch: setup -21.5 ps
+after the tree against -80.2 ps). Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
 weaknesses found so far are listed in the design review (`doc/design_review.rst`, section 2). The runs are recorded
 in `runs/runs.rst`.
 
