@@ -141,7 +141,7 @@ The records of these runs are:
   and TS2, is in ``flat_timing.rst`` with its tables in ``flat/f3/``.
 - ``seventh_pass.rst``: the top's route after repair (TR10 and its scratch runs TR10a, TR10i, TR10f and TR10r, none
   routed in detail), the scan chains split by y and returning to their pins (TC18, scratch), and the global-routing
-  trials on TC17 named there. Rows marked ``5_1 (repair)`` give the figures that repair reached before the route
+  trials TR11a to TR11c on TC17 with fewer repair buffers (scratch, none converged). Rows marked ``5_1 (repair)`` give the figures that repair reached before the route
   after it; TR10's ``5_1 (GRT)`` row gives the stage's own figures on that route, with its overflow.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
