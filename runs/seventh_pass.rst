@@ -165,7 +165,7 @@ rule changes sit at port 1's and port 3's pairs. Port 1's SRAM (R0, pins west) s
 y = 115.7 to 199.7 um; port 1's fence ends 1.1 um west of it (x = 266.0 um), and 8.7 um separate its north edge from
 ``u_part1`` (y = 208.4 um). Of the 2,771 cells that TR10's repair added (its repaired database against the tree's
 output), 148 lie in x = 255 to 280 um, y = 150 to 215 um, the overflow's area: 78 of repair's ``wire`` buffers and
-67 ``hold`` buffers. The stage's legalization moves every cell that is not a fence member out of the fences and
+67 ``hold`` buffers; 61 of the 148 stand in the channel above the SRAM (y over 199.7 um). The stage's legalization moves every cell that is not a fence member out of the fences and
 the SRAMs to the nearest point outside both (``flow/nfhd_top/stage.tcl``); whether it puts repair's buffers into
 that gap and channel, and which nets they serve, was not measured in this pass. The next look is there: the added
 cells near each pair's pins and in the channel above it, before and after legalization, and whether room there (a
