@@ -390,6 +390,9 @@ listed with what was seen and what has been done since.
        margin 15%, hold margin 5 ps) it failed the same way, the router taking the rule off the SRAM group nets
        of ports 1 and 3 in turn. The cause is neither the router's state in one session nor the count of
        repair's buffers; it lies at the SRAM pairs' pin edges of ports 1 and 3, which the next pass examines.
+       With the layer adjustment at 0.10 or 0.05 the route of the repaired database converged in 14 minutes
+       but read -417.5 and -391.2 ps of setup and -184.0 and -152.8 ps of hold (TR10r2, TR10r3), so the routes
+       of some nets change for the worse whenever the repaired database is routed; which ones is not yet read.
      - runs TR6, TR7 and TR8; trial TE1; runs TR9, TR10 and TR11a to TR11c (``runs/seventh_pass.rst``)
    * - OW-25
      - Sign-off's port registers of ``clk`` at the top are the aligner's output queue and its read index,

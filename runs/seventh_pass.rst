@@ -84,6 +84,15 @@ stage's second routes: it was still removing overflow at extra iteration 71 of 1
 when it was stopped to land this pass. The second route's trouble is not the first route's state in the same
 session.
 
+Two more scratch runs like TR10r, at seven threads each, routed the same repaired database with the layer
+adjustment lowered from 0.15 to 0.10 (TR10r2) and to 0.05 (TR10r3). Both ended without overflow (13 min 48 s and 14 min 5 s;
+929,514 and 923,992 um, against 887,903 um for the stage's first route), but read on their own routes -417.5 and
+-391.2 ps of setup and -184.0 and -152.8 ps of hold (TNS -110.6 and -81.4 ns), where repair had ended at -8.1 and
+-0.08 ps. The timing on a route of the repaired database thus collapses even where the route converges, as on
+TR10's own second route (-688.8 ps). Which nets change between the first route and these, the clock nets first,
+was not read in this pass; it is the first thing to compare in the next, on these databases, which the build
+machine's scratch folders hold and the repository does not.
+
 Trials with fewer repair buffers (TR11a to TR11c)
 =================================================
 
