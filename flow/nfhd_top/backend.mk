@@ -8,8 +8,13 @@
 
 # Clock, then the scan_in and scan_out bits of its chains
 export SCAN_CHAINS            = clk {16 17 18} mac_clk {19}
-# Each chain runs through one clock branch after another (scan_stitch.tcl)
-export SCAN_ORDER             = branch
+# Each chain runs through one clock branch after another, east on even-ranked
+# groups and back west on odd ones, and the chains are dealt by y, so that each
+# chain ends beside its scan pins on the west edge (scan_stitch.tcl). Tree
+# trial TC18 with these settings: chain 18's output buffer at x = 45 um
+# instead of 355 um, setup after the tree -21.5 ps against TC17's -80.2 ps.
+export SCAN_ORDER             = branch_return
+export SCAN_SPLIT             = y
 
 # ------------------------------------------------------------------------------
 # Clock tree and repair

@@ -53,6 +53,8 @@ export MAX_ROUTING_LAYER      = M7
 export PIN_LAYER              = M4
 export SUPPLY_PIN_LAYER       = M9
 export MACRO_HALO_X           = 1.08
+# Band without cells between a port fence and its SRAM's pin edge (srams.tcl)
+export RAM_PIN_BAND           = 3.0
 export MACRO_HALO_Y           = 1.08
 
 # ------------------------------------------------------------------------------

@@ -31,7 +31,8 @@ proc repair_timing {args} {
 # beyond its search range (fpD, DPL-0036 on 122 to 229 cells). Before each
 # legalization a new cell joins the group of the unit whose name it carries,
 # every fenced cell goes to the nearest point of its fence, and every other
-# cell inside a fence or a macro goes to the nearest point outside both.
+# cell inside a fence, a macro or a placement blockage goes to the nearest
+# point outside them.
 proc inside {x y boxes} {
   foreach box $boxes {
     if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
@@ -57,6 +58,9 @@ proc detailed_placement {args} {
   set dbu [$block getDbUnitsPerMicron]
   set halo_x [expr {round($::env(MACRO_HALO_X) * $dbu)}]
   set halo_y [expr {round($::env(MACRO_HALO_Y) * $dbu)}]
+  foreach blockage [$block getBlockages] {
+    lappend blocked [$blockage getBBox]
+  }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
       set box [$inst getBBox]
