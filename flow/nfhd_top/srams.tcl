@@ -59,14 +59,7 @@ foreach region [$block getRegions] {
 
 # Port fences
 # From the FIFO fence to the north SRAM, and from the south SRAM to the
-# column's east edge, over the strip's height inside the halos. Between each
-# fence and its SRAM's pin edge lies a band of RAM_PIN_BAND um without cells.
-# With the fence at the SRAM's halo (1.08 um), the route after repair of run
-# TR10 ended with 147 overflow, 141 of them at port 1's SRAM pin edge and the
-# channel corner above it (x 260 to 280 um, y 160 to 220 um), where each
-# SRAM's 524 pin nets, the equalizer outputs crossing the pair on M6 and the
-# repair's buffers meet; there a net of 83 um took a route of 153 guides
-# around the SRAM (TR10r2). The global
+# column's east edge, over the strip's height inside the halos. The global
 # placer left most cells of a fence of two boxes outside it (fpD), so each
 # fence is one box.
 set partitions [instances_of nfhd_part]
@@ -80,9 +73,6 @@ foreach inst [$block getInsts] {
     dict lappend port_cells $port $inst
   }
 }
-# End cap of the tap stage (taps.tcl)
-set endcap [[ord::get_db] findMaster TAPCELL_ASAP7_75t_[string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]]
-set endcap_width [expr {[$endcap getWidth] / double($dbu)}]
 for {set port 0} {$port < 4} {incr port} {
   if {![dict exists $port_cells $port]} {
     error "srams: no cells of the alignment buffer of port $port"
@@ -91,29 +81,14 @@ for {set port 0} {$port < 4} {incr port} {
   if {$port < 2} {
     set fifo  [lindex [[$block findRegion fifo$port] getBoundaries] 0]
     set left  [expr {[$fifo xMax] / double($dbu)}]
-    set right [expr {[$ram xMin] / double($dbu) - $::env(RAM_PIN_BAND)}]
-    set band_box [list $right [expr {[$ram xMin] / double($dbu)}]]
+    set right [expr {[$ram xMin] / double($dbu) - $::env(MACRO_HALO_X)}]
   } else {
-    set left  [expr {[$ram xMax] / double($dbu) + $::env(RAM_PIN_BAND)}]
-    set band_box [list [expr {[$ram xMax] / double($dbu)}] $left]
+    set left  [expr {[$ram xMax] / double($dbu) + $::env(MACRO_HALO_X)}]
     set right [expr {[[[lindex $partitions $port] getBBox] xMax] / double($dbu)}]
     if {$port == 3} {
       set right [expr {$right - $::env(EQ_BAND)}]
     }
   }
-  # Pin band: no cells between the fence and the SRAM's pin edge, over the
-  # strip's height, so that the pins' nets fan out on M2 to M5 clear of cell
-  # pins. The rows end at the SRAM's halo, where the tap stage puts an end
-  # cap; the blockage stops two end cap widths short of the halo, since the
-  # rows start on the site grid and a fixed cell in a placement blockage fails
-  # check_placement (1,280 end caps, DPL-0004, in a trial on TR10's database).
-  if {$port < 2} {
-    lset band_box 1 [expr {[lindex $band_box 1] - $::env(MACRO_HALO_X) - 2 * $endcap_width}]
-  } else {
-    lset band_box 0 [expr {[lindex $band_box 0] + $::env(MACRO_HALO_X) + 2 * $endcap_width}]
-  }
-  odb::dbBlockage_create $block [expr {round([lindex $band_box 0] * $dbu)}] [expr {round($strip_bottom * $dbu)}] \
-    [expr {round([lindex $band_box 1] * $dbu)}] [expr {round($strip_top * $dbu)}]
   set region [odb::dbRegion_create $block port$port]
   odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($strip_bottom * $dbu)}] \
     [expr {round($right * $dbu)}] [expr {round($strip_top * $dbu)}]

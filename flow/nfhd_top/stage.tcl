@@ -42,9 +42,66 @@ proc inside {x y boxes} {
   return 0
 }
 
+# SRAM pin bands
+# A band of RAM_PIN_BAND um beside each alignment SRAM's pin edge, over the
+# strip's height, holds no cells, so that the pins' nets fan out on M2 to M5
+# clear of cell pins. With the port fences reaching the SRAMs' halos, the
+# route after repair of run TR10 ended with 147 overflow, 141 of them at port
+# 1's SRAM pin edge and the channel corner above it (x 260 to 280 um, y 160
+# to 220 um), where each SRAM's 524 pin nets, the equalizer outputs crossing
+# the pair on M6 and the repair's buffers meet; there a net of 83 um took a
+# route of 153 guides around the SRAM (TR10r2). The fences keep their width,
+# since the global placer, which pads each cell by a site on either side,
+# reads port 1's fence at 97% and rejects it at 110% with a 3 um band
+# (GPL-0301); the bands are placement blockages from the first legalization
+# on. They stop two end cap widths short of the SRAM's halo, where the rows
+# end on the site grid with an end cap, since a fixed cell in a placement
+# blockage fails check_placement (1,280 end caps, DPL-0004, in a trial on
+# TR10's database). Returns each band with the side its cells go to.
+proc sram_pin_bands {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set endcap [[ord::get_db] findMaster TAPCELL_ASAP7_75t_[string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]]
+  set inner [expr {round($::env(MACRO_HALO_X) * $dbu) + 2 * [$endcap getWidth]}]
+  set band [expr {round($::env(RAM_PIN_BAND) * $dbu)}]
+  set halo_y [expr {round($::env(MACRO_HALO_Y) * $dbu)}]
+  set bottom {}
+  set top {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "nfhd_part"} {
+      set box [$inst getBBox]
+      if {[$box yMin] == 0} {
+        set bottom [expr {[$box yMax] + $halo_y}]
+      } else {
+        set top [expr {[$box yMin] - $halo_y}]
+      }
+    }
+  }
+  set bands {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x256"} {
+      continue
+    }
+    set ram [$inst getBBox]
+    # R0 has its pins on the west edge, MY on the east
+    if {[$inst getOrient] eq "R0"} {
+      lappend bands [list [expr {[$ram xMin] - $band}] $bottom [expr {[$ram xMin] - $inner}] $top west]
+    } else {
+      lappend bands [list [expr {[$ram xMax] + $inner}] $bottom [expr {[$ram xMax] + $band}] $top east]
+    }
+  }
+  if {[llength [$block getBlockages]] == 0} {
+    foreach b $bands {
+      odb::dbBlockage_create $block {*}[lrange $b 0 3]
+    }
+    puts "stage: [llength $bands] SRAM pin bands of $::env(RAM_PIN_BAND) um"
+  }
+  return $bands
+}
+
 rename detailed_placement detailed_placement_shared
 proc detailed_placement {args} {
   set block [ord::get_db_block]
+  set bands [sram_pin_bands $block]
   set fences {}
   set units {}
   foreach group [$block getGroups] {
@@ -122,8 +179,30 @@ proc detailed_placement {args} {
       }
     }
   }
+  # Cells in a pin band go to its side away from the SRAM
+  set cleared 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach b $bands {
+      lassign $b x1 y1 x2 y2 side
+      if {$cx >= $x1 && $cx < $x2 && $cy >= $y1 && $cy < $y2} {
+        if {$side eq "west"} {
+          $inst setLocation [expr {$x1 - [$box getDX]}] [$box yMin]
+        } else {
+          $inst setLocation $x2 [$box yMin]
+        }
+        incr cleared
+        break
+      }
+    }
+  }
   puts "stage: $joined new cells joined their unit's fence, $moved fenced cells moved into it,\
-    $evicted other cells moved out of the fences"
+    $evicted other cells moved out of the fences, $cleared out of the SRAM pin bands"
   detailed_placement_shared {*}$args
 }
 
