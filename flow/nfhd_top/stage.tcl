@@ -54,10 +54,13 @@ proc inside {x y boxes} {
 # since the global placer, which pads each cell by a site on either side,
 # reads port 1's fence at 97% and rejects it at 110% with a 3 um band
 # (GPL-0301); the bands are placement blockages from the first legalization
-# on. They stop two end cap widths short of the SRAM's halo, where the rows
+# on, and the fences end at them from there. They stop two end cap widths short of the SRAM's halo, where the rows
 # end on the site grid with an end cap, since a fixed cell in a placement
 # blockage fails check_placement (1,280 end caps, DPL-0004, in a trial on
-# TR10's database). Returns each band with the side its cells go to.
+# TR10's database). Returns each band with the side its cells go to and the
+# box from the band to the SRAM, which no cell may enter: a cell moved out of
+# a fence into the rows' ends beside the end caps could not be legalized
+# (DPL-0036 on 10 cells in a trial).
 proc sram_pin_bands {block} {
   set dbu [$block getDbUnitsPerMicron]
   set endcap [[ord::get_db] findMaster TAPCELL_ASAP7_75t_[string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]]
@@ -84,14 +87,50 @@ proc sram_pin_bands {block} {
     set ram [$inst getBBox]
     # R0 has its pins on the west edge, MY on the east
     if {[$inst getOrient] eq "R0"} {
-      lappend bands [list [expr {[$ram xMin] - $band}] $bottom [expr {[$ram xMin] - $inner}] $top west]
+      lappend bands [list [expr {[$ram xMin] - $band}] $bottom [expr {[$ram xMin] - $inner}] $top west \
+        [odb::new_Rect [expr {[$ram xMin] - $band}] $bottom [$ram xMin] $top]]
     } else {
-      lappend bands [list [expr {[$ram xMax] + $inner}] $bottom [expr {[$ram xMax] + $band}] $top east]
+      lappend bands [list [expr {[$ram xMax] + $inner}] $bottom [expr {[$ram xMax] + $band}] $top east \
+        [odb::new_Rect [$ram xMax] $bottom [expr {[$ram xMax] + $band}] $top]]
     }
   }
   if {[llength [$block getBlockages]] == 0} {
     foreach b $bands {
-      odb::dbBlockage_create $block {*}[lrange $b 0 3]
+      lassign $b x1 y1 x2 y2 side
+      odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+      # The legalizer places a fence's cells on the fence's sites even under a
+      # blockage (2,195 cells in the bands after the place stage in a trial),
+      # so the fence beside the band ends at it: the region is made again
+      # with the narrower box, as a region's box cannot be changed.
+      foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        if {[$box yMax] <= $y1 || [$box yMin] >= $y2} {
+          continue
+        }
+        set left [$box xMin]
+        set right [$box xMax]
+        if {$side eq "west" && $right > $x1 && $left < $x1} {
+          set right $x1
+        } elseif {$side eq "east" && $left < $x2 && $right > $x2} {
+          set left $x2
+        } else {
+          continue
+        }
+        set name [$region getName]
+        set type [$region getRegionType]
+        set groups [$region getGroups]
+        set bottom [$box yMin]
+        set top [$box yMax]
+        odb::dbRegion_destroy $region
+        set region [odb::dbRegion_create $block $name]
+        odb::dbBox_create $region $left $bottom $right $top
+        $region setRegionType $type
+        foreach group $groups {
+          $region addGroup $group
+        }
+        puts [format "stage: fence %s ends at the SRAM pin band, %.3f to %.3f um" $name \
+          [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]]
+      }
     }
     puts "stage: [llength $bands] SRAM pin bands of $::env(RAM_PIN_BAND) um"
   }
@@ -115,8 +154,8 @@ proc detailed_placement {args} {
   set dbu [$block getDbUnitsPerMicron]
   set halo_x [expr {round($::env(MACRO_HALO_X) * $dbu)}]
   set halo_y [expr {round($::env(MACRO_HALO_Y) * $dbu)}]
-  foreach blockage [$block getBlockages] {
-    lappend blocked [$blockage getBBox]
+  foreach b $bands {
+    lappend blocked [lindex $b 5]
   }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
