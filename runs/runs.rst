@@ -90,6 +90,9 @@ TR9   nfhd_top   5_1 (repair)   -25.6     -0.03     -23.1   0         \-   \-   
 TR10  nfhd_top   5_1 (repair)   -8.1      -0.02     -0.1    0         \-   \-      \-
 TR10  nfhd_top   5_1 (GRT)      -688.8    -16.8     -66.5   147       \-   \-      \-
 TC18  nfhd_top   4_cts          -21.5     -0.04     +13.7   \-        \-   \-      \-
+TC19  nfhd_top   4_cts          -29.3     -0.10     +12.9   \-        \-   \-      \-
+TR12  nfhd_top   5_1 (repair)   -33.7     -0.11     -24.3   0         \-   \-      \-
+TR12  nfhd_top   5_1 (GRT)      -269.1    -20.99    -62.6   0         \-   \-      \-
 ====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run TR2 on, the overflow column gives global routing's total overflow, in parentheses where it comes from a short
@@ -143,6 +146,11 @@ The records of these runs are:
   routed in detail), the scan chains split by y and returning to their pins (TC18, scratch), and the global-routing
   trials TR11a to TR11c on TC17 with fewer repair buffers (scratch, none converged). Rows marked ``5_1 (repair)`` give the figures that repair reached before the route
   after it; TR10's ``5_1 (GRT)`` row gives the stage's own figures on that route, with its overflow.
+- ``eighth_pass.rst``: why the route after repair detours (guides of TR10's nets read before and after), the SRAM
+  pin bands, the top run from its macros with them (tree TC19, global routing TR12, whose route after repair ended
+  without overflow for the first time), the hold that the tree's nets across the SRAM pairs lose after global
+  routing (scratch run TR12h), and the scratch routes of TR12's repaired database. TR12's ``5_1 (repair)`` TNS is
+  the end-point TNS that repair reports.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.
