@@ -136,3 +136,21 @@ stage repaired on placement estimates is then lost on these branches, and repair
 pins of ports 2 and 3 (of the 20 worst hold endpoints after the first route, 13 are port 2's and 7 port 3's, all
 but one on slot registers). This is a cause for the next tree run: no tree net across an SRAM pair (the tree builder's obstruction
 option, or a limit on where a branch may take its clock), not yet tried.
+
+Routes of TR12's repaired database
+==================================
+
+========  ===========================================================  ==========================================
+Run       Route of ``5_1_repaired.odb`` (TR12)                         Result
+========  ===========================================================  ==========================================
+TR12      in the stage: every net, 30 overflow iterations, placement   0 overflow, 991,403 um; setup -269.1 ps,
+          estimates, no critical-net ordering (863557a)                hold -62.6 ps
+TR12c     a session of its own, six threads: every net, 20% of the     0 overflow after 30 iterations, 991,858
+          nets routed first by their slack on placement estimates      um; setup -270.9 ps (TNS -27,992 ps), hold
+          (``-critical_nets_percentage 20``; scratch)                  -73.6 ps
+========  ===========================================================  ==========================================
+
+TR12c's worst path is TR12's again, ending at ``wd_in[15]`` instead of ``wd_in[5]``: 200.4 ps through the buffer on
+``net2510`` and 198.5 ps in the NAND2 that drives the SRAM pin, with 127.2 ps of wire to it. Routing the critical
+nets first does not keep the nets that repair timed on their first routes; a full route after repair gives each
+net a new route, and some of those are far longer than the first.

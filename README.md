@@ -29,9 +29,14 @@ lies over the limit on placement estimates, and after repair on global-route par
 setup (`scan_out[18]`, -25.6 ps). In the seventh pass (`runs/seventh_pass.rst`) the global route after that repair
 still did not converge, incremental or full, in the stage's session or in one of its own, also with a third of the
 added cells; its overflow sits where port 1's and port 3's SRAM pins meet the fences and the partitions' pin edge
-(TR10: 147 overflow after 30 iterations, -688.8 ps on that route). The sixth and seventh passes' top is therefore
-not routed and has no sign-off run. The scan chains now can end beside their pins (TC18, scratch: setup -21.5 ps
-after the tree against -80.2 ps). Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
+(TR10: 147 overflow after 30 iterations, -688.8 ps on that route). The scan chains now end beside their pins
+(TC18, scratch: setup -21.5 ps after the tree against -80.2 ps). In the eighth pass (`runs/eighth_pass.rst`) a band
+of 3 um beside each SRAM's pin edge holds no cells, and the top ran again from its macros (tree TC19, global
+routing TR12): the route after repair ended without overflow for the first time, but a full route after repair
+gives nets that repair had timed longer routes (setup -269.1 ps on it, against -33.7 ps after repair), and the tree
+nets that cross an SRAM pair lose up to 57 ps after global routing, which repair then meets as hold on the slot
+registers' SI pins (-71.5 ps). The sixth to eighth passes' top is therefore not routed in detail and has no
+sign-off run. Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
 weaknesses found so far are listed in the design review (`doc/design_review.rst`, section 2). The runs are recorded
 in `runs/runs.rst`.
 
@@ -79,6 +84,8 @@ parasitics), not from sign-off.
 | Setup and hold in the repair on global-route parasitics, top, sixth pass | >= 0 | setup -25.6 ps on `scan_out[18]` alone; hold -23.1 ps on a few slot SI pins (before the incremental route) | run TR9, 17bf42a |
 | Setup and hold in the repair on global-route parasitics, top, seventh pass (SRAM clock nets at the default rule) | >= 0 | setup -8.1 ps (`scan_out[4]`, 2 endpoints); hold -0.08 ps; the route after it: 147 overflow, setup -688.8 ps (open) | run TR10, 9ef2ca3 |
 | Setup and hold after the tree, top, scan chains ending at their pins (flow figures, SS and FF together) | >= 0 | setup -21.5 ps (`scan_out[12]` from `u_part3`), TNS -0.04 ns; hold +13.7 ps | scratch run TC18, 9fb4ff9 with `SCAN_SPLIT=y SCAN_ORDER=branch_return` |
+| Setup and hold after the tree, top, with the SRAM pin bands (flow figures, SS and FF together) | >= 0 | setup -29.3 ps, TNS -0.10 ns; hold +12.9 ps, 631 hold buffers | run TC19, 863557a |
+| Global routing after repair, top, with the SRAM pin bands | no overflow, slack >= 0 | 0 overflow; setup -269.1 ps, hold -62.6 ps on that route (repair itself reached -33.7 and -24.3 ps) (open) | run TR12, 863557a |
 | Setup and hold after detailed routing, top (flow figures on RCX parasitics, SS and FF together) | >= 0 | setup -41.4 ps, TNS -0.48 ns (port 2's SRAM write data); hold -4.5 ps; 3 slew violators up to 339.9 ps | run TR8, 56df45b |
 | Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | clock-pin slew passes; port skew 113.8 ps at SS, 435 of 603 port registers (open) | partial sign-off run TS2 on layout TR8, 56df45b |
 | Routing overflow before detailed routing | 0 | partition 0 (R3, again in the fifth pass's rebuild); top 0 at a derating of 0.15 (TR8, after 11 extra iterations) | runs R3, TR8 |
