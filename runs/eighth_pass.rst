@@ -148,9 +148,41 @@ TR12      in the stage: every net, 30 overflow iterations, placement   0 overflo
 TR12c     a session of its own, six threads: every net, 20% of the     0 overflow after 30 iterations, 991,858
           nets routed first by their slack on placement estimates      um; setup -270.9 ps (TNS -27,992 ps), hold
           (``-critical_nets_percentage 20``; scratch)                  -73.6 ps
+TR12i     a stage of its own from TC19's tree (scratch, eight          setup -477.8 ps (TNS -53,614 ps), hold
+          threads, ``GRT_REROUTE=incremental``): first route and       -153.7 ps; first route and repair as
+          repair as TR12, then the changed nets only, as the stock     TR12's (933,390 um, 2,421 hold
+          flow                                                         endpoints); the incremental route ended
+                                                                       within 14 minutes
 ========  ===========================================================  ==========================================
 
 TR12c's worst path is TR12's again, ending at ``wd_in[15]`` instead of ``wd_in[5]``: 200.4 ps through the buffer on
 ``net2510`` and 198.5 ps in the NAND2 that drives the SRAM pin, with 127.2 ps of wire to it. Routing the critical
 nets first does not keep the nets that repair timed on their first routes; a full route after repair gives each
-net a new route, and some of those are far longer than the first.
+net a new route, and some of those are far longer than the first. The incremental route after repair (TR12i)
+ended this time, unlike TR9's and TR10i's, but its worst path has 793.0 ps of wire from ``u_part1/out_data[166]``
+to port 1's slot register, on a net that repair had left unbuffered, and the feed buffer ``clkbuf_feed_clk4442``
+reads 201.4 ps: the nets rerouted in it are longer still.
+
+Tree TC20: a reach for the retapped gates
+=========================================
+
+The tree stage moves a late gated branch up the tree (``cts_retap.tcl``); in TC19 port 3's record gate 8 moved three
+levels up to ``clknet_2_3__leaf_clk``, driven from the far side of the SRAM pair (above). A gate now takes no clock
+from a driver more than ``CTS_RETAP_REACH`` (50 um) from it (``flow/scripts/cts_retap.tcl``,
+``flow/nfhd_top/backend.mk``). Scratch tree TC20 ran the stage with it on TR12's stitched database at six threads
+(the build's TC19 ran at fourteen):
+
+=========================================  =====================  =====================
+Tree stage                                 TC19                   TC20 (reach 50 um)
+=========================================  =====================  =====================
+retap moves kept / taken back              129 / 37               30 / 23
+gates held by the reach                    \-                     34 (56.8 to 99.8 um)
+late branches in the last round            39                     4, and the 34 held
+hold buffers (two repair calls)            519 and 112            1,049 and 109
+setup (func, SS and FF, placement)         -29.3 ps, TNS -99.1    -19.8 ps, TNS -52.1
+hold                                       +12.9 ps               +12.3 ps
+=========================================  =====================  =====================
+
+The gates that the reach holds stay later than their clock's median; with no move across a pair their nets keep
+the length that placement estimates. Whether the hold that TC19 lost after global routing stays with TC20 is the
+measure of trial TR13, the global-routing stage on TC20 (scratch, six threads).

@@ -122,6 +122,22 @@ for {set level 1} {$level <= $::env(CTS_RETAP_LEVELS)} {incr level} {
       lappend fixed $input
       continue
     }
+    # Reach: a gate takes no clock from a driver more than CTS_RETAP_REACH um
+    # away. Port 3's record gate 8 took its clock in tree run TC19 from
+    # clknet_2_3__leaf_clk, driven from x = 263.2 um across the column's SRAM
+    # pair to x = 351 um; on a global route such a net is far longer than its
+    # placement estimate (scratch run TR12h: a branch of port 3 lost 57 ps).
+    set upper_driver [net_driver $upper]
+    if {[info exists ::env(CTS_RETAP_REACH)] && $upper_driver ne ""} {
+      lassign [[$upper_driver getInst] getLocation] ux uy
+      lassign [[$iterm getInst] getLocation] gx gy
+      set reach [expr {(abs($ux - $gx) + abs($uy - $gy)) / double([$block getDbUnitsPerMicron])}]
+      if {$reach > $::env(CTS_RETAP_REACH)} {
+        lappend fixed $input
+        puts [format "cts:   %-60s stays, %s drives from %.1f um away" $input [$upper getName] $reach]
+        continue
+      }
+    }
     $iterm disconnect
     $iterm connect $upper
     lappend moves [list $input $net $upper $mean $target]
