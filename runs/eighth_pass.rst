@@ -134,8 +134,10 @@ legalization then puts the buffer on one side of it; the estimate of such a net 
 its Steiner tree) is short of its route over and around the SRAMs by the difference above. The hold that the tree
 stage repaired on placement estimates is then lost on these branches, and repair at global routing meets it on SI
 pins of ports 2 and 3 (of the 20 worst hold endpoints after the first route, 13 are port 2's and 7 port 3's, all
-but one on slot registers). This is a cause for the next tree run: no tree net across an SRAM pair (the tree builder's obstruction
-option, or a limit on where a branch may take its clock), not yet tried.
+but one on slot registers). This is a cause for the next tree run: no tree net across an SRAM pair. Two kinds were seen: a gate that the
+tree stage moved up to a net driven from the far side (port 3's record gate 8, launch side above, 19.7 ps later),
+and a leaf net that the tree builder itself drew across the pair (``clknet_leaf_24_clk``, capture side, 92.7 ps
+later). The first is limited below (TC20); the second is not yet handled.
 
 Routes of TR12's repaired database
 ==================================
@@ -167,7 +169,8 @@ Tree TC20: a reach for the retapped gates
 =========================================
 
 The tree stage moves a late gated branch up the tree (``cts_retap.tcl``); in TC19 port 3's record gate 8 moved three
-levels up to ``clknet_2_3__leaf_clk``, driven from the far side of the SRAM pair (above). A gate now takes no clock
+levels up to ``clknet_2_3__leaf_clk``, driven from the far side of the SRAM pair (above). Leaf nets that the tree
+builder draws across a pair, as ``clknet_leaf_24_clk``, are not changed by this. A gate now takes no clock
 from a driver more than ``CTS_RETAP_REACH`` (50 um) from it (``flow/scripts/cts_retap.tcl``,
 ``flow/nfhd_top/backend.mk``). Scratch tree TC20 ran the stage with it on TR12's stitched database at six threads
 (the build's TC19 ran at fourteen):

@@ -126,7 +126,9 @@ for {set level 1} {$level <= $::env(CTS_RETAP_LEVELS)} {incr level} {
     # away. Port 3's record gate 8 took its clock in tree run TC19 from
     # clknet_2_3__leaf_clk, driven from x = 263.2 um across the column's SRAM
     # pair to x = 351 um; on a global route such a net is far longer than its
-    # placement estimate (scratch run TR12h: a branch of port 3 lost 57 ps).
+    # placement estimate (scratch run TR12h: that gate's registers 19.7 ps
+    # later at FF than on placement, and those of port 3's slot 3, behind a
+    # leaf net of the tree builder across the same pair, 92.7 ps later).
     set upper_driver [net_driver $upper]
     if {[info exists ::env(CTS_RETAP_REACH)] && $upper_driver ne ""} {
       lassign [[$upper_driver getInst] getLocation] ux uy
