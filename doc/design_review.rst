@@ -393,7 +393,15 @@ listed with what was seen and what has been done since.
        With the layer adjustment at 0.10 or 0.05 the route of the repaired database converged in 14 minutes
        but read -417.5 and -391.2 ps of setup and -184.0 and -152.8 ps of hold (TR10r2, TR10r3), so the routes
        of some nets change for the worse whenever the repaired database is routed; which ones is not yet read.
-     - runs TR6, TR7 and TR8; trial TE1; runs TR9, TR10 and TR11a to TR11c (``runs/seventh_pass.rst``)
+       In the eighth pass the guides were read: a net of 83 um HPWL with a pin at port 1's SRAM corner had 24
+       guides on the first route and 153 on TR10r2's, round the SRAM. A band of 3 um beside each SRAM's pin
+       edge now holds no cells (``flow/nfhd_top/stage.tcl``), and with it the full route after repair ended
+       without overflow (TR12), but still read -269.1 ps of setup against -33.7 ps after repair, with routing
+       of the critical nets first (TR12c) -270.9 ps, and the incremental route, which ended this time (TR12i),
+       -477.8 ps: every route after repair so far gives some nets that repair timed far longer routes. Open;
+       the top is not routed in detail in the sixth to eighth passes.
+     - runs TR6, TR7 and TR8; trial TE1; runs TR9, TR10 and TR11a to TR11c (``runs/seventh_pass.rst``); runs
+       TR12, TR12c and TR12i (``runs/eighth_pass.rst``)
    * - OW-25
      - Sign-off's port registers of ``clk`` at the top are the aligner's output queue and its read index,
        ``eq_valid``, the status and select registers and the scan-out registers. In TS2 432 of the queue's 572
@@ -417,6 +425,20 @@ listed with what was seen and what has been done since.
        whose gates came later from every net up and stayed), and global routing TR9's repair left port 2's SRAM
        write data without a miss. Open until a routed layout is signed off.
      - partial sign-off TS2 on layout TR8; tree runs TC15, TC16 and TC17; global routing TR9a and TR9
+   * - OW-26
+     - Tree nets that cross an alignment SRAM pair are timed on placement estimates far shorter than their
+       global routes. In TC19 the leaf net ``clknet_leaf_24_clk`` runs from x = 263.4 um, west of the east
+       column's pair, to port 3's slot 3 gate at x = 349.5 um (101.5 um HPWL); on the first global route
+       (scratch run TR12h) that branch's registers came 92.7 ps later at FF, and a shift path into them from
+       port 3's record 8 (retapped across the same pair, 19.7 ps later) went from +24.5 to -45.6 ps of hold.
+       Repair at global routing then met 2,421 hold endpoints down to -71.5 ps, most on slot registers' SI pins
+       of ports 2 and 3, where the tree stage had left +12.9 ps.
+     - high
+     - Open. A retapped gate now takes no clock from a driver more than 50 um away (``CTS_RETAP_REACH``,
+       scratch tree TC20: 34 gates held, setup -19.8 ps against TC19's -29.3 ps); leaf nets that the tree
+       builder draws across a pair are not yet handled, and the hold after global routing on TC20 is the
+       measure of trial TR13.
+     - tree runs TC19 and TC20; scratch run TR12h (``runs/eighth_pass.rst``)
 
 Revised entry rule
 ==================
