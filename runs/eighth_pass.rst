@@ -189,3 +189,14 @@ hold                                       +12.9 ps               +12.3 ps
 The gates that the reach holds stay later than their clock's median; with no move across a pair their nets keep
 the length that placement estimates. Whether the hold that TC19 lost after global routing stays with TC20 is the
 measure of trial TR13, the global-routing stage on TC20 (scratch, six threads).
+
+Layout picture
+==============
+
+``nfhd_top_tr12_place.png`` shows TR12's repaired and legalized database (``5_1_repaired.odb``), drawn by
+``flow/scripts/image.tcl`` and ``image.py`` (the ``image`` target's scripts, with ``IMAGE_STAGE`` pointed at that
+database in a folder of its own). The bands show as white columns between each SRAM's pin edge and its port fence.
+The four port fences read as solid columns of cells beside the bands, while the strip's west end and the column
+channel hold few; the fences hold 6,518 cells each in 21.6 to 24.6 um by 99.4 um, and every SRAM pin net, every
+slot register and the repair's buffers of a port meet there. Wider port fences, or a routing channel beside the
+pins wider than 3 um, are the next floorplan change to weigh; neither has been run.
