@@ -200,3 +200,14 @@ The four port fences read as solid columns of cells beside the bands, while the 
 channel hold few; the fences hold 6,518 cells each in 21.6 to 24.6 um by 99.4 um, and every SRAM pin net, every
 slot register and the repair's buffers of a port meet there. Wider port fences, or a routing channel beside the
 pins wider than 3 um, are the next floorplan change to weigh; neither has been run.
+
+Runs under way at the end of the pass
+=====================================
+
+- TR13 (scratch, six threads, ``GRT_REROUTE=incremental``), the global-routing stage on TC20: its first route ended
+  without overflow after 45 extra iterations (TR12 on TC19: 20) and 1,003,897 um (TR12: 933,390 um), in 64 minutes
+  with other runs on the machine. TC20's tree has 1,158 hold buffers against TC19's 631. Its repair, and with it
+  the hold that TC20 keeps after global routing, had not been reached when the pass's records were written.
+- DR12 (scratch, eight threads), detailed routing of TR12's global route as a routability test of the bands (TR12
+  reads -269.1 ps, so it is no candidate for sign-off): its first iteration was at 90% with 56,672 violations
+  after about an hour.
