@@ -436,8 +436,9 @@ listed with what was seen and what has been done since.
      - high
      - Open. A retapped gate now takes no clock from a driver more than 50 um away (``CTS_RETAP_REACH``,
        scratch tree TC20: 34 gates held, setup -19.8 ps against TC19's -29.3 ps); leaf nets that the tree
-       builder draws across a pair are not yet handled, and the hold after global routing on TC20 is the
-       measure of trial TR13.
+       builder draws across a pair are not yet handled. On TC20 the first global route (TR13, scratch) needed 45
+       overflow iterations against TC19's 20 and setup repair began at -637.1 ps against -147.1 ps, so the
+       reach is not yet shown to help after global routing; TR13's hold was not reached in the eighth pass.
      - tree runs TC19 and TC20; scratch run TR12h (``runs/eighth_pass.rst``)
 
 Revised entry rule
