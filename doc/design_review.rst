@@ -434,8 +434,8 @@ listed with what was seen and what has been done since.
        Repair at global routing then met 2,421 hold endpoints down to -71.5 ps, most on slot registers' SI pins
        of ports 2 and 3, where the tree stage had left +12.9 ps.
      - high
-     - Open. A retapped gate now takes no clock from a driver more than 50 um away (``CTS_RETAP_REACH``,
-       scratch tree TC20: 34 gates held, setup -19.8 ps against TC19's -29.3 ps); leaf nets that the tree
+     - Open. A retapped gate can be kept from a driver more than ``CTS_RETAP_REACH`` um away (scratch tree TC20
+       at 50 um: 34 gates held, setup -19.8 ps against TC19's -29.3 ps; the top leaves it unset); leaf nets that the tree
        builder draws across a pair are not yet handled. On TC20 the first global route (TR13, scratch) needed 45
        overflow iterations against TC19's 20 and setup repair began at -637.1 ps against -147.1 ps, so the
        reach is not yet shown to help after global routing; TR13's hold was not reached in the eighth pass.

@@ -171,8 +171,8 @@ Tree TC20: a reach for the retapped gates
 The tree stage moves a late gated branch up the tree (``cts_retap.tcl``); in TC19 port 3's record gate 8 moved three
 levels up to ``clknet_2_3__leaf_clk``, driven from the far side of the SRAM pair (above). Leaf nets that the tree
 builder draws across a pair, as ``clknet_leaf_24_clk``, are not changed by this. A gate now takes no clock
-from a driver more than ``CTS_RETAP_REACH`` (50 um) from it (``flow/scripts/cts_retap.tcl``,
-``flow/nfhd_top/backend.mk``). Scratch tree TC20 ran the stage with it on TR12's stitched database at six threads
+from a driver more than ``CTS_RETAP_REACH`` um from it (``flow/scripts/cts_retap.tcl``; unset, the stage is as
+before, and ``flow/nfhd_top/backend.mk`` leaves it unset after TR13 below). Scratch tree TC20 ran the stage with it on TR12's stitched database at six threads
 (the build's TC19 ran at fourteen):
 
 =========================================  =====================  =====================

@@ -33,11 +33,13 @@ export CTS_SRAM_BUFFER        = BUFx24_ASAP7_75t_R
 export CTS_DELAY_BUFFER       = BUFx4_ASAP7_75t_R
 export CTS_ALIGN_TOLERANCE    = 18
 export CTS_ALIGN_STEPS        = 40
-# Levels up the tree that a late branch may take its clock from, and the
-# farthest in um that the new net's driver may stand from the gate
-# (cts_retap.tcl)
+# Levels up the tree that a late branch may take its clock from
+# (cts_retap.tcl). CTS_RETAP_REACH, the farthest in um that the new net's
+# driver may stand from the gate, is unset: tree trial TC20 with 50 um gained
+# setup after the tree (-19.8 ps against -29.3 ps), but its first global route
+# (TR13) needed 45 overflow iterations against 20 and began repair at -637.1 ps
+# against -147.1 ps.
 export CTS_RETAP_LEVELS       = 4
-export CTS_RETAP_REACH        = 50
 # Clock-pin slew target at SS on estimated wires (sign-off limit 60 ps), and
 # how far in ps a leaf of port registers may lie ahead of the free registers'
 # median (window 44.45 ps; a delay buffer gives about 32 ps)
