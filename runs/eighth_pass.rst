@@ -209,8 +209,10 @@ Runs under way at the end of the pass
   with other runs on the machine. TC20's tree has 1,158 hold buffers against TC19's 631. Its repair found 731 slew
   violations (1,595 buffers in 689 nets; TR12: 647 and 1,308) and began setup repair at -637.1 ps on
   ``u_part2/stat_sel[0]`` with 589 endpoints (TR12: -147.1 ps, 383), so TC20's first route is worse than TC19's
-  before any repair, and the reach limit is not yet shown to help after global routing. The hold that TC20 keeps
-  after global routing had not been reached when the pass's records were written.
+  before any repair; setup repair ended at -215.4 ps (``g_port[2].u_align_buffer/tail_missing[3]``, 488
+  endpoints; TR12: -33.7 ps). The reach limit does not help after global routing in this form, and the top leaves
+  it unset. The hold that TC20 keeps after global routing had not been reached when the pass's records were
+  written.
 - DR12 (scratch, eight threads), detailed routing of TR12's global route as a routability test of the bands (TR12
   reads -269.1 ps, so it is no candidate for sign-off): its first iteration was at 90% with 56,672 violations
   after about an hour.
