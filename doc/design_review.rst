@@ -438,7 +438,8 @@ listed with what was seen and what has been done since.
        at 50 um: 34 gates held, setup -19.8 ps against TC19's -29.3 ps; the top leaves it unset); leaf nets that the tree
        builder draws across a pair are not yet handled. On TC20 the first global route (TR13, scratch) needed 45
        overflow iterations against TC19's 20 and setup repair began at -637.1 ps against -147.1 ps, so the
-       reach is not yet shown to help after global routing; TR13's hold was not reached in the eighth pass.
+       reach is not yet shown to help after global routing; its hold repair began at -143.5 ps on 5,482
+       endpoints against TC19's -71.5 ps on 2,421.
      - tree runs TC19 and TC20; scratch run TR12h (``runs/eighth_pass.rst``)
 
 Revised entry rule

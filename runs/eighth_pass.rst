@@ -211,8 +211,9 @@ Runs under way at the end of the pass
   ``u_part2/stat_sel[0]`` with 589 endpoints (TR12: -147.1 ps, 383), so TC20's first route is worse than TC19's
   before any repair; setup repair ended at -215.4 ps (``g_port[2].u_align_buffer/tail_missing[3]``, 488
   endpoints; TR12: -33.7 ps). The reach limit does not help after global routing in this form, and the top leaves
-  it unset. The hold that TC20 keeps after global routing had not been reached when the pass's records were
-  written.
+  it unset. Hold repair then found 5,482 endpoints down to -143.5 ps (``g_port[2].u_align_buffer/g_slot[2].beat[96]``
+  D; TR12: 2,421 down to -71.5 ps): with the reach, port 2's slots lose more after global routing, not less. TR13
+  was stopped there.
 - DR12 (scratch, eight threads), detailed routing of TR12's global route as a routability test of the bands (TR12
   reads -269.1 ps, so it is no candidate for sign-off): its first iteration was at 90% with 56,672 violations
   after about an hour.
