@@ -15,6 +15,12 @@ proc repair_timing {args} {
       set args [lreplace $args [expr {$at + 1}] [expr {$at + 1}] $::env(GRT_SETUP_MARGIN)]
     }
   }
+  # With GRT_HOLD_ALLOW_SETUP set, hold repair may insert buffers on drivers
+  # whose other paths miss setup (scratch runs TR14 and TR15; in their first
+  # repair, as in TR12's, it made no difference: 4 hold buffers, -24.3 ps).
+  if {"-hold" in $args && [info exists ::env(GRT_HOLD_ALLOW_SETUP)] && $::env(GRT_HOLD_ALLOW_SETUP)} {
+    lappend args -allow_setup_violations
+  }
   repair_timing_grt {*}$args
 }
 
@@ -53,6 +59,49 @@ proc sram_clock_nets_default_rule {} {
   puts "grt_stage: $count SRAM clock nets on the default rule"
 }
 
+# Second repair
+# A full route after repair gives some nets that repair timed a longer route:
+# in TR12 the slot registers' nets to port 2's SRAM write data, of 22 to 27 um,
+# went from 29 to 83 um of guides to 229 to 330 um, round the fence, and setup
+# fell from -33.7 ps to -269.1 ps. With GRT_SECOND_REPAIR set, repair runs once
+# more on the parasitics of that route, in the same session, whose routes the
+# global router then still holds, and only the nets that it changes are routed
+# again. (The router does not take up the routes of a database read in a new
+# session: an incremental route there starts from no demand at all.)
+# Scratch runs TR14b and TR14c on TR12's repaired database: the route after
+# repair read -179.9 ps, and the second repair met setup on it (+7.3 ps) with
+# 366 buffers; its hold repair (2,484 endpoints) and, without it
+# (GRT_SECOND_HOLD = 0), the incremental route after legalization did not end
+# in the time given them, so grt.mk leaves GRT_SECOND_REPAIR unset.
+proc second_repair {congestion_report} {
+  set block [ord::get_db_block]
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(clkbuf|clkdly|clkload|delaybuf)} [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
+  }
+  estimate_parasitics -global_routing
+  report_stage_figures route_after_repair
+  # Repair routes the nets that it changes itself; an incremental route begun
+  # around it as well stopped the router with GRT-0228 (an edge's usage at
+  # 65535) in setup repair (scratch run TR14). Only legalization is wrapped.
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+  unset_case_analysis [get_ports scan_en]
+  if {![info exists ::env(GRT_SECOND_HOLD)] || $::env(GRT_SECOND_HOLD)} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  }
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+  global_route_grt -start_incremental
+  detailed_placement
+  global_route_grt -end_incremental -congestion_report_file [file rootname $congestion_report]_second.rpt
+}
+
 rename global_route global_route_grt
 proc global_route {args} {
   if {!("-start_incremental" in $args) && !("-end_incremental" in $args)
@@ -69,6 +118,9 @@ proc global_route {args} {
   if {"-end_incremental" in $args} {
     if {$::env(GRT_REROUTE) eq "incremental"} {
       global_route_grt {*}$args
+      if {[info exists ::env(GRT_SECOND_REPAIR)] && $::env(GRT_SECOND_REPAIR)} {
+        second_repair [lindex $args [expr {[lsearch -exact $args -congestion_report_file] + 1}]]
+      }
       return
     }
     set at [lsearch -exact $args -congestion_report_file]
@@ -79,6 +131,9 @@ proc global_route {args} {
     global_route_grt -congestion_iterations $::env(GRT_REROUTE_ITERATIONS) \
       -critical_nets_percentage 0 -allow_congestion -verbose \
       -congestion_report_file [lindex $args [expr {$at + 1}]]
+    if {[info exists ::env(GRT_SECOND_REPAIR)] && $::env(GRT_SECOND_REPAIR)} {
+      second_repair [lindex $args [expr {$at + 1}]]
+    }
     return
   }
   global_route_grt {*}$args
