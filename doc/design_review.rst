@@ -398,10 +398,19 @@ listed with what was seen and what has been done since.
        edge now holds no cells (``flow/nfhd_top/stage.tcl``), and with it the full route after repair ended
        without overflow (TR12), but still read -269.1 ps of setup against -33.7 ps after repair, with routing
        of the critical nets first (TR12c) -270.9 ps, and the incremental route, which ended this time (TR12i),
-       -477.8 ps: every route after repair so far gives some nets that repair timed far longer routes. Open;
-       the top is not routed in detail in the sixth to eighth passes.
+       -477.8 ps: every route after repair so far gives some nets that repair timed far longer routes. In the
+       ninth pass TR12's routes were compared net by net with those that repair timed: 5% more guide length in
+       all, but 200 to 280 um more on single nets, such as port 2's slot registers into the SRAM write path (22
+       to 27 um HPWL) that went round the fence, whose width carries 802 nets of two ports' read data. Repair's
+       buffers over the SRAMs and partitions are moved out by legalization (750, up to 23 um). A second repair
+       on the route after repair, in the same session, met setup on it (scratch TR14b: -179.9 to +7.3 ps with
+       366 buffers), but its legalization moved 262 of its cells off the SRAMs and partitions, by up to
+       19.3 um, and the incremental route after it read -149.7 ps (TR14c); its hold repair did not end in
+       almost three hours (TR14b), and a full route after it did not converge (TR14d). The setting stays off. Open; the top is not routed in detail in the sixth to ninth
+       passes.
      - runs TR6, TR7 and TR8; trial TE1; runs TR9, TR10 and TR11a to TR11c (``runs/seventh_pass.rst``); runs
-       TR12, TR12c and TR12i (``runs/eighth_pass.rst``)
+       TR12, TR12c and TR12i (``runs/eighth_pass.rst``); scratch runs TR14, TR14b to TR14d and TR15
+       (``runs/ninth_pass.rst``)
    * - OW-25
      - Sign-off's port registers of ``clk`` at the top are the aligner's output queue and its read index,
        ``eq_valid``, the status and select registers and the scan-out registers. In TS2 432 of the queue's 572
@@ -431,8 +440,10 @@ listed with what was seen and what has been done since.
        column's pair, to port 3's slot 3 gate at x = 349.5 um (101.5 um HPWL); on the first global route
        (scratch run TR12h) that branch's registers came 92.7 ps later at FF, and a shift path into them from
        port 3's record 8 (retapped across the same pair, 19.7 ps later) went from +24.5 to -45.6 ps of hold.
-       Repair at global routing then met 2,421 hold endpoints down to -71.5 ps, most on slot registers' SI pins
-       of ports 2 and 3, where the tree stage had left +12.9 ps.
+       Repair at global routing then met 2,421 hold endpoints under its margin, down to -71.5 ps on a slot
+       register's SI pin of port 3, where the tree stage had left +12.9 ps. On that first route without repair
+       465 endpoints missed hold (ninth pass): 398 D pins, of the aligner's overflow and queue registers and the
+       ports' slot and record registers, and 23 SI pins.
      - high
      - Open. A retapped gate can be kept from a driver more than ``CTS_RETAP_REACH`` um away (scratch tree TC20
        at 50 um: 34 gates held, setup -19.8 ps against TC19's -29.3 ps; the top leaves it unset); leaf nets that the tree

@@ -14,86 +14,89 @@ macros (SRAMs, and at the top the four partitions). Overflow is the global place
 the signal layers were not set on the loaded database, so their zero (in parentheses) is not a valid estimate; runs
 P3 and T2 set them (M2 to M6 and M2 to M7).
 
-====  =========  =============  ========  ========  ======  ========  ===  ======  ========
-Run   Level      Stage reached  WNS (ps)  TNS (ns)  Hold    Overflow  DRC  Cells   Area um2
-====  =========  =============  ========  ========  ======  ========  ===  ======  ========
-P1    nfhd_part  3_place        -84.7     -93.4     \-      (0)       \-   38,279  5,319
-P2    nfhd_part  3_place        -0.5      -0.001    \-      (0)       \-   35,265  4,906
-T1    nfhd_top   3_place        +0.3      0.0       \-      (0)       \-   42,075  7,413
-P3    nfhd_part  3_place        -4.2      -0.094    \-      69.1      \-   35,284  4,910
-P4    nfhd_part  3_place        +0.6      0.0       \-      \-        \-   35,128  4,908
-C1    nfhd_part  4_cts          -186.5    -14.2     \-      \-        \-   35,942  \-
-C2    nfhd_part  4_cts          -25.6     -3.84     +2.5    \-        \-   \-      5,268
-R1    nfhd_part  5_1 (GRT)      -20.4     -2.13     +5.5    0         \-   \-      5,298
-T3    nfhd_top   3_place        -3.1      -0.006    \-      \-        \-   41,874  \-
-TC1   nfhd_top   4_cts          -306.0    -23.9     -290    \-        \-   \-      \-
-TC2   nfhd_top   4_cts (next)   -180.9    -9.30     -172    \-        \-   \-      \-
-TR1   nfhd_top   5_1 (GRT)      -464.8    -20.7     -415    0         \-   \-      \-
-R1    nfhd_part  6_final (RCX)  -30.8     -3.42     +2.9    \-        0    39,256  5,224
-S1    nfhd_part  sign-off       -30.8     -3.45     +2.9    \-        0    39,256  5,224
-S1b   nfhd_part  sign-off       -30.8     -3.45     +2.9    \-        0    39,256  5,224
-E1    nfhd_part  5_3_eco (RCX)  -109.4    -19.85    +9.8    \-        0    \-      5,386
-F1    flat       5_1 top        -78.6     \-        -348    \-        \-   \-      \-
-TR1   nfhd_top   6_final (RCX)  -338.9    -10.8     -398    0         0    \-      \-
-TS1   nfhd_top   sign-off       -174.2    -7.41     -398    \-        245  44,205  7,790
-F2    flat       6_final both   -37.0     \-        -322    \-        \-   \-      \-
-P5    nfhd_part  3_place        +19.2     0.0       \-      \-        \-   35,140  \-
-C3    nfhd_part  4_cts          -24.6     -3.52     +6.0    \-        \-   \-      \-
-P6    nfhd_part  3_place        +24.4     0.0       \-      \-        \-   34,113  \-
-P7    nfhd_part  3_place        +35.3     0.0       \-      \-        \-   33,497  \-
-C4    nfhd_part  4_cts          +19.9     0.0       +14.7   \-        \-   \-      \-
-R2    nfhd_part  5_1 (GRT)      +22.3     0.0       +14.9   0         \-   \-      \-
-T4    nfhd_top   3_place        -4.5      -0.023    \-      \-        \-   49,774  \-
-TC3   nfhd_top   4_cts (trial)  -49.9     -0.20     -108    \-        \-   \-      \-
-R2    nfhd_part  6_final (RCX)  +20.3     0.0       +11.1   \-        0    37,550  5,096
-S2    nfhd_part  sign-off       +20.3     0.0       +11.1   \-        0    37,550  5,096
-S2b   nfhd_part  sign-off       +20.3     0.0       +11.1   \-        0    37,550  5,096
-T5    nfhd_top   3_place        -3.4      \-        \-      \-        \-   49,777  \-
-C5    nfhd_part  4_cts          +19.9     0.0       +14.7   \-        \-   \-      \-
-R3    nfhd_part  5_1 (GRT)      +21.4     0.0       +15.0   0         \-   \-      \-
-S3    nfhd_part  sign-off       +32.3     0.0       +6.0    \-        0    \-      5,103
-T6    nfhd_top   3_place (tr.)  -14.0     -0.072    \-      \-        \-   50,347  \-
-TC5   nfhd_top   4_cts (trial)  -34.6     -0.23     -20.0   \-        \-   \-      \-
-T7    nfhd_top   3_place        -2.7      -0.003    \-      \-        \-   50,469  \-
-TC6   nfhd_top   4_cts          -49.7     -1.80     +6.5    \-        \-   \-      \-
-TC7   nfhd_top   4_cts (trial)  -49.6     -1.77     +6.5    \-        \-   \-      \-
-E3    nfhd_part  5_3_eco (RCX)  +34.6     0.0       +8.4    \-        0    \-      \-
-TR2   nfhd_top   5_1 (GRT)      \-        \-        \-      106       \-   \-      \-
-S4    nfhd_part  sign-off       +34.3     0.0       +5.9    \-        0    \-      5,104
-T8    nfhd_top   3_place        -0.2      0.000     \-      \-        \-   50,187  \-
-TC8   nfhd_top   4_cts (stop)   -58.3     -0.058    -151    \-        \-   \-      \-
-T9    nfhd_top   3_place        -0.4      -0.001    \-      \-        \-   50,214  \-
-TC9   nfhd_top   4_cts          -65.3     -1.56     +12.5   \-        \-   \-      \-
-TR3   nfhd_top   5_1 (stop)     \-        \-        \-      (1,395)   \-   \-      \-
-TC10  nfhd_top   4_cts          -105.0    -0.121    +14.5   (364)     \-   \-      \-
-TR4   nfhd_top   5_1 (stop)     \-        \-        \-      \-        \-   \-      \-
-TC11  nfhd_top   4_cts          -105.0    -0.121    +14.5   (29)      \-   \-      \-
-TR5   nfhd_top   5_1 (fail)     \-        \-        \-      4         \-   \-      \-
-TC12  nfhd_top   4_cts          -105.0    -0.121    +14.5   \-        \-   \-      \-
-TR6   nfhd_top   5_1 (GRT)      -236.9    -2.88     -21.0   0         \-   \-      \-
-S5    nfhd_part  sign-off       +34.3     0.0       +5.9    \-        0    \-      5,104
-T10   nfhd_top   3_place        -99.5     -2.81     \-      (54)      \-   49,364  \-
-TC13  nfhd_top   4_cts (trial)  -129.1    -14.06    +14.2   \-        \-   \-      \-
-TC14  nfhd_top   4_cts          -122.6    -11.71    +13.9   \-        \-   \-      \-
-TR7   nfhd_top   5_1 (GRT)      -252.4    -23.21    -58.5   0         \-   \-      \-
-T11   nfhd_top   3_place        -55.3     -2.62     \-      \-        \-   49,088  \-
-TC15  nfhd_top   4_cts          -62.9     -0.55     +14.2   \-        \-   \-      \-
-TR8   nfhd_top   5_1 (GRT)      -29.6     -0.15     -0.6    0         \-   \-      \-
-TR8   nfhd_top   6_final (RCX)  -41.4     -0.48     -4.5    \-        0    \-      \-
-TS2   nfhd_top   sign-off (p.)  -41.4     -0.42     -4.5    \-        \-   \-      \-
-F3    flat       sign-off both  -20.1     \-        -6.5    \-        \-   \-      \-
-TE1   nfhd_top   5_3_eco (tr.)  -29.4     -0.05     +5.0    \-        \-   \-      \-
-T12   nfhd_top   3_place        -52.0     -0.64     \-      \-        \-   48,932  \-
-TC16  nfhd_top   4_cts          -80.2     -0.12     +13.9   \-        \-   \-      \-
-TC17  nfhd_top   4_cts          -80.2     -0.12     +14.0   \-        \-   \-      \-
-TR9   nfhd_top   5_1 (repair)   -25.6     -0.03     -23.1   0         \-   \-      \-
-TR10  nfhd_top   5_1 (repair)   -8.1      -0.02     -0.1    0         \-   \-      \-
-TR10  nfhd_top   5_1 (GRT)      -688.8    -16.8     -66.5   147       \-   \-      \-
-TC18  nfhd_top   4_cts          -21.5     -0.04     +13.7   \-        \-   \-      \-
-TC19  nfhd_top   4_cts          -29.3     -0.10     +12.9   \-        \-   \-      \-
-TR12  nfhd_top   5_1 (repair)   -33.7     -0.11     -24.3   0         \-   \-      \-
-TR12  nfhd_top   5_1 (GRT)      -269.1    -20.99    -62.6   0         \-   \-      \-
-====  =========  =============  ========  ========  ======  ========  ===  ======  ========
+=====  =========  =============  ========  ========  ======  ========  ===  ======  ========
+Run    Level      Stage reached  WNS (ps)  TNS (ns)  Hold    Overflow  DRC  Cells   Area um2
+=====  =========  =============  ========  ========  ======  ========  ===  ======  ========
+P1     nfhd_part  3_place        -84.7     -93.4     \-      (0)       \-   38,279  5,319
+P2     nfhd_part  3_place        -0.5      -0.001    \-      (0)       \-   35,265  4,906
+T1     nfhd_top   3_place        +0.3      0.0       \-      (0)       \-   42,075  7,413
+P3     nfhd_part  3_place        -4.2      -0.094    \-      69.1      \-   35,284  4,910
+P4     nfhd_part  3_place        +0.6      0.0       \-      \-        \-   35,128  4,908
+C1     nfhd_part  4_cts          -186.5    -14.2     \-      \-        \-   35,942  \-
+C2     nfhd_part  4_cts          -25.6     -3.84     +2.5    \-        \-   \-      5,268
+R1     nfhd_part  5_1 (GRT)      -20.4     -2.13     +5.5    0         \-   \-      5,298
+T3     nfhd_top   3_place        -3.1      -0.006    \-      \-        \-   41,874  \-
+TC1    nfhd_top   4_cts          -306.0    -23.9     -290    \-        \-   \-      \-
+TC2    nfhd_top   4_cts (next)   -180.9    -9.30     -172    \-        \-   \-      \-
+TR1    nfhd_top   5_1 (GRT)      -464.8    -20.7     -415    0         \-   \-      \-
+R1     nfhd_part  6_final (RCX)  -30.8     -3.42     +2.9    \-        0    39,256  5,224
+S1     nfhd_part  sign-off       -30.8     -3.45     +2.9    \-        0    39,256  5,224
+S1b    nfhd_part  sign-off       -30.8     -3.45     +2.9    \-        0    39,256  5,224
+E1     nfhd_part  5_3_eco (RCX)  -109.4    -19.85    +9.8    \-        0    \-      5,386
+F1     flat       5_1 top        -78.6     \-        -348    \-        \-   \-      \-
+TR1    nfhd_top   6_final (RCX)  -338.9    -10.8     -398    0         0    \-      \-
+TS1    nfhd_top   sign-off       -174.2    -7.41     -398    \-        245  44,205  7,790
+F2     flat       6_final both   -37.0     \-        -322    \-        \-   \-      \-
+P5     nfhd_part  3_place        +19.2     0.0       \-      \-        \-   35,140  \-
+C3     nfhd_part  4_cts          -24.6     -3.52     +6.0    \-        \-   \-      \-
+P6     nfhd_part  3_place        +24.4     0.0       \-      \-        \-   34,113  \-
+P7     nfhd_part  3_place        +35.3     0.0       \-      \-        \-   33,497  \-
+C4     nfhd_part  4_cts          +19.9     0.0       +14.7   \-        \-   \-      \-
+R2     nfhd_part  5_1 (GRT)      +22.3     0.0       +14.9   0         \-   \-      \-
+T4     nfhd_top   3_place        -4.5      -0.023    \-      \-        \-   49,774  \-
+TC3    nfhd_top   4_cts (trial)  -49.9     -0.20     -108    \-        \-   \-      \-
+R2     nfhd_part  6_final (RCX)  +20.3     0.0       +11.1   \-        0    37,550  5,096
+S2     nfhd_part  sign-off       +20.3     0.0       +11.1   \-        0    37,550  5,096
+S2b    nfhd_part  sign-off       +20.3     0.0       +11.1   \-        0    37,550  5,096
+T5     nfhd_top   3_place        -3.4      \-        \-      \-        \-   49,777  \-
+C5     nfhd_part  4_cts          +19.9     0.0       +14.7   \-        \-   \-      \-
+R3     nfhd_part  5_1 (GRT)      +21.4     0.0       +15.0   0         \-   \-      \-
+S3     nfhd_part  sign-off       +32.3     0.0       +6.0    \-        0    \-      5,103
+T6     nfhd_top   3_place (tr.)  -14.0     -0.072    \-      \-        \-   50,347  \-
+TC5    nfhd_top   4_cts (trial)  -34.6     -0.23     -20.0   \-        \-   \-      \-
+T7     nfhd_top   3_place        -2.7      -0.003    \-      \-        \-   50,469  \-
+TC6    nfhd_top   4_cts          -49.7     -1.80     +6.5    \-        \-   \-      \-
+TC7    nfhd_top   4_cts (trial)  -49.6     -1.77     +6.5    \-        \-   \-      \-
+E3     nfhd_part  5_3_eco (RCX)  +34.6     0.0       +8.4    \-        0    \-      \-
+TR2    nfhd_top   5_1 (GRT)      \-        \-        \-      106       \-   \-      \-
+S4     nfhd_part  sign-off       +34.3     0.0       +5.9    \-        0    \-      5,104
+T8     nfhd_top   3_place        -0.2      0.000     \-      \-        \-   50,187  \-
+TC8    nfhd_top   4_cts (stop)   -58.3     -0.058    -151    \-        \-   \-      \-
+T9     nfhd_top   3_place        -0.4      -0.001    \-      \-        \-   50,214  \-
+TC9    nfhd_top   4_cts          -65.3     -1.56     +12.5   \-        \-   \-      \-
+TR3    nfhd_top   5_1 (stop)     \-        \-        \-      (1,395)   \-   \-      \-
+TC10   nfhd_top   4_cts          -105.0    -0.121    +14.5   (364)     \-   \-      \-
+TR4    nfhd_top   5_1 (stop)     \-        \-        \-      \-        \-   \-      \-
+TC11   nfhd_top   4_cts          -105.0    -0.121    +14.5   (29)      \-   \-      \-
+TR5    nfhd_top   5_1 (fail)     \-        \-        \-      4         \-   \-      \-
+TC12   nfhd_top   4_cts          -105.0    -0.121    +14.5   \-        \-   \-      \-
+TR6    nfhd_top   5_1 (GRT)      -236.9    -2.88     -21.0   0         \-   \-      \-
+S5     nfhd_part  sign-off       +34.3     0.0       +5.9    \-        0    \-      5,104
+T10    nfhd_top   3_place        -99.5     -2.81     \-      (54)      \-   49,364  \-
+TC13   nfhd_top   4_cts (trial)  -129.1    -14.06    +14.2   \-        \-   \-      \-
+TC14   nfhd_top   4_cts          -122.6    -11.71    +13.9   \-        \-   \-      \-
+TR7    nfhd_top   5_1 (GRT)      -252.4    -23.21    -58.5   0         \-   \-      \-
+T11    nfhd_top   3_place        -55.3     -2.62     \-      \-        \-   49,088  \-
+TC15   nfhd_top   4_cts          -62.9     -0.55     +14.2   \-        \-   \-      \-
+TR8    nfhd_top   5_1 (GRT)      -29.6     -0.15     -0.6    0         \-   \-      \-
+TR8    nfhd_top   6_final (RCX)  -41.4     -0.48     -4.5    \-        0    \-      \-
+TS2    nfhd_top   sign-off (p.)  -41.4     -0.42     -4.5    \-        \-   \-      \-
+F3     flat       sign-off both  -20.1     \-        -6.5    \-        \-   \-      \-
+TE1    nfhd_top   5_3_eco (tr.)  -29.4     -0.05     +5.0    \-        \-   \-      \-
+T12    nfhd_top   3_place        -52.0     -0.64     \-      \-        \-   48,932  \-
+TC16   nfhd_top   4_cts          -80.2     -0.12     +13.9   \-        \-   \-      \-
+TC17   nfhd_top   4_cts          -80.2     -0.12     +14.0   \-        \-   \-      \-
+TR9    nfhd_top   5_1 (repair)   -25.6     -0.03     -23.1   0         \-   \-      \-
+TR10   nfhd_top   5_1 (repair)   -8.1      -0.02     -0.1    0         \-   \-      \-
+TR10   nfhd_top   5_1 (GRT)      -688.8    -16.8     -66.5   147       \-   \-      \-
+TC18   nfhd_top   4_cts          -21.5     -0.04     +13.7   \-        \-   \-      \-
+TC19   nfhd_top   4_cts          -29.3     -0.10     +12.9   \-        \-   \-      \-
+TR12   nfhd_top   5_1 (repair)   -33.7     -0.11     -24.3   0         \-   \-      \-
+TR12   nfhd_top   5_1 (GRT)      -269.1    -20.99    -62.6   0         \-   \-      \-
+TR14b  nfhd_top   5_1 (GRT)      -179.9    -17.89    -58.5   0         \-   \-      \-
+TR14b  nfhd_top   5_1 (repair)   +7.3      \-        \-      \-        \-   \-      \-
+TR14c  nfhd_top   5_1 (GRT)      -149.7    -10.94    -53.5   \-        \-   \-      \-
+=====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run TR2 on, the overflow column gives global routing's total overflow, in parentheses where it comes from a short
 global route of three congestion iterations. From run C1 on, slack is with the tree built and propagated clocks, at SS and FF together (hold with ``scan_en``
@@ -151,6 +154,11 @@ The records of these runs are:
   without overflow for the first time), the hold that the tree's nets across the SRAM pairs lose after global
   routing (scratch run TR12h), and the scratch routes of TR12's repaired database. TR12's ``5_1 (repair)`` TNS is
   the end-point TNS that repair reports.
+- ``ninth_pass.rst``: TR12's routes read net by net against those that its repair timed, and the global-routing
+  stage's optional second repair (scratch runs TR14, TR14b to TR14d and TR15). TR14b's ``5_1 (GRT)`` row gives
+  the figures on TR12's repaired database routed again in a session of its own, its ``5_1 (repair)`` row the setup
+  that the second repair reached on that route before its hold repair, which did not end; TR14c's row gives the
+  figures after the second repair's legalization and incremental route, without its hold repair.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.

@@ -16,10 +16,12 @@ export GRT_REROUTE_ITERATIONS = 30
 # double spacing)
 export GRT_SRAM_RULE          = default
 # Second repair after the full route after repair (grt_stage.tcl), with or
-# without its hold repair, and hold repair that may break setup on other
-# paths of a driver. Scratch runs TR14b and TR14c (runs/ninth_pass.rst): the
-# second repair met setup on the route after repair (+7.3 ps), but its hold
-# repair and the incremental route after its legalization did not end.
+# without its hold repair, the route after it (incremental or full), and hold
+# repair that may break setup on other paths of a driver. Scratch runs TR14b
+# to TR14d (runs/ninth_pass.rst): the second repair met setup on the route
+# after repair (+7.3 ps), the route after its legalization read -149.7 ps
+# again, and its hold repair did not end.
 export GRT_SECOND_REPAIR      = 0
 export GRT_SECOND_HOLD        = 1
+export GRT_SECOND_REROUTE     = incremental
 export GRT_HOLD_ALLOW_SETUP   = 0

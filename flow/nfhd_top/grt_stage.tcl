@@ -68,11 +68,13 @@ proc sram_clock_nets_default_rule {} {
 # global router then still holds, and only the nets that it changes are routed
 # again. (The router does not take up the routes of a database read in a new
 # session: an incremental route there starts from no demand at all.)
-# Scratch runs TR14b and TR14c on TR12's repaired database: the route after
+# Scratch runs TR14b to TR14d on TR12's repaired database: the route after
 # repair read -179.9 ps, and the second repair met setup on it (+7.3 ps) with
-# 366 buffers; its hold repair (2,484 endpoints) and, without it
-# (GRT_SECOND_HOLD = 0), the incremental route after legalization did not end
-# in the time given them, so grt.mk leaves GRT_SECOND_REPAIR unset.
+# 366 buffers; its legalization moved 262 cells off the SRAMs and partitions
+# and the incremental route after it read -149.7 ps again (TR14c), its hold
+# repair (2,484 endpoints) did not end in almost three hours (TR14b), and a
+# full route after it did not converge (TR14d), so grt.mk leaves
+# GRT_SECOND_REPAIR unset.
 proc second_repair {congestion_report} {
   set block [ord::get_db_block]
   set kept {}
@@ -96,6 +98,16 @@ proc second_repair {congestion_report} {
   }
   foreach inst $kept {
     $inst setDoNotTouch 0
+  }
+  # GRT_SECOND_REROUTE = full routes every net once more after legalization
+  # instead of the changed nets alone
+  if {[info exists ::env(GRT_SECOND_REROUTE)] && $::env(GRT_SECOND_REROUTE) eq "full"} {
+    detailed_placement
+    estimate_parasitics -placement
+    global_route_grt -congestion_iterations $::env(GRT_REROUTE_ITERATIONS) \
+      -critical_nets_percentage 0 -allow_congestion -verbose \
+      -congestion_report_file [file rootname $congestion_report]_second.rpt
+    return
   }
   global_route_grt -start_incremental
   detailed_placement

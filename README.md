@@ -35,10 +35,15 @@ of 3 um beside each SRAM's pin edge holds no cells, and the top ran again from i
 routing TR12): the route after repair ended without overflow for the first time, but a full route after repair
 gives nets that repair had timed longer routes (setup -269.1 ps on it, against -33.7 ps after repair), and the tree
 nets that cross an SRAM pair lose up to 57 ps after global routing, which repair then meets as hold on the slot
-registers' SI pins (-71.5 ps). The sixth to eighth passes' top is therefore not routed in detail and has no
-sign-off run. Every figure below names the run that made it. Every open item stands in `signoff/pending`, and the
-weaknesses found so far are listed in the design review (`doc/design_review.rst`, section 2). The runs are recorded
-in `runs/runs.rst`.
+registers' SI pins (-71.5 ps). In the ninth pass (`runs/ninth_pass.rst`) TR12's routes were read net by net
+against those that its repair had timed: single nets of 22 to 27 um in port 2's fence went round the fence on up
+to 330 um of guides, in fences that carry two ports' read data across their width (802 and 806 nets). An optional
+second repair on the route after repair (`GRT_SECOND_REPAIR`, off) met setup on that route (+7.3 ps from
+-179.9 ps, scratch runs TR14b to TR14d), but legalization moved its buffers off the SRAMs and the route after it
+read -149.7 ps again, and its hold repair did not end in almost three hours.
+The sixth to ninth passes' top is therefore not routed in detail and has no sign-off run. Every figure below names
+the run that made it. Every open item stands in `signoff/pending`, and the weaknesses found so far are listed in
+the design review (`doc/design_review.rst`, section 2). The runs are recorded in `runs/runs.rst`.
 
 RTL freeze: commit 89d1adc. Later RTL changes, each with its reason:
 
@@ -86,6 +91,7 @@ parasitics), not from sign-off.
 | Setup and hold after the tree, top, scan chains ending at their pins (flow figures, SS and FF together) | >= 0 | setup -21.5 ps (`scan_out[12]` from `u_part3`), TNS -0.04 ns; hold +13.7 ps | scratch run TC18, 9fb4ff9 with `SCAN_SPLIT=y SCAN_ORDER=branch_return` |
 | Setup and hold after the tree, top, with the SRAM pin bands (flow figures, SS and FF together) | >= 0 | setup -29.3 ps, TNS -0.10 ns; hold +12.9 ps, 631 hold buffers | run TC19, 863557a |
 | Global routing after repair, top, with the SRAM pin bands | no overflow, slack >= 0 | 0 overflow; setup -269.1 ps, hold -62.6 ps on that route (repair itself reached -33.7 and -24.3 ps) (open) | run TR12, 863557a |
+| Setup on the route after repair, after a second repair on it, top (flow figures, SS and FF together) | >= 0 | +7.3 ps on that route (-179.9 ps before it), -149.7 ps and hold -53.5 ps after legalization and the incremental route of the changed nets; its hold repair (2,484 endpoints) did not end (open) | scratch runs TR14b and TR14c, 02a2f3d |
 | Setup and hold after detailed routing, top (flow figures on RCX parasitics, SS and FF together) | >= 0 | setup -41.4 ps, TNS -0.48 ns (port 2's SRAM write data); hold -4.5 ps; 3 slew violators up to 339.9 ps | run TR8, 56df45b |
 | Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | clock-pin slew passes; port skew 113.8 ps at SS, 435 of 603 port registers (open) | partial sign-off run TS2 on layout TR8, 56df45b |
 | Routing overflow before detailed routing | 0 | partition 0 (R3, again in the fifth pass's rebuild); top 0 at a derating of 0.15 (TR8, after 11 extra iterations) | runs R3, TR8 |
