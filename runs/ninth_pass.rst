@@ -138,6 +138,14 @@ Every net again (TR14d)                         \-                  no end in 30
                                                                     stopped in its third round
 ==============================================  ==================  ==========================================
 
+TR14c's worst path on its own routes (scratch timing run, eight threads) starts at port 2's ``part_ready``
+register: its inverter ``_06798_`` (INVx4, at x = 169.2 um in port 2's fence) drives ``out_ready[2]``, a net of
+148 um HPWL to ``u_part2``'s pin at x = 60.9 um and to a slew buffer that the second repair put beside it; on
+that net 220.5 ps of wire and 679.7 ps of slew give -149.7 ps at the register's own D input. The net kept its
+three pins through every route, with 19 guides (147.6 um of guide span) on TR12's first route, 51 (177.3 um) on
+TR12's route after repair and 134 on TR14c's incremental route, after legalization had moved its driver by
+0.5 um.
+
 (TR14c's session ended with a Tcl error, ``invalid command name "nfo"``, after its figures and after it had
 written its database; the error was not traced.)
 
