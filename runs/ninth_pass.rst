@@ -80,6 +80,7 @@ Setting                    What it does
 ``GRT_SECOND_HOLD``        0 leaves hold repair out of the second repair
 ``GRT_SECOND_REROUTE``     ``full`` routes every net once more after the second repair's legalization, instead of
                            the changed nets alone
+``GRT_SECOND_BUFFERING``   0 repairs setup in the second repair by sizing alone (no slew repair, no new cells)
 ``GRT_HOLD_ALLOW_SETUP``   hold repair with ``-allow_setup_violations``
 (fence join, withdrawn)    before legalization, each cell without a fence that stands in a fence joins it
 =========================  =========================================================================================
@@ -146,6 +147,13 @@ three pins through every route, with 19 guides (147.6 um of guide span) on TR12'
 TR12's route after repair and 134 on TR14c's incremental route, after legalization had moved its driver by
 0.5 um.
 
+A fourth run, TR14e (fourteen threads, ``GRT_SECOND_HOLD = 0``, ``GRT_SECOND_BUFFERING = 0``), repaired setup on
+the same route after repair by sizing alone: 565 cells resized (403 of them to a faster threshold voltage) and 63
+pin swaps took setup from -179.9 to -100.0 ps; legalization then moved cells by 3.1 um at most (450.5 um in all),
+and the incremental route after it ended within ten minutes. On that route setup read -129.3 ps (TNS -6.03 ns)
+and hold -152.4 ps with a TNS of -179.9 ns, against -58.5 ps and -9.21 ns before the second repair. Where the hold
+was lost (the faster cells, or tree nets routed again after legalization) was not read.
+
 (TR14c's session ended with a Tcl error, ``invalid command name "nfo"``, after its figures and after it had
 written its database; the error was not traced.)
 
@@ -174,7 +182,9 @@ What this pass established, for the next:
   repaired database can hand it to a second session.
 - Setup after the route after repair is repairable in one more pass (+7.3 ps on that route), but each repair
   puts buffers over the SRAMs and partitions, and legalization moves them up to 19 to 23 um away from the routes
-  that repair timed; the route after that legalization loses the gain (-149.7 ps).
+  that repair timed; the route after that legalization loses the gain (-149.7 ps). By sizing alone the second
+  repair moves almost nothing (3.1 um at most), but reaches only -100.0 ps and leaves -129.3 ps and far worse
+  hold after the route (TR14e).
 - Hold repair on global-route parasitics with thousands of endpoints does not end in hours, and full routes
   after a repair do not converge in 30 iterations; both lie where the tree nets and the read data cross the SRAM
   pairs and the port fences (OW-26, section 1).

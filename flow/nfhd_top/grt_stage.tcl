@@ -73,8 +73,9 @@ proc sram_clock_nets_default_rule {} {
 # 366 buffers; its legalization moved 262 cells off the SRAMs and partitions
 # and the incremental route after it read -149.7 ps again (TR14c), its hold
 # repair (2,484 endpoints) did not end in almost three hours (TR14b), and a
-# full route after it did not converge (TR14d), so grt.mk leaves
-# GRT_SECOND_REPAIR unset.
+# full route after it did not converge (TR14d); by sizing alone (TR14e) it
+# read -129.3 ps of setup and -152.4 ps of hold after the route, so grt.mk
+# leaves GRT_SECOND_REPAIR unset.
 proc second_repair {congestion_report} {
   set block [ord::get_db_block]
   set kept {}
@@ -89,9 +90,19 @@ proc second_repair {congestion_report} {
   # Repair routes the nets that it changes itself; an incremental route begun
   # around it as well stopped the router with GRT-0228 (an edge's usage at
   # 65535) in setup repair (scratch run TR14). Only legalization is wrapped.
-  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin 10
+  # GRT_SECOND_BUFFERING = 0 repairs setup by sizing alone, with no new cells
+  # and no slew repair, so that legalization moves only resized cells
+  set sizing_only [expr {[info exists ::env(GRT_SECOND_BUFFERING)] && !$::env(GRT_SECOND_BUFFERING)}]
+  if {!$sizing_only} {
+    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin 10
+  }
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+  if {$sizing_only} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  } else {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+  }
   unset_case_analysis [get_ports scan_en]
   if {![info exists ::env(GRT_SECOND_HOLD)] || $::env(GRT_SECOND_HOLD)} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
