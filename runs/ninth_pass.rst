@@ -151,8 +151,12 @@ A fourth run, TR14e (fourteen threads, ``GRT_SECOND_HOLD = 0``, ``GRT_SECOND_BUF
 the same route after repair by sizing alone: 565 cells resized (403 of them to a faster threshold voltage) and 63
 pin swaps took setup from -179.9 to -100.0 ps; legalization then moved cells by 3.1 um at most (450.5 um in all),
 and the incremental route after it ended within ten minutes. On that route setup read -129.3 ps (TNS -6.03 ns)
-and hold -152.4 ps with a TNS of -179.9 ns, against -58.5 ps and -9.21 ns before the second repair. Where the hold
-was lost (the faster cells, or tree nets routed again after legalization) was not read.
+and hold -152.4 ps with a TNS of -179.9 ns, against -58.5 ps and -9.21 ns before the second repair. Its worst hold
+path (scratch timing run, eight threads) ends at port 1's slot 4 register ``beat[256]``, launched by ``u_part1``:
+on the capture side the tree net ``clknet_2_3__f_clk`` (23 loads, 61.6 fF) reads 117.4 ps of wire and 360.8 ps of
+slew into ``clkbuf_leaf_20_clk``, the leaf ahead of that slot's clock gate, so the capture clock arrives at
+891.2 ps at SS. Whether that net was routed again after the legalization, or only its estimate changed, was not
+read.
 
 (TR14c's session ended with a Tcl error, ``invalid command name "nfo"``, after its figures and after it had
 written its database; the error was not traced.)
