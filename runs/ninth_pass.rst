@@ -81,6 +81,7 @@ Setting                    What it does
 ``GRT_SECOND_REROUTE``     ``full`` routes every net once more after the second repair's legalization, instead of
                            the changed nets alone
 ``GRT_SECOND_BUFFERING``   0 repairs setup in the second repair by sizing alone (no slew repair, no new cells)
+``GRT_SECOND_LOCK``        1 holds the cells that the second repair left unchanged during its legalization
 ``GRT_HOLD_ALLOW_SETUP``   hold repair with ``-allow_setup_violations``
 (fence join, withdrawn)    before legalization, each cell without a fence that stands in a fence joins it
 =========================  =========================================================================================
@@ -158,8 +159,17 @@ slew into ``clkbuf_leaf_20_clk``, the leaf ahead of that slot's clock gate, so t
 891.2 ps at SS. Whether that net was routed again after the legalization, or only its estimate changed, was not
 read.
 
-(TR14c's session ended with a Tcl error, ``invalid command name "nfo"``, after its figures and after it had
-written its database; the error was not traced.)
+A fifth run, TR14f (fourteen threads, ``GRT_SECOND_HOLD = 0``, ``GRT_SECOND_LOCK = 1``), held every cell that
+the second repair had left unchanged (61,448) during its legalization, as the ECO stage does: only the 506 new and
+resized cells moved (127 of them out of the SRAMs, partitions and halos, by up to 24.2 um), and the incremental
+route after it ended within minutes. On that route setup read -142.6 ps (TNS -4.58 ns, against -10.94 ns in
+TR14c) and hold -58.5 ps (TNS -9.24 ns), the hold of the route before the second repair: with the unchanged cells
+held, hold did not move, where TR14e, whose legalization moved cells freely, lost it behind a tree net. Setup still lost
+150 ps between the repair's view and the route after legalization, on nets not yet read.
+
+(The sessions of TR14c and TR14f ended with a Tcl error, ``invalid command name "nfo"`` and ``"turn"``, after
+their figures and after they had written their databases; the stage wrapper had been edited while they ran, and
+the errors were not traced further.)
 
 A second repair thus meets setup on the route after repair with few changes (366 buffers, against 1,412 in the
 first repair), but its gain does not survive the step after it: legalization moves 262 of repair's cells out of

@@ -97,6 +97,7 @@ TR14b  nfhd_top   5_1 (GRT)      -179.9    -17.89    -58.5   0         \-   \-  
 TR14b  nfhd_top   5_1 (repair)   +7.3      \-        \-      \-        \-   \-      \-
 TR14c  nfhd_top   5_1 (GRT)      -149.7    -10.94    -53.5   \-        \-   \-      \-
 TR14e  nfhd_top   5_1 (GRT)      -129.3    -6.03     -152.4  \-        \-   \-      \-
+TR14f  nfhd_top   5_1 (GRT)      -142.6    -4.58     -58.5   \-        \-   \-      \-
 =====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run TR2 on, the overflow column gives global routing's total overflow, in parentheses where it comes from a short
@@ -160,7 +161,7 @@ The records of these runs are:
   the figures on TR12's repaired database routed again in a session of its own, its ``5_1 (repair)`` row the setup
   that the second repair reached on that route before its hold repair, which did not end; TR14c's row gives the
   figures after the second repair's legalization and incremental route, without its hold repair, and TR14e's
-  the same with a second repair by sizing alone.
+  the same with a second repair by sizing alone, and TR14f's with the unchanged cells held in its legalization.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.

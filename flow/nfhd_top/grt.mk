@@ -17,13 +17,15 @@ export GRT_REROUTE_ITERATIONS = 30
 export GRT_SRAM_RULE          = default
 # Second repair after the full route after repair (grt_stage.tcl), with or
 # without its hold repair, the route after it (incremental or full), with
-# buffering or by sizing alone (TR14e: -129.3 ps, hold -152.4 ps), and hold
+# buffering or by sizing alone (TR14e: -129.3 ps, hold -152.4 ps), with the
+# unchanged cells held in its legalization (TR14f: -142.6 ps), and hold
 # repair that may break setup on other paths of a driver. Scratch runs TR14b
-# to TR14e (runs/ninth_pass.rst): the second repair met setup on the route
+# to TR14f (runs/ninth_pass.rst): the second repair met setup on the route
 # after repair (+7.3 ps), the route after its legalization read -149.7 ps
 # again, and its hold repair did not end.
 export GRT_SECOND_REPAIR      = 0
 export GRT_SECOND_HOLD        = 1
 export GRT_SECOND_REROUTE     = incremental
 export GRT_SECOND_BUFFERING   = 1
+export GRT_SECOND_LOCK        = 0
 export GRT_HOLD_ALLOW_SETUP   = 0

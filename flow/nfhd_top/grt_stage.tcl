@@ -74,8 +74,9 @@ proc sram_clock_nets_default_rule {} {
 # and the incremental route after it read -149.7 ps again (TR14c), its hold
 # repair (2,484 endpoints) did not end in almost three hours (TR14b), and a
 # full route after it did not converge (TR14d); by sizing alone (TR14e) it
-# read -129.3 ps of setup and -152.4 ps of hold after the route, so grt.mk
-# leaves GRT_SECOND_REPAIR unset.
+# read -129.3 ps of setup and -152.4 ps of hold after the route; with the
+# unchanged cells held (TR14f) -142.6 ps of setup, so grt.mk leaves
+# GRT_SECOND_REPAIR unset.
 proc second_repair {congestion_report} {
   set block [ord::get_db_block]
   set kept {}
@@ -87,6 +88,10 @@ proc second_repair {congestion_report} {
   }
   estimate_parasitics -global_routing
   report_stage_figures route_after_repair
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
   # Repair routes the nets that it changes itself; an incremental route begun
   # around it as well stopped the router with GRT-0228 (an edge's usage at
   # 65535) in setup repair (scratch run TR14). Only legalization is wrapped.
@@ -110,10 +115,27 @@ proc second_repair {congestion_report} {
   foreach inst $kept {
     $inst setDoNotTouch 0
   }
+  # GRT_SECOND_LOCK = 1 holds every cell that the second repair left as it
+  # was during its legalization, so that only new and resized cells move
+  set locked {}
+  if {[info exists ::env(GRT_SECOND_LOCK)] && $::env(GRT_SECOND_LOCK)} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+          && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    puts "grt_stage: [llength $locked] cells held in the second repair's legalization"
+  }
   # GRT_SECOND_REROUTE = full routes every net once more after legalization
   # instead of the changed nets alone
   if {[info exists ::env(GRT_SECOND_REROUTE)] && $::env(GRT_SECOND_REROUTE) eq "full"} {
     detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
     estimate_parasitics -placement
     global_route_grt -congestion_iterations $::env(GRT_REROUTE_ITERATIONS) \
       -critical_nets_percentage 0 -allow_congestion -verbose \
@@ -122,6 +144,9 @@ proc second_repair {congestion_report} {
   }
   global_route_grt -start_incremental
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   global_route_grt -end_incremental -congestion_report_file [file rootname $congestion_report]_second.rpt
 }
 
