@@ -165,7 +165,10 @@ resized cells moved (127 of them out of the SRAMs, partitions and halos, by up t
 route after it ended within minutes. On that route setup read -142.6 ps (TNS -4.58 ns, against -10.94 ns in
 TR14c) and hold -58.5 ps (TNS -9.24 ns), the hold of the route before the second repair: with the unchanged cells
 held, hold did not move, where TR14e, whose legalization moved cells freely, lost it behind a tree net. Setup still lost
-150 ps between the repair's view and the route after legalization, on nets not yet read.
+150 ps between the repair's view and the route after legalization. Its worst path (scratch timing run, twelve
+threads) runs from the strip register ``cfg_addr_pin[10]`` (SDFHx1, 287.5 ps of slew on 22.0 fF at its output)
+through an inverter and two of the second repair's buffers, with 72.4 and 50.8 ps of wire ahead of them, into
+``u_settings``' ``align_timeout`` registers (-142.6 ps).
 
 (The sessions of TR14c and TR14f ended with a Tcl error, ``invalid command name "nfo"`` and ``"turn"``, after
 their figures and after they had written their databases; the stage wrapper had been edited while they ran, and
