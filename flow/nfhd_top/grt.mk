@@ -12,6 +12,10 @@ export STAGE_WRAPPER_global_route = flow/nfhd_top/grt_stage.tcl
 # iterations of a full one
 export GRT_REROUTE            = full
 export GRT_REROUTE_ITERATIONS = 30
+# Every route of the stage assigns layers by resistance as well as by
+# congestion (grt_stage.tcl; scratch run TR15a: setup -91.6 ps and hold
+# -15.4 ps on the route after repair, against -179.9 ps and -58.5 ps)
+export GRT_RESISTANCE_AWARE   = 1
 # Rule of the SRAM clock nets in global routing: default, or tree (the tree's
 # double spacing)
 export GRT_SRAM_RULE          = default

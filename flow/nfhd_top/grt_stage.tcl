@@ -137,20 +137,35 @@ proc second_repair {congestion_report} {
       $inst setPlacementStatus PLACED
     }
     estimate_parasitics -placement
-    global_route_grt -congestion_iterations $::env(GRT_REROUTE_ITERATIONS) \
+    grt_route -congestion_iterations $::env(GRT_REROUTE_ITERATIONS) \
       -critical_nets_percentage 0 -allow_congestion -verbose \
       -congestion_report_file [file rootname $congestion_report]_second.rpt
     return
   }
-  global_route_grt -start_incremental
+  grt_route -start_incremental
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  global_route_grt -end_incremental -congestion_report_file [file rootname $congestion_report]_second.rpt
+  grt_route -end_incremental -congestion_report_file [file rootname $congestion_report]_second.rpt
 }
 
 rename global_route global_route_grt
+
+# Resistance-aware routes
+# With GRT_RESISTANCE_AWARE set, every route of the stage, incremental ones
+# too, assigns layers by resistance as well as by congestion (the flag is set
+# again on each call, so each call carries it). Scratch run TR15a routed TR12's
+# repaired database again in a session of its own: setup -91.6 ps (TNS
+# -0.47 ns) and hold -15.4 ps against -179.9 ps (TNS -17.89 ns) and -58.5 ps
+# with the stock layer assignment (TR14b), at 970,674 um of wire.
+proc grt_route {args} {
+  if {[info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE)} {
+    lappend args -resistance_aware
+  }
+  global_route_grt {*}$args
+}
+
 proc global_route {args} {
   if {!("-start_incremental" in $args) && !("-end_incremental" in $args)
       && $::env(GRT_SRAM_RULE) eq "default"} {
@@ -159,13 +174,13 @@ proc global_route {args} {
   if {"-start_incremental" in $args} {
     if {$::env(GRT_REROUTE) eq "incremental"} {
       estimate_parasitics -placement
-      global_route_grt {*}$args
+      grt_route {*}$args
     }
     return
   }
   if {"-end_incremental" in $args} {
     if {$::env(GRT_REROUTE) eq "incremental"} {
-      global_route_grt {*}$args
+      grt_route {*}$args
       if {[info exists ::env(GRT_SECOND_REPAIR)] && $::env(GRT_SECOND_REPAIR)} {
         second_repair [lindex $args [expr {[lsearch -exact $args -congestion_report_file] + 1}]]
       }
@@ -176,7 +191,7 @@ proc global_route {args} {
     # again without the repair
     write_db $::env(FLOW_DIR)/5_1_repaired.odb
     estimate_parasitics -placement
-    global_route_grt -congestion_iterations $::env(GRT_REROUTE_ITERATIONS) \
+    grt_route -congestion_iterations $::env(GRT_REROUTE_ITERATIONS) \
       -critical_nets_percentage 0 -allow_congestion -verbose \
       -congestion_report_file [lindex $args [expr {$at + 1}]]
     if {[info exists ::env(GRT_SECOND_REPAIR)] && $::env(GRT_SECOND_REPAIR)} {
@@ -184,7 +199,7 @@ proc global_route {args} {
     }
     return
   }
-  global_route_grt {*}$args
+  grt_route {*}$args
 }
 
 source flow/nfhd_top/stage.tcl

@@ -1,0 +1,95 @@
+.. ============================================================================
+.. tenth_pass.rst - the top's global routes with resistance-aware layers
+.. ============================================================================
+
+================================================================
+Tenth pass: the top's global routes with resistance-aware layers
+================================================================
+
+.. sectnum::
+
+The tenth pass began with the build folder of the ninth (partition of run S5, top at tree run TC19 and global
+routing TR12, not routed in detail). It routed TR12's repaired database again with two other settings of the
+global router, took the better one into the top's global-routing stage and ran the stage again. Figures are flow
+figures unless a sign-off run is named; scratch runs wrote to a folder of their own with the scripts of the
+working tree, at seven threads each.
+
+The router on TR12's repaired database
+======================================
+
+The ninth pass had routed TR12's repaired and legalized database (``5_1_repaired.odb``) again in a session of
+its own (TR14b): setup -179.9 ps (TNS -17.89 ns) and hold -58.5 ps on 975,417 um of routes, where repair had
+reached -33.7 ps and -24.3 ps on the first route. Its nets that repair had timed came back longer, round the port
+fences. Two router settings that no earlier run had used were tried on the same database, with the same layer
+adjustments, 30 overflow iterations and no critical-net ordering, each followed by the stage's figures on the
+route's parasitics (scratch script, one route and ``estimate_parasitics -global_routing``):
+
+=========================================  ==================  ==================  ==================
+Figure                                     TR14b (stock)       TR15b (CUGR)        TR15a (resistance)
+=========================================  ==================  ==================  ==================
+Router option                              none                ``-use_cugr``       ``-resistance_aware``
+Overflow                                   0                   67,713 (27,919      0 (30 + 6 extra
+                                                               nets)               iterations)
+Wire (um)                                  975,417             1,108,884           970,674
+Route time                                 about 20 min        22 s                14 min 56 s
+Setup, func mode (ps)                      -179.9              -656.5              -91.6
+Setup TNS (ns)                             -17.89              -62.46              -0.47
+Hold (ps)                                  -58.5               -108.8              -15.4
+Hold TNS (ns)                              \-                  -117.80             -0.56
+=========================================  ==================  ==================  ==================
+
+The CUGR router ended its three stages with 27,919 nets in overflow and applied no layer adjustment (``Global
+adjustment: 0%``); it is no candidate. The resistance-aware route, FastRoute with layers assigned by resistance
+as well as by congestion, cut the setup TNS by a factor of 38 and hold to -15.4 ps, with slightly less wire. Its
+last overflow iterations took the tree's double spacing off one clock net (``GRT-0273`` on port 2's slot 2
+``slot_clk``). Its worst setup path is an equalizer output, ``eq_subcarrier[8]`` from the read index copy
+``queue_read_index[7]``: six of the first repair's slew buffers (185 ps) and one wire buffer with 176.6 ps into
+the output buffer, against the output's budget. The same route read 84 slew violators of up to 1,031.6 ps
+(``wire4335``), most of them slot register pins of ports 1 to 3 and hold buffers, which a repair on this route
+would take first (TR14b: 322 slew buffers in its second repair).
+
+Global routing TR16 with resistance-aware routes
+================================================
+
+The stage now passes ``-resistance_aware`` to each of its routes, incremental ones included
+(``GRT_RESISTANCE_AWARE`` in ``flow/nfhd_top/grt.mk``, ``grt_stage.tcl``), and the repair on the first route's
+parasitics routes its own changes with the same setting. ``make LEVEL=nfhd_top global_route`` (seven threads)
+ran the stage on TC19's tree in 30 minutes:
+
+============================================  ================================  ================================
+Stage                                         TR12 (eighth pass)                TR16
+============================================  ================================  ================================
+first route                                   20 extra iterations, 10.6 min,    22 extra iterations, 10.0 min,
+                                              933,390 um                        923,349 um
+repair: slew                                  647 violations, 1,308 buffers     494 violations, 1,053 buffers
+                                              in 606 nets, 64 resized           in 452 nets, 60 resized
+repair: setup                                 -147.1 to -33.7 ps, 104 buffers,  -41.5 to +15.0 ps (170
+                                              279 resized                       endpoints), 29 buffers, 147
+                                                                                resized
+repair: hold                                  2,421 endpoints, -71.5 to         722 endpoints, -15.6 to
+                                              -24.3 ps                          +15.0 ps, 884 buffers
+legalization                                  750 cells moved out of the        641 cells moved out of the
+                                              fences, 23.0 um at most           fences, 19.6 um at most
+route after repair (full)                     30 iterations, 991,403 um         22 extra iterations, 7.4 min,
+                                                                                950,622 um, no overflow
+stage figures on that route                   setup -269.1 ps (TNS              setup -110.6 ps (TNS
+                                              -20,989 ps), hold -62.6 ps,       -3,030 ps), hold +6.8 ps,
+                                              313 slew and capacitance          4 slew violators (hold
+                                              violators                         buffers, up to 569.7 ps)
+============================================  ================================  ================================
+
+The first route's layers by resistance left repair a quarter of TR12's setup miss and a third of its hold
+endpoints, and the route after repair kept hold. A scratch session timed TR16's route at SS and FF on its
+parasitics: 160 endpoints of ``clk`` miss setup in the func mode, 40 of them ``eq_data`` outputs (worst
+``eq_data[144]``, -110.6 ps), 12 ``u_aligner/port_subcarrier`` registers, three ``scan_out`` ports and about 100
+control registers of ports 0 and 3's alignment buffers (``beat_count``, ``record_used``, ``tail_missing``, down
+to -45.2 ps). The worst output path spends 276.2 ps in its output buffer ``output376`` (BUFx2); the worst
+alignment-buffer paths are port 0's request and grant loop through the aligner, ``head_valid`` out to the
+aligner's fence and ``serve_read[0]`` back, with 90.4 ps of wire and 273.1 ps of slew on the way back. No hold
+endpoint misses.
+
+A second repair on the resistance-aware route (TR15a's route of TR12's repaired database, scratch run TR15c with
+``GRT_SECOND_REPAIR`` and without its hold repair) stopped the router in its first slew repair: ``[ERROR
+GRT-0183] Net net15205: heap underflow during 3D maze routing``.
+
+Detailed routing of TR16 (``make LEVEL=nfhd_top route``, eleven threads) started from the stage's database.
