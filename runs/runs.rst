@@ -102,6 +102,7 @@ TR15a  nfhd_top   5_1 (GRT)      -91.6     -0.47     -15.4   0         \-   \-  
 TR15b  nfhd_top   5_1 (GRT)      -656.5    -62.46    -108.8  67,713    \-   \-      \-
 TR16   nfhd_top   5_1 (repair)   +15.0     0.00      +15.0   0         \-   \-      \-
 TR16   nfhd_top   5_1 (GRT)      -110.6    -3.03     +6.8    0         \-   \-      \-
+TR17   nfhd_top   5_1 (GRT)      -26.9     -0.08     -12.9   \-        \-   \-      \-
 =====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run TR2 on, the overflow column gives global routing's total overflow, in parentheses where it comes from a short
@@ -167,8 +168,8 @@ The records of these runs are:
   figures after the second repair's legalization and incremental route, without its hold repair, and TR14e's
   the same with a second repair by sizing alone, and TR14f's with the unchanged cells held in its legalization.
 - ``tenth_pass.rst``: TR12's repaired database routed again with the CUGR router (TR15b) and with layers assigned
-  by resistance (TR15a, scratch), and the top's global-routing stage with resistance-aware routes (TR16), routed
-  in detail.
+  by resistance (TR15a, scratch), and the top's global-routing stage with resistance-aware routes, every net routed again after repair
+  (TR16) or only the changed nets (TR17, routed in detail).
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.

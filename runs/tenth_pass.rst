@@ -92,4 +92,34 @@ A second repair on the resistance-aware route (TR15a's route of TR12's repaired 
 ``GRT_SECOND_REPAIR`` and without its hold repair) stopped the router in its first slew repair: ``[ERROR
 GRT-0183] Net net15205: heap underflow during 3D maze routing``.
 
-Detailed routing of TR16 (``make LEVEL=nfhd_top route``, eleven threads) started from the stage's database.
+Detailed routing of TR16 (``make LEVEL=nfhd_top route``, eleven threads) started from the stage's database and
+was stopped in its second iteration (69,974 violations after the first) when TR17 read better.
+
+The incremental route after repair: TR17
+========================================
+
+TR16's route after repair routes every net again, and the nets that repair had timed came back longer: the
+2-pin net from the aligner's output multiplexer ``u_aligner/_14356_`` to the output buffer of ``eq_data[144]``
+(124 um HPWL) had 15 guides over 136 um in the repaired database and 119 guides over 347 um on the route after
+it (scratch script reading every net's guides from both databases). The stage's other route after repair,
+the stock incremental route of the nets that repair and legalization changed (``GRT_REROUTE = incremental``),
+had read -477.8 ps in TR12i with the stock layers. With resistance-aware routes it ran as TR17 (scratch, four
+threads, the committed scripts with ``GRT_REROUTE=incremental`` on make's command line, 37 minutes for the
+stage). Up to legalization it repeated TR16 step for step (923,349 um, 1,053 slew buffers, 884 hold buffers,
+641 cells moved out of the fences, 19.6 um at most); the incremental route printed no figures of its own. The
+stage then read:
+
+============================================  ==================  ==================
+Figure on the route after repair              TR16 (full)         TR17 (incremental)
+============================================  ==================  ==================
+Setup, func mode, SS and FF (ps)              -110.6              -26.9
+Setup TNS (ps)                                -3,030.1            -81.1
+Hold, flow constraints (ps)                   +6.8                -12.9
+Hold TNS (ps)                                 0.0                 -69.6
+Slew violators                                4                   14
+============================================  ==================  ==================
+
+The 14 slew violators are the wire buffer ``wire4335`` (860.8 ps), nine scan inputs of port 2's slot registers
+(up to 727.6 ps) and five hold buffers. ``grt.mk`` now sets the incremental route, and TR17's database was taken
+into the build folder with the stage's stamp, since its inputs are the committed files; detailed routing
+(``make LEVEL=nfhd_top route``, fourteen threads) started from it.

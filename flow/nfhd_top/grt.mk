@@ -9,8 +9,12 @@
 export GRT_SETUP_MARGIN       = 15
 export STAGE_WRAPPER_global_route = flow/nfhd_top/grt_stage.tcl
 # Route after repair (grt_stage.tcl): incremental or full, and the overflow
-# iterations of a full one
-export GRT_REROUTE            = full
+# iterations of a full one. With resistance-aware routes the incremental route
+# of the nets that repair and legalization changed keeps repair's figures
+# (run TR17: setup -26.9 ps, hold -12.9 ps), where routing every net again
+# gives repair's nets longer routes (TR16: -110.6 ps, an output net of 124 um
+# HPWL from 136 to 347 um of guides).
+export GRT_REROUTE            = incremental
 export GRT_REROUTE_ITERATIONS = 30
 # Every route of the stage assigns layers by resistance as well as by
 # congestion (grt_stage.tcl; scratch run TR15a: setup -91.6 ps and hold
