@@ -406,11 +406,18 @@ listed with what was seen and what has been done since.
        on the route after repair, in the same session, met setup on it (scratch TR14b: -179.9 to +7.3 ps with
        366 buffers), but its legalization moved 262 of its cells off the SRAMs and partitions, by up to
        19.3 um, and the incremental route after it read -149.7 ps (TR14c); its hold repair did not end in
-       almost three hours (TR14b), and a full route after it did not converge (TR14d). The setting stays off. Open; the top is not routed in detail in the sixth to ninth
-       passes.
+       almost three hours (TR14b), and a full route after it did not converge (TR14d). The setting stays off.
+       In the tenth pass the same repaired database, routed again with layers assigned by resistance as well
+       as by congestion (``-resistance_aware``), read -91.6 ps of setup (TNS -0.47 ns) and -15.4 ps of hold
+       (TR15a), so the router's layer assignment, not the route lengths alone, had cost most of the setup. With
+       every route of the stage resistance-aware, repair began at -41.5 ps on the first route (TR12: -147.1)
+       and the full route after it read -110.6 ps (TR16), an output net of 124 um HPWL still going from 136
+       to 347 um of guides; the incremental route of the changed nets instead kept repair's figures within
+       -26.9 ps of setup (TNS -81 ps) and -12.9 ps of hold (TR17), and the stage uses it. Open until the
+       routed and extracted top meets timing at sign-off.
      - runs TR6, TR7 and TR8; trial TE1; runs TR9, TR10 and TR11a to TR11c (``runs/seventh_pass.rst``); runs
        TR12, TR12c and TR12i (``runs/eighth_pass.rst``); scratch runs TR14, TR14b to TR14d and TR15
-       (``runs/ninth_pass.rst``)
+       (``runs/ninth_pass.rst``); scratch runs TR15a and TR15b, runs TR16 and TR17 (``runs/tenth_pass.rst``)
    * - OW-25
      - Sign-off's port registers of ``clk`` at the top are the aligner's output queue and its read index,
        ``eq_valid``, the status and select registers and the scan-out registers. In TS2 432 of the queue's 572

@@ -41,7 +41,7 @@ to 330 um of guides, in fences that carry two ports' read data across their widt
 second repair on the route after repair (`GRT_SECOND_REPAIR`, off) met setup on that route (+7.3 ps from
 -179.9 ps, scratch runs TR14b to TR14d), but legalization moved its buffers off the SRAMs and the route after it
 read -149.7 ps again, and its hold repair did not end in almost three hours.
-The sixth to ninth passes' top is therefore not routed in detail and has no sign-off run. Every figure below names
+In the tenth pass (`runs/tenth_pass.rst`) the same repaired database, routed again with layers assigned by resistance as well as by congestion, read -91.6 ps of setup and -15.4 ps of hold (scratch run TR15a), so the router's layer assignment had cost most of the setup. The top's global-routing stage now routes with resistance-aware layers and routes only the changed nets after repair: repair began at -41.5 ps (TR12: -147.1 ps) and the route after it read -26.9 ps of setup (TNS -81 ps) and -12.9 ps of hold (TR17), where routing every net again read -110.6 ps (TR16). TR17 is in detailed routing; the sixth to tenth passes' top has no sign-off run yet. Every figure below names
 the run that made it. Every open item stands in `signoff/pending`, and the weaknesses found so far are listed in
 the design review (`doc/design_review.rst`, section 2). The runs are recorded in `runs/runs.rst`.
 
@@ -92,6 +92,8 @@ parasitics), not from sign-off.
 | Setup and hold after the tree, top, with the SRAM pin bands (flow figures, SS and FF together) | >= 0 | setup -29.3 ps, TNS -0.10 ns; hold +12.9 ps, 631 hold buffers | run TC19, 863557a |
 | Global routing after repair, top, with the SRAM pin bands | no overflow, slack >= 0 | 0 overflow; setup -269.1 ps, hold -62.6 ps on that route (repair itself reached -33.7 and -24.3 ps) (open) | run TR12, 863557a |
 | Setup on the route after repair, after a second repair on it, top (flow figures, SS and FF together) | >= 0 | +7.3 ps on that route (-179.9 ps before it), -149.7 ps and hold -53.5 ps after legalization and the incremental route of the changed nets; its hold repair (2,484 endpoints) did not end (open) | scratch runs TR14b and TR14c, 02a2f3d |
+| Global routing after repair, top, resistance-aware routes, every net routed again after repair (flow figures, SS and FF together) | no overflow, slack >= 0 | 0 overflow; setup -110.6 ps, TNS -3.03 ns (`eq_data`, port 0's and port 3's request loops); hold +6.8 ps; repair itself reached +15.0 ps for both (open) | run TR16, 9434741 |
+| Global routing after repair, top, resistance-aware routes, incremental route of the changed nets (flow figures, SS and FF together) | slack >= 0 | setup -26.9 ps, TNS -81 ps; hold -12.9 ps, TNS -69.6 ps; 14 slew violators (open) | run TR17 (scratch, taken into the build folder), 07b4d65 |
 | Setup and hold after detailed routing, top (flow figures on RCX parasitics, SS and FF together) | >= 0 | setup -41.4 ps, TNS -0.48 ns (port 2's SRAM write data); hold -4.5 ps; 3 slew violators up to 339.9 ps | run TR8, 56df45b |
 | Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | clock-pin slew passes; port skew 113.8 ps at SS, 435 of 603 port registers (open) | partial sign-off run TS2 on layout TR8, 56df45b |
 | Routing overflow before detailed routing | 0 | partition 0 (R3, again in the fifth pass's rebuild); top 0 at a derating of 0.15 (TR8, after 11 extra iterations) | runs R3, TR8 |
