@@ -103,6 +103,7 @@ TR15b  nfhd_top   5_1 (GRT)      -656.5    -62.46    -108.8  67,713    \-   \-  
 TR16   nfhd_top   5_1 (repair)   +15.0     0.00      +15.0   0         \-   \-      \-
 TR16   nfhd_top   5_1 (GRT)      -110.6    -3.03     +6.8    0         \-   \-      \-
 TR17   nfhd_top   5_1 (GRT)      -26.9     -0.08     -12.9   \-        \-   \-      \-
+TR17   nfhd_top   5_2 (stop)     \-        \-        \-      \-        \-   \-      \-
 =====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run TR2 on, the overflow column gives global routing's total overflow, in parentheses where it comes from a short

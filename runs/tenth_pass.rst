@@ -123,3 +123,29 @@ The 14 slew violators are the wire buffer ``wire4335`` (860.8 ps), nine scan inp
 (up to 727.6 ps) and five hold buffers. ``grt.mk`` now sets the incremental route, and TR17's database was taken
 into the build folder with the stage's stamp, since its inputs are the committed files; detailed routing
 (``make LEVEL=nfhd_top route``, fourteen threads) started from it.
+
+Detailed routing of TR17
+========================
+
+``make LEVEL=nfhd_top route`` (fourteen threads, ``flow/scripts/route.tcl``) read TR17's global route: 806,118 um
+of wire and 908,523 vias after its first iteration. The router's violations fell far more slowly than TR8's:
+
+=========  ====================  ====================
+Iteration  TR8 (fifth pass)      TR17
+=========  ====================  ====================
+0          34,031                79,906
+1          6,268                 52,385
+2          5,249                 51,898
+3          506                   46,938 at 70%
+=========  ====================  ====================
+
+Each iteration took 20 to 25 minutes. After the first, most violations were end-of-line keep-outs and shorts on
+M2 (9,915 and 5,191) and M4 (11,033 and 4,654), then spacing on M3 (2,859) and the cut spacing of V3 and V4
+(2,224 and 2,408). The run was stopped in its fourth iteration, at which pace it would not end within the
+pass, and routed again in a scratch folder with the router's markers written after every iteration, so that
+they can be read by place (scratch run DR17).
+
+A first route with the partition's layer adjustment of 0.3 instead of the top's 0.15, where the first route of
+TR17 needs 22 overflow iterations in 10 minutes, was still removing overflow in its 19th iteration after
+30 minutes (scratch trial TR17a, four threads) and was stopped: with the whole die at 26% use on TR17's first route (M2 32%, M4 35%), a uniform cut
+of every layer's capacity hits the places where the routes crowd.
