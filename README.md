@@ -41,7 +41,7 @@ to 330 um of guides, in fences that carry two ports' read data across their widt
 second repair on the route after repair (`GRT_SECOND_REPAIR`, off) met setup on that route (+7.3 ps from
 -179.9 ps, scratch runs TR14b to TR14d), but legalization moved its buffers off the SRAMs and the route after it
 read -149.7 ps again, and its hold repair did not end in almost three hours.
-In the tenth pass (`runs/tenth_pass.rst`) the same repaired database, routed again with layers assigned by resistance as well as by congestion, read -91.6 ps of setup and -15.4 ps of hold (scratch run TR15a), so the router's layer assignment had cost most of the setup. The top's global-routing stage now routes with resistance-aware layers and routes only the changed nets after repair: repair began at -41.5 ps (TR12: -147.1 ps) and the route after it read -26.9 ps of setup (TNS -81 ps) and -12.9 ps of hold (TR17), where routing every net again read -110.6 ps (TR16). TR17 is in detailed routing; the sixth to tenth passes' top has no sign-off run yet. Every figure below names
+In the tenth pass (`runs/tenth_pass.rst`) the same repaired database, routed again with layers assigned by resistance as well as by congestion, read -91.6 ps of setup and -15.4 ps of hold (scratch run TR15a), so the router's layer assignment had cost most of the setup. The top's global-routing stage now routes with resistance-aware layers and routes only the changed nets after repair: repair began at -41.5 ps (TR12: -147.1 ps) and the route after it read -26.9 ps of setup (TNS -81 ps) and -12.9 ps of hold (TR17), where routing every net again read -110.6 ps (TR16). TR17's detailed routing left 79,906, 52,385 and 51,898 violations after its first three iterations (TR8: 34,031, 6,268 and 5,249), mostly end-of-line keep-outs and shorts on M2 and M4, and was stopped; the sixth to tenth passes' top has no sign-off run yet. Every figure below names
 the run that made it. Every open item stands in `signoff/pending`, and the weaknesses found so far are listed in
 the design review (`doc/design_review.rst`, section 2). The runs are recorded in `runs/runs.rst`.
 
@@ -98,7 +98,7 @@ parasitics), not from sign-off.
 | Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | clock-pin slew passes; port skew 113.8 ps at SS, 435 of 603 port registers (open) | partial sign-off run TS2 on layout TR8, 56df45b |
 | Routing overflow before detailed routing | 0 | partition 0 (R3, again in the fifth pass's rebuild); top 0 at a derating of 0.15 (TR8, after 11 extra iterations) | runs R3, TR8 |
 | Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S4, 95bfdd4 |
-| Router markers, DRC, LVS, top | 0 | 0 router markers (TR8); DRC and LVS last run on TS1: LVS clean, DRC 245 markers in the grid's via stacks (open) | run TR8, 56df45b; sign-off run TS1, a5f0b62 |
+| Router markers, DRC, LVS, top | 0 | 51,898 router violations after the third iteration of TR17's detailed routing (stopped; run TR17, 07b4d65); 0 router markers (TR8); DRC and LVS last run on TS1: LVS clean, DRC 245 markers in the grid's via stacks (open) | run TR8, 56df45b; sign-off run TS1, a5f0b62 |
 | Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, d7f83c9 |
 | Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port, also across a tile edge | `make check-latency`, d7f83c9 |
 | Partition outline | about 5:3, 53% start | 175.824 x 104.76 um core (1.678:1), 52.97% | `make check-physical`, 8f473b0 |
