@@ -413,11 +413,13 @@ listed with what was seen and what has been done since.
        every route of the stage resistance-aware, repair began at -41.5 ps on the first route (TR12: -147.1)
        and the full route after it read -110.6 ps (TR16), an output net of 124 um HPWL still going from 136
        to 347 um of guides; the incremental route of the changed nets instead kept repair's figures within
-       -26.9 ps of setup (TNS -81 ps) and -12.9 ps of hold (TR17), and the stage uses it. Open until the
-       routed and extracted top meets timing at sign-off.
+       -26.9 ps of setup (TNS -81 ps) and -12.9 ps of hold (TR17), and the stage uses it. Detailed routing of
+       TR17 did not converge (51,898 violations after three iterations, stopped); 80% of its markers lie in
+       port 2's fence and 11% in port 1's (DR17). Open until the routed and extracted top meets timing at
+       sign-off.
      - runs TR6, TR7 and TR8; trial TE1; runs TR9, TR10 and TR11a to TR11c (``runs/seventh_pass.rst``); runs
        TR12, TR12c and TR12i (``runs/eighth_pass.rst``); scratch runs TR14, TR14b to TR14d and TR15
-       (``runs/ninth_pass.rst``); scratch runs TR15a and TR15b, runs TR16 and TR17 (``runs/tenth_pass.rst``)
+       (``runs/ninth_pass.rst``); scratch runs TR15a and TR15b, runs TR16 and TR17, scratch run DR17 (``runs/tenth_pass.rst``)
    * - OW-25
      - Sign-off's port registers of ``clk`` at the top are the aligner's output queue and its read index,
        ``eq_valid``, the status and select registers and the scan-out registers. In TS2 432 of the queue's 572

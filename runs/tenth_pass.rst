@@ -149,3 +149,29 @@ A first route with the partition's layer adjustment of 0.3 instead of the top's 
 TR17 needs 22 overflow iterations in 10 minutes, was still removing overflow in its 19th iteration after
 30 minutes (scratch trial TR17a, four threads) and was stopped: with the whole die at 26% use on TR17's first route (M2 32%, M4 35%), a uniform cut
 of every layer's capacity hits the places where the routes crowd.
+
+Where the router's violations stand (DR17)
+==========================================
+
+Scratch run DR17 routed TR17's global route again with the router's markers written after each iteration
+(``detailed_route -drc_report_iter_step 1``, fourteen threads; the same 79,906 and 52,385 violations after the
+first two iterations). A scratch script binned the 36,760 markers of the report after the second iteration
+(``route_drc.rpt-1.rpt``) by position:
+
+===========================================================  =======  =====
+Place (x in um, in the strip, y 106.92 to 208.44 um)         Markers  Share
+===========================================================  =======  =====
+Port 2's fence, x 153 to 174 (east of its SRAM's pin band)   29,316   80%
+Of it, x 162 to 171                                          22,280   61%
+Port 1's fence, x 246 to 261 (west of its SRAM's pin band)   4,149    11%
+Elsewhere (aligner, FIFOs, channel, rows by the partitions)  3,295    9%
+===========================================================  =======  =====
+
+The markers fill port 2's fence over the whole height of its SRAM (y 114 to 186 um) on M4 (7,204 in x 160 to
+180), M2 (5,802), M3 (5,608) and M5 (3,030), and port 1's fence likewise, more thinly. These are the two fences
+that the ninth pass found carrying other ports' read data across their width on the way to the aligner (802 and
+806 nets), on top of their own slot registers, source select and SRAM pins; port 0's and port 3's fences, on the
+outer sides of their pairs, have almost none. The global route holds those fences within its capacity at the
+top's layer adjustment of 0.15, but detailed routing cannot realize it there. The next run relieves these two
+fences for detailed routing, for example by a region adjustment of the global route's capacity over them or more
+room for port 2's fence, and judges it at the router's first iterations against these counts.

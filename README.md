@@ -41,7 +41,7 @@ to 330 um of guides, in fences that carry two ports' read data across their widt
 second repair on the route after repair (`GRT_SECOND_REPAIR`, off) met setup on that route (+7.3 ps from
 -179.9 ps, scratch runs TR14b to TR14d), but legalization moved its buffers off the SRAMs and the route after it
 read -149.7 ps again, and its hold repair did not end in almost three hours.
-In the tenth pass (`runs/tenth_pass.rst`) the same repaired database, routed again with layers assigned by resistance as well as by congestion, read -91.6 ps of setup and -15.4 ps of hold (scratch run TR15a), so the router's layer assignment had cost most of the setup. The top's global-routing stage now routes with resistance-aware layers and routes only the changed nets after repair: repair began at -41.5 ps (TR12: -147.1 ps) and the route after it read -26.9 ps of setup (TNS -81 ps) and -12.9 ps of hold (TR17), where routing every net again read -110.6 ps (TR16). TR17's detailed routing left 79,906, 52,385 and 51,898 violations after its first three iterations (TR8: 34,031, 6,268 and 5,249), mostly end-of-line keep-outs and shorts on M2 and M4, and was stopped; the sixth to tenth passes' top has no sign-off run yet. Every figure below names
+In the tenth pass (`runs/tenth_pass.rst`) the same repaired database, routed again with layers assigned by resistance as well as by congestion, read -91.6 ps of setup and -15.4 ps of hold (scratch run TR15a), so the router's layer assignment had cost most of the setup. The top's global-routing stage now routes with resistance-aware layers and routes only the changed nets after repair: repair began at -41.5 ps (TR12: -147.1 ps) and the route after it read -26.9 ps of setup (TNS -81 ps) and -12.9 ps of hold (TR17), where routing every net again read -110.6 ps (TR16). TR17's detailed routing left 79,906, 52,385 and 51,898 violations after its first three iterations (TR8: 34,031, 6,268 and 5,249), mostly end-of-line keep-outs and shorts on M2 and M4, and was stopped: 80% of the markers after its second iteration lie in port 2's fence and 11% in port 1's, the two fences that carry other ports' read data to the aligner (scratch run DR17). The sixth to tenth passes' top has no sign-off run yet. Every figure below names
 the run that made it. Every open item stands in `signoff/pending`, and the weaknesses found so far are listed in
 the design review (`doc/design_review.rst`, section 2). The runs are recorded in `runs/runs.rst`.
 
