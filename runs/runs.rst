@@ -170,7 +170,8 @@ The records of these runs are:
   the same with a second repair by sizing alone, and TR14f's with the unchanged cells held in its legalization.
 - ``tenth_pass.rst``: TR12's repaired database routed again with the CUGR router (TR15b) and with layers assigned
   by resistance (TR15a, scratch), and the top's global-routing stage with resistance-aware routes, every net routed again after repair
-  (TR16) or only the changed nets (TR17, routed in detail).
+  (TR16) or only the changed nets (TR17, whose detailed routing was stopped), and where the detailed router's
+  markers stand (scratch run DR17).
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.
