@@ -659,7 +659,9 @@ module nfhd_scoreboard #(
 
     // Maps: set by the last group of a PRB, rolled back for an errored
     // packet. Rollback and writes never meet, because a packet end is taken
-    // only while the group stage is empty.
+    // only while the group stage is empty. A slot released in the cycle of a
+    // rollback keeps its map: its tile leaves as written, and the corner turn
+    // reads the map for out_missing during the readout.
     always @(posedge clk) begin : slot_maps
         integer i;
         integer s;
@@ -667,7 +669,7 @@ module nfhd_scoreboard #(
         for (i = 0; i < 2; i = i + 1) begin
             if (slot_free[i]) begin
                 slot_map_q[i] <= 128'd0;
-            end else if (rollback & slot_open[i]) begin
+            end else if (rollback & slot_open[i] & ~(release_now & (oldest == i[0]))) begin
                 // Constant row bases: Verilator misreads the variable
                 // part-select as Yosys writes it into a netlist
                 for (s = 0; s < 8; s = s + 1) begin
