@@ -52,9 +52,14 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The alignment SRAMs have a typical view only, so they carry twice the derate
+# The alignment SRAMs have a typical view only, so they carry twice the derate,
+# on their delays and on their setup and hold checks. OpenSTA scales a check
+# by the late factor for setup and by the early one for hold, so both check
+# factors are above 1 and both requirements grow by 10%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram7_256x256]
 
 # ------------------------------------------------------------------------------
 # Port environment

@@ -289,9 +289,12 @@ set ::clock_tree_built [expr {$clocks eq "propagated"}]
 read_sdc $sdc
 
 # The bank SRAMs lie inside the partition, where the top's SDC does not name
-# them. Their typical-only view takes the partition's 10% derate.
+# them. Their typical-only view takes the partition's 10% derate, on delays
+# and on checks (late factor for setup, early for hold, both above 1).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # The func constraints make every path into a scan input false, at the
 # partitions' scan_in pins, which are hierarchical here; flat, the same paths
