@@ -635,7 +635,7 @@ class Sequencer:
         self.reset()
 
     def reset(self):
-        self.align_timeout = 1024
+        self.align_timeout = 16384
         self.port_enable = 0xF
         self.carrier_prbs = CARRIER_PRBS_MAX
         self.last_symbol = None

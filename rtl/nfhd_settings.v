@@ -25,7 +25,11 @@ module nfhd_settings (
     localparam ADDR_PORT_ENABLE   = 6'h01;
     localparam ADDR_CARRIER_PRBS  = 6'h02;
 
-    localparam RESET_TIMEOUT = 16'd1024;
+    // The reset timeout is twice the partitions' reset DEADLINE (8,192), so that
+    // a tile released at its deadline reaches eq_* before the sequencer gives
+    // up on its port; written values must keep ALIGN_TIMEOUT above DEADLINE
+    // (interface specification, section Top settings).
+    localparam RESET_TIMEOUT = 16'd16384;
     localparam RESET_ENABLE  = 4'hF;
     localparam RESET_PRBS    = 9'd273;
     localparam RESET_LAST    = 12'd3275;
