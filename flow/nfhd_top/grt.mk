@@ -20,9 +20,14 @@ export GRT_REROUTE_ITERATIONS = 30
 # congestion (grt_stage.tcl; scratch run TR15a: setup -91.6 ps and hold
 # -15.4 ps on the route after repair, against -179.9 ps and -58.5 ps)
 export GRT_RESISTANCE_AWARE   = 1
-# Rule of the SRAM clock nets in global routing: default, or tree (the tree's
-# double spacing)
+# Fences whose layers the global router keeps partly free (grt_stage.tcl)
+export GRT_FENCES             = port1 port2
+export GRT_FENCE_LAYERS       = M2 M3 M4 M5
+export GRT_FENCE_ADJUSTMENT   = 0.4
+# Rule of the SRAM pin nets in global routing: default, or tree (the tree's
+# double spacing), and the longest such net in um
 export GRT_SRAM_RULE          = default
+export GRT_SRAM_RULE_LENGTH   = 10
 # Second repair after the full route after repair (grt_stage.tcl), with or
 # without its hold repair, the route after it (incremental or full), with
 # buffering or by sizing alone (TR14e: -129.3 ps, hold -152.4 ps), with the

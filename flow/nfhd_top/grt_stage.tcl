@@ -45,18 +45,42 @@ proc repair_timing {args} {
 # port 1's, one net each 30 iterations; TR10i's incremental route sat in its
 # maze routing as TR9's did (stack seen with gdb). The SRAMs' pins all lie on
 # their west edge, where the group buffers' nets, the delay chains ahead of
-# them and the write inputs' hold buffers meet. These nets, two pins each and
-# a few um long, route at the default spacing from the start
-# (GRT_SRAM_RULE = default; tree keeps the tree's rule).
+# them and the write inputs' hold buffers meet. Those nets, two pins each,
+# one on an SRAM, and at most GRT_SRAM_RULE_LENGTH um long, route at the
+# default spacing from the start (GRT_SRAM_RULE = default; tree keeps the
+# tree's rule). The tree's other SRAM nets, the group roots and the repeaters
+# of each branch's run, keep the rule, because their lead sets the SRAM write
+# inputs' hold.
 proc sram_clock_nets_default_rule {} {
-  set count 0
+  set limit [ord::microns_to_dbu $::env(GRT_SRAM_RULE_LENGTH)]
+  set cleared 0
+  set kept 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[string match *sram* [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+    if {![string match *sram* [$net getName]] || [$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    set at_sram 0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[string match fakeram* [[$iterm getMTerm] getMaster] getName]]} {
+        set at_sram 1
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$at_sram && $pins == 2 && $length <= $limit} {
       $net setNonDefaultRule NULL
-      incr count
+      incr cleared
+    } else {
+      incr kept
     }
   }
-  puts "grt_stage: $count SRAM clock nets on the default rule"
+  puts "grt_stage: $cleared SRAM pin nets on the default rule, $kept SRAM clock nets keep the tree's rule"
 }
 
 # Second repair
@@ -166,10 +190,40 @@ proc grt_route {args} {
   global_route_grt {*}$args
 }
 
+# Fence adjustments
+# Detailed routing of TR17's global route left 80% of its markers in port 2's
+# fence and 11% in port 1's (scratch run DR17), on M2 to M5, where the global
+# route had kept within the top's layer adjustment of 0.15. These two fences
+# hold their own SRAM pins and slot registers at the fences' density and carry
+# the other port of the column's beats across their width to the aligner. The
+# router keeps GRT_FENCE_ADJUSTMENT of those layers free over the fences named
+# in GRT_FENCES, so that the crossing nets take the layers above.
+proc fence_adjustments {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  foreach name $::env(GRT_FENCES) {
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+      error "grt_stage: no fence $name"
+    }
+    set box [lindex [$region getBoundaries] 0]
+    set area [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                   [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    foreach layer $::env(GRT_FENCE_LAYERS) {
+      set_global_routing_region_adjustment $area -layer $layer -adjustment $::env(GRT_FENCE_ADJUSTMENT)
+    }
+    puts "grt_stage: fence $name ($area) keeps $::env(GRT_FENCE_ADJUSTMENT) of $::env(GRT_FENCE_LAYERS) free"
+  }
+}
+
 proc global_route {args} {
-  if {!("-start_incremental" in $args) && !("-end_incremental" in $args)
-      && $::env(GRT_SRAM_RULE) eq "default"} {
-    sram_clock_nets_default_rule
+  if {!("-start_incremental" in $args) && !("-end_incremental" in $args)} {
+    if {$::env(GRT_SRAM_RULE) eq "default"} {
+      sram_clock_nets_default_rule
+    }
+    if {$::env(GRT_FENCES) ne ""} {
+      fence_adjustments
+    }
   }
   if {"-start_incremental" in $args} {
     if {$::env(GRT_REROUTE) eq "incremental"} {
