@@ -22,7 +22,7 @@ MODELS        := scoreboard_messages scoreboard_pipeline
 
 # Planted bugs that each model must catch, by PLANTED value
 PLANTED_scoreboard_messages := 1 2 3 4 5
-PLANTED_scoreboard_pipeline := 1 2 3 4
+PLANTED_scoreboard_pipeline := 1 2 3 4 5
 
 .PHONY: model model-planted model-all FORCE
 

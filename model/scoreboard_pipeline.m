@@ -19,6 +19,7 @@
 --   2  no write-time tag check, a write lands in the slot chosen at its header
 --   3  header may open a tile in the cycle in which another tile is released
 --   4  a waiting header also holds the groups ahead of it in stages B and W
+--   5  rollback also clears the slot released in the same cycle
 
 -- ----------------------------------------------------------------------------
 -- Sizes
@@ -462,12 +463,20 @@ begin
   end;
 end;
 
--- Packet end at stage W, behind the packet's last group
-procedure end_packet(x : item_r);
+-- Packet end at stage W, behind the packet's last group. A rollback spares
+-- the slot released in the same cycle, which leaves with the PRBs as written.
+procedure end_packet(x : item_r; spared : slot_find);
+var spared_key : key_t;
 begin
+  if spared = -1 then
+    spared_key := 0;
+  else
+    spared_key := slot[spared].key;
+  end;
+
   if x.failed then
     for t : slot_t do
-      if slot[t].state = OPEN then
+      if slot[t].state = OPEN & (t != spared | PLANTED = 5) then
         for q : prb_t do
           if packet_map[t][q] then
             slot[t].map[x.stream][q] := false;
@@ -477,7 +486,7 @@ begin
     end;
     for k : live_t do
       for q : prb_t do
-        if packet_written[k][q] then
+        if packet_written[k][q] & k != spared_key then
           for g : group_t do
             written[k][x.stream][q][g] := false;
           end;
@@ -725,7 +734,7 @@ begin
     if old_w.kind = GRP then
       write_group(old_w);
     elsif old_w.kind = PKT_END then
-      end_packet(old_w);
+      end_packet(old_w, release);
     end;
   end;
 
@@ -911,3 +920,7 @@ cover "write held by a read"
   stage_w.kind = GRP & read_wanted() & read_first;
 cover "group in flight for a released tile"
   stage_w.kind = GRP & stage_w.key[0] = 0;
+cover "rollback in a release cycle"
+  stage_w.kind = PKT_END & stage_w.failed & oldest_open() != -1
+  & tile_full(oldest_open())
+  & exists q : prb_t do packet_map[oldest_open()][q] endexists;
