@@ -229,7 +229,11 @@ Sections that break a rule are handled as follows. Each counts once in ``invalid
    * - The stream's ``COMP`` is not one of the six codes
      - Rest of the packet ignored, since the PRB size is unknown
    * - Section header or body runs past the payload's end, or 1 to 3 bytes follow the last section
-     - Truncated packet, counted in ``error`` and not in ``invalid``
+     - Truncated packet, counted in ``error`` and not in ``invalid``, also when the section breaks another rule. The
+       section is not matched, so it opens no tile and counts in neither ``duplicate`` nor ``late``
+
+A frame whose bytes end inside a section that breaks a rule counts that section in ``invalid`` and the packet in
+``error``.
 
 Configuration
 =============
@@ -240,10 +244,10 @@ Configuration packet
 A configuration packet (message type 0x3F) carries N records of 4 bytes, where N is the payload size divided by 4
 and a remainder is ignored. Byte 0 of a record is the register address, byte 1 is ignored, and bytes 2 and 3 are the
 data, big-endian. Records take effect in packet order, each after the one before, and apply to every packet that
-follows their own and to none before it. A record that changes the carrier layout (``CARRIER_PRBS``,
-``STREAM_ENABLE``, ``EAXC_ID``) waits, and holds the input, until no tile is open and no readout is pending. A
-record is applied as soon as it is parsed, so when the packet later ends with ``error`` or is truncated, the records
-before that point stand. There is no read path, and the registers are seen only through their effects.
+follows their own and to none before it. A record to ``CARRIER_PRBS``, ``STREAM_ENABLE`` or ``EAXC_ID`` waits,
+and holds the input, until no tile is open and no readout is pending, also when it leaves the value unchanged or is
+ignored. A record is applied as soon as it is parsed, so when the packet later ends with ``error`` or is truncated,
+the records before that point stand. There is no read path, and the registers are seen only through their effects.
 
 Register map
 ------------
@@ -287,8 +291,10 @@ by ``rst_n``.
      - 15 to 0
      - Forwarded as ``cfg_addr`` = address - 0x40 and ``cfg_data``, one ``cfg_valid`` pulse
 
-Writes to other addresses are ignored. ``COMP`` stores any value, and an illegal one shows only in the sections of
-that stream. A ``DEADLINE`` write applies at once, to open tiles too.
+Writes to other addresses are ignored. Data bits outside a register's bits are ignored, and the range check of
+``CARRIER_PRBS`` applies to bits 8 to 0, so a write of 0x0201 sets 1. ``COMP`` stores any value of its bits (0x0428
+is held as 0x0008), and an illegal one shows only in the sections of that stream. A ``DEADLINE`` write applies at
+once, to open tiles too.
 
 Top settings
 ------------
@@ -305,7 +311,9 @@ The top holds the settings below in ``nfhd_settings``. They are shared by all po
    * - 0x00
      - ``ALIGN_TIMEOUT``
      - 15 to 0
-     - Cycles the sequencer waits for an empty enabled port, 0 for 65,536 [1,024]
+     - Cycles the sequencer waits for an empty enabled port, 0 for 65,536 [16,384]. It must be at least 64 above
+       the ``DEADLINE`` of every enabled port, a margin that covers the cycles from a tile's release to its first beat
+       at the sequencer. Otherwise a port whose tile waits for its deadline is zero-filled for the rest of the symbol
    * - 0x01
      - ``PORT_ENABLE``
      - 3 to 0
@@ -315,9 +323,10 @@ The top holds the settings below in ``nfhd_settings``. They are shared by all po
      - 8 to 0
      - PRBs per symbol for the sequencer, 1 to 273 [273]. A write of 0 or over 273 is ignored
 
-Other addresses are ignored. Writes from several ports in one cycle are applied in port order, so for each address
-the highest port's value stands. The sequencer's ``CARRIER_PRBS`` is separate from the partitions' and must be
-written to match them.
+Other addresses are ignored, and so are data bits outside a setting's bits. The range check of the sequencer's
+``CARRIER_PRBS`` is the same as in section "Register map". Writes from several ports in one cycle are applied in
+port order, so for each address the highest port's value stands. The sequencer's ``CARRIER_PRBS`` is separate from
+the partitions' and must be written to match them.
 
 Sample arithmetic
 =================
@@ -374,10 +383,11 @@ A section's PRBs lie in at most two tiles. At its header the scoreboard applies 
 1. A PRB whose tile is not newer than R is late and is dropped. If every PRB is late, the section is dropped
    and counts once in ``late``.
 2. A tile of the section that is newer than R and not open needs a free slot. While none is free the header
-   waits and holds the input. The packet counts once in ``third_tile`` when it first waits while both slots
-   hold open tiles. A wait for a slot whose tile is still being read out is ordinary back-pressure and is not
-   counted. When a tile opens, its PRB map is cleared and its deadline timer starts. A waiting header opens
-   nothing and is matched again in every cycle, so it becomes late if its tile is released meanwhile.
+   waits and holds the input. A header that needs two new tiles waits until two slots are free. The packet
+   counts once in ``third_tile`` when it first waits while both slots hold open tiles. A wait for a slot whose
+   tile is still being read out is ordinary back-pressure and is not counted. When a tile opens, its PRB map is
+   cleared and its deadline timer starts. A waiting header opens nothing and is matched again in every cycle, so
+   it becomes late if its tile is released meanwhile.
 3. A PRB already in its tile's map, or in the PRB mask of a section in flight of the same stream and tile, is a
    duplicate and is dropped. A section is in flight from its header until its last group is written, and its mask
    counts in both of its tiles, so a repeat of PRB 16 right behind a section of PRBs 14 to 17 is a duplicate. A
@@ -397,10 +407,10 @@ A PRB counts in its tile's map when its last group (subcarriers 8 to 11) is writ
 key, and a write whose tile has been released is dropped. The oldest open tile is released when its map is full,
 that is when every enabled stream has every PRB of the tile, or when its timer reaches ``DEADLINE``. A newer tile
 never leaves before an older one, even when it is full or past its deadline first. A release by the deadline counts
-once in ``deadline``, and R then becomes the released tile's key. A PRB whose last group is written in the cycle of
-its tile's release counts in the released map. The deadline counts ``clk`` cycles, whatever back-pressure holds the
-data, so two tiles opened a few cycles apart leave by their deadlines a few cycles apart, also while a header waits
-for a slot.
+once in ``deadline``. A tile that is full when it is released counts as full, also when its deadline has passed. A
+PRB whose last group is written in the cycle of its tile's release counts in the released map. The deadline counts
+``clk`` cycles, whatever back-pressure holds the data, so two tiles opened a few cycles apart leave by their
+deadlines a few cycles apart, also while a header waits for a slot.
 
 A full tile is released in the cycle after its last PRB is written, or after the older tile when that is still open,
 and until then its PRBs are in its map. A header matched before the release therefore finds them present and counts
@@ -432,10 +442,12 @@ sections are late from then on.
 Errors
 ------
 
-When a packet ends with ``error`` or is truncated, the PRBs that it set in the maps of tiles not yet released are
-cleared, and the packet counts once in ``error``. Samples in a tile released before the error was seen leave as
-written. This includes a tile completed by the bytes of the bad frame's last beat, because the release can come
-before the packet's end reaches the scoreboard.
+When a packet ends with ``error`` or is truncated, it counts once in ``error``, and the PRBs that it set are
+cleared from the maps of the tiles that stay open. A tile released before the packet's end is applied, or in the
+same cycle, leaves as written, whether it is full or has reached its deadline. The packet's samples in it are not
+flagged, and the same PRBs in a later packet are late. A tile completed by the bad frame's last beat therefore
+leaves with the packet's samples when it is the oldest open tile, because a full tile is released in the cycle
+after its last PRB is written and a packet's end is applied no earlier.
 
 Corner-turn buffer
 ==================
@@ -516,6 +528,9 @@ p is served by the rules below.
    * - No enabled port holds a beat
      - Nothing is emitted and no timer runs
 
+Skew between ports is absorbed up to ``ALIGN_TIMEOUT`` cycles of waiting. A port later than that is zero-filled, and
+its beats are dropped as old until it catches up.
+
 Absence ends when the port's head beat is not older than (E, C). At a symbol boundary, and after reset, the
 sequencer waits until an enabled port holds a beat. It then drops heads whose symbol is not newer than the last
 symbol emitted (counted in ``old``), and starts at E = the oldest head symbol among the enabled ports, C = 0. The
@@ -571,7 +586,7 @@ specification, section "Resets". No port accepts a transfer while the logic behi
    * - ``rst_n`` alone
      - Partitions, their registers and counters, alignment buffers, sequencer, settings and status are reset. Tiles in flight are lost. The FIFOs keep their entries and pointers, and fill while the read sides are in reset. After the reset the read side discards entries up to one with the first flag, which it forwards, so a cut packet is never delivered in part
    * - ``mac_rst_n`` alone
-     - The write sides hold and the handshake runs. Entries already written reach the partition, and a cut packet ends with the terminator, counted in ``error`` with its unreleased PRBs cleared. The ``clk`` side, settings and counters are unchanged
+     - The write sides hold and the handshake runs. Entries already written reach the partition, and a cut packet ends with the terminator, counted in ``error`` with its unreleased PRBs cleared. A packet cut inside its headers is judged with the terminator's bytes, so it may count in ``discarded`` instead of ``error``. The ``clk`` side, settings and counters are unchanged
    * - Both together, from the same instant as at power-up
      - Both sides are reset and forward nothing. The handshake sets both pointers to 0, and ``rx``\ p\ ``_ready`` rises after it. This is the power-up case, from any start state
    * - ``rst_n`` during a ``mac_rst_n`` handshake
@@ -589,20 +604,20 @@ Status counters
 Each counter is 16 bits, saturates at 0xFFFF and is cleared by ``rst_n``. At the top, ``stat_count`` shows the
 counter chosen by ``stat_port`` and ``stat_sel``, as below, and 0 for other values.
 
-============  ===============  =====================================================
+============  ===============  ==================================================================
 ``stat_sel``  Counter          Counts
-============  ===============  =====================================================
-0             ``packets``      IQ and configuration frames that ended good
+============  ===============  ==================================================================
+0             ``packets``      IQ and configuration frames that ended good and were not discarded
 1             ``discarded``    Frames discarded at their headers
 2             ``error``        Packets that ended with ``error`` or were truncated
 3             ``duplicate``    Sections with a duplicate PRB
 4             ``late``         Sections whose PRBs were all late
 5             ``invalid``      Invalid sections
-6             ``third_tile``   Packets that waited for a third tile's slot
+6             ``third_tile``   Packets that waited for a slot while both slots held open tiles
 7             ``deadline``     Tiles released by the deadline
 8             ``old``          Beats dropped by the sequencer as older than expected
 9             ``zero_filled``  Zero beats emitted by the sequencer for the port
-============  ===============  =====================================================
+============  ===============  ==================================================================
 
 Counters 0 to 7 are the partition's, also seen at its own ``stat_count`` through ``stat_sel``. Counters 8 and 9 are
 the sequencer's. A count and a read in the same cycle show either the old or the new value.
@@ -634,7 +649,9 @@ Where two requests meet on one address or resource, the outcome is as listed bel
    * - A header between a tile's full map and its release
      - A duplicate, as in section "Writes, release and readout"
    * - A packet ending with an error, then the same PRB in the next packet
-     - The next packet's PRB is accepted, because its header is matched after the rollback
+     - The next packet's PRB is accepted, because its header is matched after the rollback. It is late when its tile was released no later than the rollback
+   * - A packet's rollback and a tile's release in one cycle
+     - The release comes first, and the tile leaves as written, as in section "Errors"
    * - Deadline during a section
      - The tile leaves with the section's missing PRBs flagged, and the section's later writes to it are dropped. Its writes to another open tile go on
    * - A packet past the second tile
@@ -642,7 +659,7 @@ Where two requests meet on one address or resource, the outcome is as listed bel
    * - A header with no free entry
      - The header waits until an entry is freed by a section's last write
    * - A layout record with tiles open
-     - The record waits until no tile is open and no readout is pending, holding the input
+     - The record waits and holds the input, as in section "Configuration packet"
    * - A setting write while beats are in flight
      - The new value applies to later decisions. Which beats in flight it reaches is free
    * - A counter event and a status read
