@@ -33,6 +33,9 @@ OP_LOOP             = 0x06
 OP_SET_SYMBOL       = 0x07
 OP_SYNC_SYMBOL      = 0x08
 OP_PASS_ROTATED     = 0x0A
+OP_MAC_PERIOD       = 0x0B
+OP_BURST_BEGIN      = 0x0C
+OP_BURST_END        = 0x0D
 OP_END              = 0x0F
 
 OP_EQ_READY         = 0x10
@@ -67,6 +70,16 @@ START_AFTER_BEAT    = 2
 
 FIGURE_SAMPLES      = 0
 FIGURE_STOPPED      = 1
+
+# A MAC clock faster than clk keeps the FIFO full, so the partition takes its beats back to back
+FAST_MAC_PS         = 500
+
+# First PRB byte of a one-section frame without a VLAN tag
+BODY_OFFSET         = 14 + 4 + 8 + 4
+
+BURST_DISCARDED     = 0
+BURST_CONFIG        = 1
+BURST_IQ            = 2
 
 FULL_CARRIER        = 273
 WORKLOAD_SYMBOL     = 1000
@@ -818,7 +831,7 @@ def build_config():
 
 
 # ----------------------------------------------------------------------------
-# Frame checks: discarded frames, invalid sections, truncation, padding
+# Frame checks: discarded frames, invalid sections, truncation, padding, error ends, input bursts
 # ----------------------------------------------------------------------------
 
 def build_frames():
@@ -889,9 +902,122 @@ def build_frames():
     for port in ACTIVE:
         stalled_sections(case, port, streams[port], symbol + 2)
         stalled_sections(case, port, streams[port], symbol + 3, offset=2)
+
+    # Error ends near a completing beat, then input bursts
+    case.barrier()
+    case.control(OP_EQ_READY, 1)
+    absolute = error_end_sweep(case, streams[0], symbol + 3)
+    input_bursts(case, streams[0], symbol_after(absolute))
     case.finish()
     case.write()
     return case
+
+
+def symbol_after(absolute, number=None):
+    # The next absolute symbol, or the next one whose symbol number is given
+    if number is None:
+        return absolute + 1
+    return absolute + 1 + (number - absolute - 1) % 256
+
+
+def completing_packet(source, absolute, first, padding):
+    # One section of PRBs first to 15, the last of the tile, with padding after the payload
+    built = source.frame(0, absolute, [source.section(0, first, TILE_PRBS - first)])
+    return built.data + bytes(padding)
+
+
+def last_group_distance(data, first, code):
+    # Beats from the one holding the tile's last sample to the frame's last beat, and that sample's byte lane
+    end = BODY_OFFSET + (TILE_PRBS - first) * model.prb_bytes(code) - 1
+    return (len(data) - 1) // 8 - end // 8, end % 8
+
+
+def rollback_case(case, source, absolute, first, padding):
+    # The tile completed by a packet that ends with in_error leaves as written, and the good copy is late
+    partition = case.partitions[0]
+    if first > 0:
+        source.send(0, absolute, [source.section(0, 0, first)])
+    data = completing_packet(source, absolute, first, padding)
+    late = partition.counters['late']
+    error = partition.counters['error']
+    case.send(0, data, error=True)
+    case.send(0, data)
+    beats = [beat for beat in case.phase_beats[0] if beat[0] == absolute % 256]
+    assert len(beats) == model.TILE_SUBCARRIERS and all(beat[2] == 0xFE for beat in beats)
+    assert partition.counters['late'] == late + 1 and partition.counters['error'] == error + 1
+    return data
+
+
+def error_end_sweep(case, source, absolute):
+    # Port 0 alone, one stream, one tile a symbol. First the case of the tile completed by the bad
+    # frame's last beat, then that beat at every byte lane with the frame's end 0 to 3 beats later
+    # at the MAC's rate, and 0 to 7 beats later with the beats back to back.
+    assert not case.partitions[0].open_tiles
+    configure(case, 0, [(REG_CARRIER_PRBS, TILE_PRBS), (REG_DEADLINE, 2000), (REG_STREAM_ENABLE, 0x01),
+                        (REG_TOP + TOP_PORT_ENABLE, 0x1), (REG_TOP + TOP_CARRIER_PRBS, TILE_PRBS)])
+    absolute = symbol_after(absolute, 60)
+    data = rollback_case(case, source, absolute, 8, 0)
+    assert len(data) == 254 and last_group_distance(data, 8, COMP_BFP9) == (0, 5)
+
+    # Code, PRB count and padding for each distance and byte lane
+    choices = {}
+    for code in COMPRESSIONS:
+        for first in range(TILE_PRBS):
+            for padding in range(64):
+                data = model.pad_frame(bytes(BODY_OFFSET + (TILE_PRBS - first) * model.prb_bytes(code)))
+                data += bytes(padding)
+                choices.setdefault(last_group_distance(data, first, code), []).append((code, first, padding))
+    for fast, distances in ((False, 4), (True, 8)):
+        points = [case.rng.choice(choices[(distance, lane)])
+                  for distance in range(distances) for lane in range(8)]
+        points.sort(key=lambda point: COMPRESSIONS.index(point[0]))
+        if fast:
+            case.op(0, OP_MAC_PERIOD, FAST_MAC_PS)
+        for code, first, padding in points:
+            if case.partitions[0].comp[0] != code:
+                configure(case, 0, [(REG_COMP, code)])
+            absolute = symbol_after(absolute)
+            data = rollback_case(case, source, absolute, first, padding)
+            assert (code, first, padding) in choices[last_group_distance(data, first, code)]
+        configure(case, 0, [(REG_COMP, COMP_BFP9)])
+        if fast:
+            case.op(0, OP_MAC_PERIOD, 0)
+    case.barrier()
+    return absolute
+
+
+def input_bursts(case, source, absolute):
+    # Three bursts at port 0, back to back behind a full FIFO, with nothing downstream to hold the
+    # input. The bench prints the beats and cycles of each, and the deadline then releases the two
+    # tiles with stream 7 flagged.
+    configure(case, 0, [(REG_CARRIER_PRBS, 32), (REG_DEADLINE, 4000), (REG_STREAM_ENABLE, 0xFF),
+                        (REG_TOP + TOP_CARRIER_PRBS, 32)])
+    assert not case.partitions[0].open_tiles
+    case.op(0, OP_GAP, 0)
+    case.op(0, OP_MAC_PERIOD, FAST_MAC_PS)
+
+    case.op(0, OP_BURST_BEGIN, BURST_DISCARDED)
+    for index in range(40):
+        case.send(0, model.pad_frame(model.ethernet_header(ethertype=0x0800) + bytes([index]) * 46))
+    case.op(0, OP_BURST_END, BURST_DISCARDED)
+    case.op(0, OP_IDLE, 1000)
+
+    case.op(0, OP_BURST_BEGIN, BURST_CONFIG)
+    for index in range(20):
+        # 50 bytes, since the frame is not padded
+        records = b''.join(bytes([REG_SCALE + stream, 0, 0, (index + stream) % 4]) for stream in range(STREAMS))
+        header = model.ethernet_header() + model.ecpri_header(model.MESSAGE_CONFIG, len(records))
+        case.send(0, header + records)
+    case.op(0, OP_BURST_END, BURST_CONFIG)
+    case.op(0, OP_IDLE, 1000)
+
+    case.op(0, OP_BURST_BEGIN, BURST_IQ)
+    for tile in range(2):
+        source.tile(absolute, tile, streams=range(STREAMS - 1))
+    case.op(0, OP_BURST_END, BURST_IQ)
+    case.op(0, OP_IDLE, 1000)
+    case.op(0, OP_MAC_PERIOD, 0)
+    case.op(0, OP_GAP, 24)
 
 
 # ----------------------------------------------------------------------------
@@ -1065,7 +1191,7 @@ def build_reorder():
 
 
 # ----------------------------------------------------------------------------
-# Tiles: third tile, one stream ahead with eq_ready low, deadline in a section
+# Tiles: third tile, one stream ahead with eq_ready low, deadline in a section, a lost section
 # ----------------------------------------------------------------------------
 
 def build_tiles():
@@ -1135,9 +1261,38 @@ def build_tiles():
         case.expire(port)
         source.tile(symbol + 6, 0, streams=[0])
         source.tile(symbol + 6, 1, streams=[0])
+
+    # A lost section at the reset values
+    for port in ACTIVE:
+        case.partitions[port].expire_all()
+        case.collect(port)
+    clock_reset(case)
+    lost_section(case, streams)
     case.finish()
     case.write()
     return case
+
+
+def lost_section(case, streams):
+    # Reset values of DEADLINE and ALIGN_TIMEOUT. Port 2 lacks one packet of tile 0, which then
+    # leaves at its deadline while the other ports wait at the sequencer, and must reach eq_* with
+    # only that stream's PRBs flagged.
+    absolute = 40
+    lost = 5
+    for port in range(PORTS):
+        records = [(REG_CARRIER_PRBS, 64)]
+        if port == 0:
+            records.append((REG_TOP + TOP_CARRIER_PRBS, 64))
+        configure(case, port, records)
+    for port in range(PORTS):
+        source = streams[port]
+        for tile in range(4):
+            for stream in range(STREAMS):
+                if (port, tile, stream) != (2, 0, lost):
+                    source.send(stream, absolute, [source.section(stream, TILE_PRBS * tile, TILE_PRBS)])
+    beats = case.phase_beats[2][:model.TILE_SUBCARRIERS]
+    assert all(beat[2] == 1 << lost for beat in beats)
+    assert case.partitions[2].counters['deadline'] == 1
 
 
 # ----------------------------------------------------------------------------

@@ -497,6 +497,10 @@ class Partition:
     def _packet_end(self, bad, written):
         if bad:
             self.counters['error'] += 1
+
+            # A tile released before the packet end keeps the packet's samples unflagged. That holds
+            # for a tile completed by the bad frame's last beat too, since its release and the
+            # rollback meet in one cycle and the release wins.
             for tile, stream, prb in written:
                 if not tile.released:
                     tile.present[stream] &= ~(1 << prb)

@@ -13,7 +13,7 @@ module nfhd_tb;
     localparam int FRAME_WORDS        = 1 << 16;
     localparam int INDEX_WORDS        = 1 << 11;
     localparam int SCRIPT_WORDS       = 1 << 11;
-    localparam int EXPECT_WORDS       = 1 << 14;
+    localparam int EXPECT_WORDS       = 1 << 15;
     localparam int PORTS              = 4;
     localparam int TILE_SUBCARRIERS   = 192;
     localparam int LATENCY_LIMIT      = 20;
@@ -30,6 +30,9 @@ module nfhd_tb;
     localparam logic [7:0] OP_SET_SYMBOL      = 8'h07;
     localparam logic [7:0] OP_SYNC_SYMBOL     = 8'h08;
     localparam logic [7:0] OP_PASS_ROTATED    = 8'h0A;
+    localparam logic [7:0] OP_MAC_PERIOD      = 8'h0B;
+    localparam logic [7:0] OP_BURST_BEGIN     = 8'h0C;
+    localparam logic [7:0] OP_BURST_END       = 8'h0D;
     localparam logic [7:0] OP_END             = 8'h0F;
 
     // Control thread
@@ -64,12 +67,19 @@ module nfhd_tb;
     // first clk edge after the write.
     localparam real FIFO_CYCLES       = 3.0;
 
+    localparam real MAC_HALF_PERIOD   = 1.28;
+
+    // An input burst is timed from the end of its first frame that ends at or after this transfer,
+    // once the FIFO has filled, so that each later transfer answers one beat taken by the partition
+    localparam int BURST_SETTLE       = 16;
+
     // ------------------------------------------------------------------------
     // Clocks
     // ------------------------------------------------------------------------
 
     logic clk;
     logic mac_clk;
+    real  mac_half;
     real  clk_period;
     real  clk_high;
     real  clk_low;
@@ -89,9 +99,10 @@ module nfhd_tb;
 
     initial begin
         mac_clk = 1'b0;
+        mac_half = MAC_HALF_PERIOD;
         forever begin
-            #1.28 mac_clk = 1'b1;
-            #1.28 mac_clk = 1'b0;
+            #(mac_half) mac_clk = 1'b1;
+            #(mac_half) mac_clk = 1'b0;
         end
     end
 
@@ -259,6 +270,14 @@ module nfhd_tb;
     int           stall_run [PORTS];
     bit           transfer [PORTS];
     realtime      transfer_time [PORTS];
+
+    // Input bursts
+    bit           burst_active [PORTS];
+    int           burst_beats [PORTS];
+    int           burst_first_beats [PORTS];
+    int           burst_last_beats [PORTS];
+    realtime      burst_first_time [PORTS];
+    realtime      burst_last_time [PORTS];
 
     // Counts since the last rst_n
     int           sure_packets [PORTS];
@@ -873,6 +892,7 @@ module nfhd_tb;
             stall_run[port] = 0;
             transfer[port] = 1'b0;
             transfer_time[port] = 0.0;
+            burst_active[port] = 1'b0;
             sure_packets[port] = 0;
             sure_cuts[port] = 0;
             maybe_frames[port] = 0;
@@ -1089,6 +1109,16 @@ module nfhd_tb;
             if (transfer[port]) begin
                 transfer_time[port] = $realtime;
             end
+            if (transfer[port] && burst_active[port]) begin
+                burst_beats[port]++;
+                if (rx_last[port] && burst_first_beats[port] < 0 && burst_beats[port] >= BURST_SETTLE) begin
+                    burst_first_beats[port] = burst_beats[port];
+                    burst_first_time[port] = $realtime;
+                end else if (rx_last[port] && burst_first_beats[port] >= 0) begin
+                    burst_last_beats[port] = burst_beats[port];
+                    burst_last_time[port] = $realtime;
+                end
+            end
             if (rx_valid[port] && rx_ready[port]) begin
                 last_rx_cycle <= cycle;
                 if (mac_reset_low_edges >= 3 || (mac_rst_n && mac_reset_high_edges < 2)) begin
@@ -1295,6 +1325,19 @@ module nfhd_tb;
                     end
                     OP_SET_SYMBOL: begin
                         next_symbol[port] = int'(word[31:0]);
+                    end
+                    OP_MAC_PERIOD: begin
+                        mac_half = word[31:0] == 0 ? MAC_HALF_PERIOD : real'(word[31:0]) / 2000.0;
+                    end
+                    OP_BURST_BEGIN: begin
+                        burst_beats[port] = 0;
+                        burst_first_beats[port] = -1;
+                        burst_last_beats[port] = -1;
+                        burst_active[port] = 1'b1;
+                    end
+                    OP_BURST_END: begin
+                        burst_active[port] = 1'b0;
+                        report_burst(port, int'(word[3:0]));
                     end
                     OP_SYNC_SYMBOL: begin
                         if (!symbol_synced) begin
@@ -1932,6 +1975,29 @@ module nfhd_tb;
             latency_rx_worst = raw;
         end
     endtask
+
+    // Input rate of a burst, printed and not judged
+    function automatic void report_burst(int port, int burst);
+        string name;
+        int    beats;
+        int    cycles;
+        case (burst)
+            0: name = "discarded";
+            1: name = "config";
+            default: name = "iq";
+        endcase
+        if (burst_last_beats[port] < 0) begin
+            fail($sformatf("input burst %s of port %0d: %0d beats, too few frames to time", name, port,
+                           burst_beats[port]));
+            return;
+        end
+        beats = burst_last_beats[port] - burst_first_beats[port];
+        cycles = $rtoi((burst_last_time[port] - burst_first_time[port]) / clk_period + 0.5);
+        $display("input burst %s of port %0d: %0d beats sent, %0d taken in %0d cycles after the first %0d", name,
+                 port, burst_beats[port], beats, cycles, burst_first_beats[port]);
+        $display("FIGURE input_beats_%s %0d", name, beats);
+        $display("FIGURE input_cycles_%s %0d", name, cycles);
+    endfunction
 
     function automatic string figure_name(int figure);
         return figure == 0 ? "samples_per_cycle" : "stopped_port_samples_per_cycle";
