@@ -58,6 +58,8 @@ RTL freeze: commit 89d1adc. Later RTL changes, each with its reason:
 | 1daf710 | the aligner's `eq_*` come from a two-entry queue read by a pointer, so that `eq_ready` reaches five flops | tree run TC6: hold delay on `eq_ready`'s enable tree to the 286 output flops cost setup, -49.7 ps (OW-18) |
 | d7f83c9 | the rx FIFO's read side also clears its read pointer in `READ_ACK` | bench `test=framing` from random start states (seeds 7 and 19): an acknowledge with a stale pointer forwarded old words after reset (OW-22) |
 | 9f1db3b | the aligner's queue read index is held in eight flops, each selecting 36 of the 286 output bits | partial sign-off TS2: `eq_data` missed its output budget by 35.2 ps, 180 ps of the path in the index's fanout, and would miss by about 85 ps with the queue clocked at the mean as port skew asks (OW-25) |
+| f5181c8 | a rollback spares the map of the slot that is released in its cycle, so that tile leaves as written | a tile completed by the last beat of a packet ending with `in_error` left with that packet's PRBs flagged missing and zeroed |
+| 3f6e248 | `ALIGN_TIMEOUT` resets to 16,384, above the partitions' reset `DEADLINE` of 8,192 | at the reset values one lost section zero-filled the port's whole symbol at `eq_*`, because the sequencer gave up on the port before its tile could leave at its deadline |
 
 ## Deviations from the requirements
 
@@ -65,6 +67,13 @@ RTL freeze: commit 89d1adc. Later RTL changes, each with its reason:
   at most two are ever open, and the reorder window is the two tile slots of the corner-turn buffer. `SB_ENTRIES`
   stays at 24, the bottom of the accepted range; entries 2 to 23 are never allocated and cost about 4,000 cells a
   partition (OW-1). Keeping entries until tile release was examined and rejected (review findings RR-1 to RR-3).
+- The partition does not take one input beat in every cycle. It loses one cycle after every frame and about six in
+  each 60-beat IQ frame of one 16-PRB 9-bit section, and takes about two cycles for each configuration record. The
+  bench's run `frames` times back-to-back bursts at port 0 in steady state: 304 beats of 60-byte frames (ethertype
+  0x0800) in 342 cycles, 119 beats of configuration frames of eight `SCALE` records in 272 cycles, and 780 beats
+  of IQ frames in 871 cycles (figures `input_beats_*` and `input_cycles_*`), or 9, 16 and 67 cycles a frame. Whole
+  bursts of 40, 20 and 14 such frames then take 320 beats in about 360 cycles, 140 in about 310 and 840 in about
+  936. The carrier needs 0.215 beats a cycle, so the throughput target is met.
 - The partition's mutant draw catches 23 of 30 against 85%: no stimulus can reach its seven survivors (OW-1, OW-9,
   OW-14), and the row stands in `signoff/pending`.
 
