@@ -20,8 +20,10 @@ export GRT_REROUTE_ITERATIONS = 30
 # congestion (grt_stage.tcl; scratch run TR15a: setup -91.6 ps and hold
 # -15.4 ps on the route after repair, against -179.9 ps and -58.5 ps)
 export GRT_RESISTANCE_AWARE   = 1
-# Fences whose layers the global router keeps partly free (grt_stage.tcl)
-export GRT_FENCES             = port1 port2
+# Ports whose fences keep part of their layers free in the global route
+# (grt_stage.tcl), the fence's width from its SRAM's pin edge, and the layers
+export GRT_FENCES             = 1 2
+export GRT_FENCE_WIDTH        = 26.5
 export GRT_FENCE_LAYERS       = M2 M3 M4 M5
 export GRT_FENCE_ADJUSTMENT   = 0.4
 # Rule of the SRAM pin nets in global routing: default, or tree (the tree's

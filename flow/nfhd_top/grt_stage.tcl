@@ -63,7 +63,7 @@ proc sram_clock_nets_default_rule {} {
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
-      if {[string match fakeram* [[$iterm getMTerm] getMaster] getName]]} {
+      if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
         set at_sram 1
       }
       lassign [$iterm getAvgXY] found x y
@@ -194,25 +194,55 @@ proc grt_route {args} {
 # Detailed routing of TR17's global route left 80% of its markers in port 2's
 # fence and 11% in port 1's (scratch run DR17), on M2 to M5, where the global
 # route had kept within the top's layer adjustment of 0.15. These two fences
-# hold their own SRAM pins and slot registers at the fences' density and carry
-# the other port of the column's beats across their width to the aligner. The
-# router keeps GRT_FENCE_ADJUSTMENT of those layers free over the fences named
-# in GRT_FENCES, so that the crossing nets take the layers above.
+# hold their own SRAM pins and slot registers and carry the other port of the
+# column's beats across their width to the aligner. Over the fence of each port
+# in GRT_FENCES, GRT_FENCE_WIDTH um from its SRAM's pin edge over the strip's
+# height, the router keeps GRT_FENCE_ADJUSTMENT of those layers free, so that
+# the crossing nets take the layers above. (The place stage removes the fence
+# regions once the cells are legal, so the area is taken from the SRAM.)
 proc fence_adjustments {} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
-  foreach name $::env(GRT_FENCES) {
-    set region [$block findRegion $name]
-    if {$region eq "NULL"} {
-      error "grt_stage: no fence $name"
+  set width [expr {round($::env(GRT_FENCE_WIDTH) * $dbu)}]
+  set partitions {}
+  set rams [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "nfhd_part"} {
+      lappend partitions [$inst getBBox]
+    } elseif {$master eq "fakeram7_256x256"
+              && [regexp {^g_port\\?\[(\d)\\?\]\.} [$inst getName] -> port]} {
+      dict set rams $port $inst
     }
-    set box [lindex [$region getBoundaries] 0]
-    set area [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-                   [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  foreach port $::env(GRT_FENCES) {
+    if {![dict exists $rams $port]} {
+      error "grt_stage: no alignment SRAM of port $port"
+    }
+    set ram [dict get $rams $port]
+    set box [$ram getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set bottom [[$block getCoreArea] yMin]
+    set top [[$block getCoreArea] yMax]
+    foreach part $partitions {
+      if {[$part yMax] <= $centre} {
+        set bottom [expr {max($bottom, [$part yMax])}]
+      } else {
+        set top [expr {min($top, [$part yMin])}]
+      }
+    }
+    if {[$ram getOrient] eq "MY"} {
+      set left [$box xMax]
+      set right [expr {[$box xMax] + $width}]
+    } else {
+      set left [expr {[$box xMin] - $width}]
+      set right [$box xMin]
+    }
+    set area [lmap value [list $left $bottom $right $top] {expr {$value / double($dbu)}}]
     foreach layer $::env(GRT_FENCE_LAYERS) {
       set_global_routing_region_adjustment $area -layer $layer -adjustment $::env(GRT_FENCE_ADJUSTMENT)
     }
-    puts "grt_stage: fence $name ($area) keeps $::env(GRT_FENCE_ADJUSTMENT) of $::env(GRT_FENCE_LAYERS) free"
+    puts "grt_stage: port $port's fence ($area) keeps $::env(GRT_FENCE_ADJUSTMENT) of $::env(GRT_FENCE_LAYERS) free"
   }
 }
 
