@@ -46,7 +46,7 @@ otherwise.
      - An enabled port stops. Every subcarrier then waits the whole alignment timeout, the output falls to a few percent of the carrier, and the other ports back up to their MACs.
      - high
      - After one timeout the port is marked absent and zero-filled at once until a beat reaches its buffer.
-     - bench run test=ports, port 2 stopped and restarted, output rate 4.18 samples per cycle; passes
+     - bench run test=ports, port 2 stopped and restarted, output rate 2.986 samples per cycle (sign-off run S6), the first wait now being the reset ``ALIGN_TIMEOUT`` of 16,384 cycles; passes
    * - DR-6
      - With 2-PRB sections a tile needs 64 sections. Entries held until tile release fill all 32 halfway through tile 0, the next header stalls, and every tile leaves at its deadline, so throughput depended on ``SB_ENTRIES``.
      - high

@@ -1,0 +1,84 @@
+.. ============================================================================
+.. eleventh_pass.rst - mends of the data path and timing set-up, laid out again
+.. ============================================================================
+
+=======================================================================
+Eleventh pass: data-path mends and timing set-up, both levels laid out
+=======================================================================
+
+.. sectnum::
+
+The eleventh pass mended two data-path defects and two weaknesses of the timing set-up, listed the partition's
+input rate as a deviation, and laid both levels out again from an empty build folder (``build/`` pointed at a new
+cache folder), the partition to GDS and sign-off, the top as far as the pass allowed. Figures are flow figures
+unless a sign-off run is named.
+
+Mends and their tests
+=====================
+
+Each mend has a test in the project's bench that failed before it and passes after it, run on the RTL with
+Verilator as sign-off's bench check runs it. The bench keeps its twelve runs, the most that sign-off's design check
+allows, so the new cases extend the runs ``frames`` and ``tiles``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Commit
+     - Test and figures before and after
+   * - A tile completed in the cycle of a rollback
+     - f5181c8 (RTL), 4129f5c (cycle-level model), 51659fc (bench)
+     - ``test=frames``: symbol 60 of port 0, a packet whose last beat completes the tile and ends with
+       ``in_error``, then the same packet ending good, and a sweep of the completing beat over all byte lanes with
+       the frame's end 0 to 7 beats later. Before: 4,608 errors (all 96 beats of PRBs 8 to 15 zero and flagged, and
+       sweep points up to five beats from the frame's end). After: 0 errors
+   * - One lost section at the reset values
+     - 3f6e248
+     - ``test=tiles`` after ``rst_n`` alone: four tiles of symbol 40 on every port, port 2 without stream 5 of tile
+       0. Before: 5,955 errors (``zero_filled`` 768 on port 2). After: 0 errors, port 2's tile 0 with stream 5
+       flagged
+   * - The partition's input rate
+     - 51659fc (bench), be5fa91 (README, specification)
+     - ``test=frames`` prints ``input_beats_*`` and ``input_cycles_*`` for three back-to-back bursts: 304 beats in
+       342 cycles, 119 in 272 and 780 in 871. Listed as a deviation, not mended
+   * - SRAM derate on checks
+     - 3490bf7
+     - OpenSTA on the fakeram view: setup and hold 50 ps before, 55 ps with ``-cell_check`` 1.10 early and late.
+       Partition (routed, extracted, this pass): worst SRAM input setup +277.6 to +272.6 ps, hold at FF +40.3 to
+       +35.3 ps, design slack unchanged
+   * - SRAM clock nets in global routing
+     - b0ef49c, 509d887
+     - 4 SRAM pin nets lose the tree's rule, 48 SRAM clock nets keep it (TC21's database), where every one of
+       the 52 lost it before
+
+The cycle-level Murphi model now spares the released slot as the RTL does, and catches a planted fault that puts the
+old order back (a 10-cycle trace, released map differs from the PRBs written). ``make model`` and ``make
+model-planted`` pass.
+
+The reset ``ALIGN_TIMEOUT`` of 16,384 lowers the bench's stopped-port figure, since the sequencer now waits that
+long once before it zero-fills a stopped port: ``bench_stopped_port_samples_per_cycle`` 2.986 against 4.18
+(``test=ports``).
+
+Partition P6 and sign-off run S6
+================================
+
+``make LEVEL=nfhd_part gds abstract NUM_CORES=10`` ran the partition from synthesis in 1 h 35 min. Detailed routing
+left 13,785, 2,161, 1,495, 43, 1, 1 and 0 violations (278,280 um of wire). The ECO stage read setup +18.4 ps and
+hold +9.9 ps on the extracted route and added 5 buffers. Each timing view was written in a session of its own.
+
+``signoff run signoff/nfhd_part.toml -j 4`` (31 minutes) passed 27 checks. Mutants stay open at 23 of 30, with the
+same seven survivors, and the record check failed because the run's new figures (the input bursts, and the
+stopped-port figure above) had no row in ``runs/signoff.csv`` yet. The same run with ``--record`` (S6r, three
+cores, 35 minutes) wrote them and ended ``SIGNOFF OPEN nfhd_part (not signed off): 27 passed; open: mutants``.
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup (ps)   Hold (ps)
+=====  ======  ===========  ==========
+func   SS      +18.1        +27.0
+func   TT      +100.0       +15.3
+func   FF      +137.1       +10.2
+=====  ======  ===========  ==========
+
+Clock-pin slew reads 58.1 ps at TT against 60 ps, port skew 21.0 ps at SS, the worst slew 268.2 ps, static IR drop
+0.39% on VDD and 0.40% on VSS, power 61.14 mW, DRC, LVS and routing clean. S5 read +34.3 ps of setup on the same
+scripts. The SRAM check derate is not the cause, since the design's worst path does not end at an SRAM.
