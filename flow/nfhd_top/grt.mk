@@ -24,6 +24,7 @@ export GRT_RESISTANCE_AWARE   = 1
 # (grt_stage.tcl), the fence's width from its SRAM's pin edge, and the layers
 export GRT_FENCES             = 1 2
 export GRT_FENCE_WIDTH        = 26.5
+export GRT_FENCE_INSET        = 4.5
 export GRT_FENCE_LAYERS       = M2 M3 M4 M5
 export GRT_FENCE_ADJUSTMENT   = 0.4
 # Rule of the SRAM pin nets in global routing: default, or tree (the tree's

@@ -198,7 +198,10 @@ proc grt_route {args} {
 # column's beats across their width to the aligner. Over the fence of each port
 # in GRT_FENCES, GRT_FENCE_WIDTH um from its SRAM's pin edge over the strip's
 # height, the router keeps GRT_FENCE_ADJUSTMENT of those layers free, so that
-# the crossing nets take the layers above. (The place stage removes the fence
+# the crossing nets take the layers above. The area stays GRT_FENCE_INSET um
+# clear of the SRAM and the partitions: a region adjustment over gcells that
+# they block wraps their zero capacity round to 65,533 (GRT-0114), and the
+# first try derated M2 to M5 to ten times their resources. (The place stage removes the fence
 # regions once the cells are legal, so the area is taken from the SRAM.)
 proc fence_adjustments {} {
   set block [ord::get_db_block]
@@ -231,12 +234,15 @@ proc fence_adjustments {} {
         set top [expr {min($top, [$part yMin])}]
       }
     }
+    set inset [expr {round($::env(GRT_FENCE_INSET) * $dbu)}]
+    set bottom [expr {$bottom + $inset}]
+    set top [expr {$top - $inset}]
     if {[$ram getOrient] eq "MY"} {
-      set left [$box xMax]
+      set left [expr {[$box xMax] + $inset}]
       set right [expr {[$box xMax] + $width}]
     } else {
       set left [expr {[$box xMin] - $width}]
-      set right [$box xMin]
+      set right [expr {[$box xMin] - $inset}]
     }
     set area [lmap value [list $left $bottom $right $top] {expr {$value / double($dbu)}}]
     foreach layer $::env(GRT_FENCE_LAYERS) {
