@@ -82,3 +82,39 @@ func   FF      +137.1       +10.2
 Clock-pin slew reads 58.1 ps at TT against 60 ps, port skew 21.0 ps at SS, the worst slew 268.2 ps, static IR drop
 0.39% on VDD and 0.40% on VSS, power 61.14 mW, DRC, LVS and routing clean. S5 read +34.3 ps of setup on the same
 scripts. The SRAM check derate is not the cause, since the design's worst path does not end at an SRAM.
+
+Top placement T13 and tree TC21
+===============================
+
+``make LEVEL=nfhd_top cts NUM_CORES=10`` ran the top from its floorplan on S6's views. The fences hold the same
+cells as before (each port's alignment buffer 6,518 cells, 43 to 49% of its fence at synthesis). Placement read
+-75.7 ps of setup in the func mode on placement estimates (49,027 logic cells). The tree stage's setup repair went
+from -148.0 ps (``g_port[1].u_align_buffer/part_ready``) to -4.6 ps, and hold repair then found 10,101 endpoints
+down to -123.2 ps (slot register SI pins of port 2) and inserted 699 and 402 hold buffers. After legalization the
+stage read::
+
+    cts: hold, flow constraints, corners slow fast
+    worst slack min -75.1
+    tns min -135.6
+    cts: setup, func mode, corners slow fast
+    worst slack max -73.3
+    tns max -2750.1
+
+TC19 had read -29.3 ps and +12.9 ps with 631 hold buffers. The two worst hold endpoints are the SE pins of the
+``clk`` reset synchronizer (-84.0 and -43.1 ps), which no sign-off mode times, since both hold ``scan_en``
+constant; the next are four slot SI pins down to -12.7 ps. The worst setup paths run from the reset synchronizer's
+second stage across the die into port 3's rx FIFO read registers through four of the new hold buffers (148 ps),
+with the launching flop clocked 68 ps after the capturing one (scratch timing run on TC21, placement estimates).
+
+With the SRAM checks derated, TC21's SRAM inputs read (scratch run on the same database, placement estimates):
+
+==============================  =====================  ==================
+SRAM input figure (ps)          Without check derate   With check derate
+==============================  =====================  ==================
+Setup, func, SS                 +7.7                   +2.7
+Hold, SS                        +3.6                   -1.4
+Hold, FF                        +3.9                   -1.1
+==============================  =====================  ==================
+
+The 5 ps that each check gains fall on port 0's write data (``wd_in[14]`` and ``wd_in[2]``), which the global
+routing stage's hold repair takes up with the rest.

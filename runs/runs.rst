@@ -104,6 +104,9 @@ TR16   nfhd_top   5_1 (repair)   +15.0     0.00      +15.0   0         \-   \-  
 TR16   nfhd_top   5_1 (GRT)      -110.6    -3.03     +6.8    0         \-   \-      \-
 TR17   nfhd_top   5_1 (GRT)      -26.9     -0.08     -12.9   \-        \-   \-      \-
 TR17   nfhd_top   5_2 (stop)     \-        \-        \-      \-        \-   \-      \-
+S6     nfhd_part  sign-off       +18.1     0.0       +10.2   \-        0    34,323  5,102
+T13    nfhd_top   3_place        -75.7     -2.00     \-      \-        \-   49,027  \-
+TC21   nfhd_top   4_cts          -73.3     -2.75     -75.1   \-        \-   \-      \-
 =====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run TR2 on, the overflow column gives global routing's total overflow, in parentheses where it comes from a short
@@ -172,6 +175,9 @@ The records of these runs are:
   by resistance (TR15a, scratch), and the top's global-routing stage with resistance-aware routes, every net routed again after repair
   (TR16) or only the changed nets (TR17, whose detailed routing was stopped), and where the detailed router's
   markers stand (scratch run DR17).
+- ``eleventh_pass.rst``: the data-path and timing set-up mends and their tests, the partition built again from an
+  empty build folder and signed off (S6, S6r), and the top placed (T13), treed (TC21) and routed globally again
+  on S6's views. TC21's hold figure comes from the reset synchronizer's SE pins, which no sign-off mode times.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.

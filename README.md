@@ -8,42 +8,19 @@ The partition `nfhd_part` serves one port and is hardened once and placed four t
 
 ![Routed top: four partitions around the strip of FIFOs, alignment SRAMs, port fences and aligner (run TR8)](runs/nfhd_top_route.png)
 
-The design is **not signed off**. The first full pass took both levels to GDS and through a full sign-off run
-each (partition S1b: SIGNOFF OPEN; top TS1: SIGNOFF FAIL in ten classes), and flat timing of both routed levels
-(run F2) led to the one rebudget of the budget history. The second to fourth passes changed the RTL in one round,
-rebuilt the partition's grid and tree, took the partition's ECO into the flow's chain and moved the top onto the
-routed partition's views (`runs/second_pass.rst` to `runs/fourth_pass.rst`). In the fifth pass
-(`runs/fifth_pass.rst`) the partition was built again from an empty build folder and signed off (S5: SIGNOFF OPEN,
-only its mutant draw open, every figure equal to S4). The top's floorplan now fences each port's alignment buffer
-on the side its SRAM's pins face and the aligner between the east column's FIFO fences, and its scan chains run
-through one clock branch after another (OW-21, OW-23). The top was routed again (TR8: no router violation) and,
-extracted, misses setup by 41.4 ps and hold by 4.5 ps in the flow's figures, against -338.9 and -397.5 ps in the
-first pass. A partial sign-off run on it (TS2: slack, clocks, electrical, parasitics and corners) gives setup
--41.4 ps, hold -4.5 ps and port skew 113.8 ps against 44.45 ps; the latest full top sign-off is still TS1. Flat
-timing on those two layouts (F3) passes every boundary group but two (`beat_data` hold -6.5 ps and `scan_data_out`
-setup -20.1 ps at `u_part3`). The sixth pass (`runs/sixth_pass.rst`) traced the port skew to the tree stage, which
-aligned the gated branches before legalization moved port 2's tree buffers (OW-25): the stage now legalizes first,
-moves late gated branches up the tree and times each SRAM group against its driving registers, and the aligner's
-read index is held in eight copies for `eq_data`'s output budget. On that tree (TC17) one of the 603 port registers
-lies over the limit on placement estimates, and after repair on global-route parasitics (TR9) one endpoint misses
-setup (`scan_out[18]`, -25.6 ps). In the seventh pass (`runs/seventh_pass.rst`) the global route after that repair
-still did not converge, incremental or full, in the stage's session or in one of its own, also with a third of the
-added cells; its overflow sits where port 1's and port 3's SRAM pins meet the fences and the partitions' pin edge
-(TR10: 147 overflow after 30 iterations, -688.8 ps on that route). The scan chains now end beside their pins
-(TC18, scratch: setup -21.5 ps after the tree against -80.2 ps). In the eighth pass (`runs/eighth_pass.rst`) a band
-of 3 um beside each SRAM's pin edge holds no cells, and the top ran again from its macros (tree TC19, global
-routing TR12): the route after repair ended without overflow for the first time, but a full route after repair
-gives nets that repair had timed longer routes (setup -269.1 ps on it, against -33.7 ps after repair), and the tree
-nets that cross an SRAM pair lose up to 57 ps after global routing, which repair then meets as hold on the slot
-registers' SI pins (-71.5 ps). In the ninth pass (`runs/ninth_pass.rst`) TR12's routes were read net by net
-against those that its repair had timed: single nets of 22 to 27 um in port 2's fence went round the fence on up
-to 330 um of guides, in fences that carry two ports' read data across their width (802 and 806 nets). An optional
-second repair on the route after repair (`GRT_SECOND_REPAIR`, off) met setup on that route (+7.3 ps from
--179.9 ps, scratch runs TR14b to TR14d), but legalization moved its buffers off the SRAMs and the route after it
-read -149.7 ps again, and its hold repair did not end in almost three hours.
-In the tenth pass (`runs/tenth_pass.rst`) the same repaired database, routed again with layers assigned by resistance as well as by congestion, read -91.6 ps of setup and -15.4 ps of hold (scratch run TR15a), so the router's layer assignment had cost most of the setup. The top's global-routing stage now routes with resistance-aware layers and routes only the changed nets after repair: repair began at -41.5 ps (TR12: -147.1 ps) and the route after it read -26.9 ps of setup (TNS -81 ps) and -12.9 ps of hold (TR17), where routing every net again read -110.6 ps (TR16). TR17's detailed routing left 79,906, 52,385 and 51,898 violations after its first three iterations (TR8: 34,031, 6,268 and 5,249), mostly end-of-line keep-outs and shorts on M2 and M4, and was stopped: 80% of the markers after its second iteration lie in port 2's fence and 11% in port 1's, the two fences that carry other ports' read data to the aligner (scratch run DR17). The sixth to tenth passes' top has no sign-off run yet. Every figure below names
-the run that made it. Every open item stands in `signoff/pending`, and the weaknesses found so far are listed in
-the design review (`doc/design_review.rst`, section 2). The runs are recorded in `runs/runs.rst`.
+The design is **not signed off**. The partition, built again from an empty build folder in the eleventh pass
+(`runs/eleventh_pass.rst`), ends sign-off run S6 with SIGNOFF OPEN: every check passes but its mutant draw, whose
+seven survivors no stimulus reaches (setup +18.1 ps at SS, hold +10.2 ps at FF). The top has not been routed in
+detail on the current RTL and scripts. Its latest full sign-off run is TS1 (first pass, SIGNOFF FAIL in ten
+classes), and its latest partial run is TS2 on layout TR8 of the fifth pass (setup -41.4 ps, hold -4.5 ps, port
+skew 113.8 ps against 44.45 ps); flat timing F3 on S5 and TS2 misses two boundary groups. In the eleventh pass the
+top was placed and its tree built again on S6's views (placement T13, tree TC21), and its global routing TR18 and
+detailed routing stand as `runs/eleventh_pass.rst` records them. The passes before are recorded in
+`runs/second_pass.rst` to `runs/tenth_pass.rst`: the top's port fences and SRAM pin bands, its tree stage, and
+why its global routes after repair lost timing and its detailed routing did not converge (TR17 and DR17: 80% of
+the router's markers in port 2's fence). Every figure below names the run that made it. Every open item stands in
+`signoff/pending`, and the weaknesses found so far are listed in the design review (`doc/design_review.rst`,
+section 2). The runs are tabled in `runs/runs.rst`.
 
 RTL freeze: commit 89d1adc. Later RTL changes, each with its reason:
 
@@ -85,10 +62,10 @@ parasitics), not from sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, `func`, partition | WNS >= 0 at 889 ps | +34.3 ps (TT +102.2, FF +136.2) | sign-off runs S4 (95bfdd4) and S5 (3d7c332, the same figures) |
-| Hold at SS, TT and FF, both modes, partition | >= 0 | +21.9, +11.1, +5.9 ps | sign-off run S4, 95bfdd4 |
-| Clock-pin slew and port skew, partition | <= 60 ps at TT, 5% of the period | 42.4 ps; 21.1 ps at SS | sign-off run S4, 95bfdd4 |
-| Max slew, partition | <= 320 ps at every corner | 271.5 ps at FF (the ECO stage's repair of S3's 325.1 ps) | sign-off run S4, 95bfdd4 |
+| Setup at SS, `func`, partition | WNS >= 0 at 889 ps | +18.1 ps (TT +100.0, FF +137.1), SRAM checks derated | sign-off run S6, 3f6e248 (S4 and S5: +34.3 ps) |
+| Hold at SS, TT and FF, both modes, partition | >= 0 | +27.0, +15.3, +10.2 ps | sign-off run S6, 3f6e248 |
+| Clock-pin slew and port skew, partition | <= 60 ps at TT, 5% of the period | 58.1 ps; 21.0 ps at SS | sign-off run S6, 3f6e248 |
+| Max slew, partition | <= 320 ps at every corner | 268.2 ps at FF | sign-off run S6, 3f6e248 |
 | Flat boundary slack, SS and FF, both modes | >= 0 | setup -20.1 ps (`scan_data_out`, `u_part3`, SS func), hold -6.5 ps (`beat_data`, `u_part3`, SS); every other group passes (open) | run F3 on sign-off runs S5 and TS2, 9f1db3b |
 | Setup at SS, `func`, top | WNS >= 0 at 889 ps | -41.4 ps, 49 of 16,841 endpoints (port 2's SRAM write data); outputs -35.2 ps on 5 `eq_data` (open) | partial sign-off run TS2 on layout TR8, 56df45b |
 | Hold at SS, TT and FF, top | >= 0 | func -1.1 ps at FF on one endpoint; shift -0.6 ps at TT and -4.5 ps at FF on up to 3 SI pins (open) | partial sign-off run TS2 on layout TR8, 56df45b |
@@ -106,7 +83,7 @@ parasitics), not from sign-off.
 | Setup and hold after detailed routing, top (flow figures on RCX parasitics, SS and FF together) | >= 0 | setup -41.4 ps, TNS -0.48 ns (port 2's SRAM write data); hold -4.5 ps; 3 slew violators up to 339.9 ps | run TR8, 56df45b |
 | Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | clock-pin slew passes; port skew 113.8 ps at SS, 435 of 603 port registers (open) | partial sign-off run TS2 on layout TR8, 56df45b |
 | Routing overflow before detailed routing | 0 | partition 0 (R3, again in the fifth pass's rebuild); top 0 at a derating of 0.15 (TR8, after 11 extra iterations) | runs R3, TR8 |
-| Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S4, 95bfdd4 |
+| Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S6, 3f6e248 |
 | Router markers, DRC, LVS, top | 0 | 51,898 router violations after the third iteration of TR17's detailed routing (stopped; run TR17, 07b4d65); 0 router markers (TR8); DRC and LVS last run on TS1: LVS clean, DRC 245 markers in the grid's via stacks (open) | run TR8, 56df45b; sign-off run TS1, a5f0b62 |
 | Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, d7f83c9 |
 | Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port, also across a tile edge | `make check-latency`, d7f83c9 |
@@ -116,13 +93,13 @@ parasitics), not from sign-off.
 | Top column channel | <= 12 um | 10.368 um | `make check-physical`, 8f473b0 |
 | Partition cells | planned 50,000, size bar 1.5 times | 34,532 after synthesis | sign-off run S4, 95bfdd4 |
 | Top own cells | planned 33,000, size bar 1.5 times | 48,518 after synthesis (five capture slots a port, registered slot select, output register on data enables) | top synthesis of the third pass, 736020a |
-| Coverage, lines and branches | >= 90% each | partition 100% / 99.3% (S4); top passes (3 of 3 items) | sign-off run S4 (95bfdd4); top `signoff run --only lock,design,bench,coverage,mutants` at d7f83c9 |
-| Mutants, top | 85% of 30, 70% of 20 control | 90% (27 of 30), control 90% (18 of 20); survivors 14, 19 and 27 unreachable | `signoff run --only lock,design,bench,coverage,mutants`, d7f83c9 |
-| Mutants, partition | 85% of 30, 70% of 20 control | 77% (23 of 30), control 95%; the seven survivors are unreachable (open) | sign-off run S4, 95bfdd4 |
+| Coverage, lines and branches | >= 90% each | partition 100% / 99.3% (S6); top 99.6% / 99.0% | sign-off run S6 (3f6e248); top `make ci` at 51659fc |
+| Mutants, top | 85% of 30, 70% of 20 control | 90% (27 of 30), control 90% (18 of 20); survivors 14, 19 and 27 unreachable | `make ci`, d7f83c9 and 51659fc |
+| Mutants, partition | 85% of 30, 70% of 20 control | 77% (23 of 30), control 95%; the seven survivors are unreachable (open) | sign-off runs S4 (95bfdd4) and S6 (3f6e248) |
 | Four-state outputs after reset | no X or Z on a control output | 0 unknown at both levels | `make check-fourstate`, 4dab6c8 (RTL of d7f83c9) |
-| Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | partition 0.40% VDD, 0.41% VSS (S4); top not measured yet: its first run stopped on OW-12 and its bumps missed the grid (open) | sign-off runs S4 (95bfdd4), TS1 |
+| Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | partition 0.39% VDD, 0.40% VSS (S6); top not measured yet: its first run stopped on OW-12 and its bumps missed the grid (open) | sign-off runs S6 (3f6e248), TS1 |
 | Scan chains | every flop on a chain, flush intact | partition 4 chains, top 16 partition and 4 own chains, every flop on a chain; flush passes on both routed netlists | `make scan-flush`, a5f0b62; top again on TR8's netlist (own chains in clock-branch order), 56df45b |
-| Power, partition workload | (no limit) | 61.2 mW at TT | sign-off run S4, 95bfdd4 |
+| Power, partition workload | (no limit) | 61.1 mW at TT | sign-off run S6, 3f6e248 |
 | Signal layers | M1 to M6 (partition), M1 to M7 (top) | flow settings | flow/*/config.mk |
 
 ## Layout
