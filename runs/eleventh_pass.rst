@@ -118,3 +118,41 @@ Hold, FF                        +3.9                   -1.1
 
 The 5 ps that each check gains fall on port 0's write data (``wd_in[14]`` and ``wd_in[2]``), which the global
 routing stage's hold repair takes up with the rest.
+
+Global routing TR18 with the fence adjustments
+==============================================
+
+DR17 had found 80% of TR17's detailed-routing markers in port 2's fence and 11% in port 1's, on M2 to M5. The
+global-routing stage now keeps part of those layers free over the two fences (``GRT_FENCES``,
+``GRT_FENCE_LAYERS``, ``GRT_FENCE_ADJUSTMENT`` = 0.4 in ``flow/nfhd_top/grt.mk``), so that the beats that cross
+them take the layers above, and clears the tree's rule only on the SRAM pin nets (4 nets, where all 52 SRAM clock
+nets lost it before).
+
+- The first form took each fence from its SRAM's edge to the partitions' edges. The router then printed GRT-0114
+  (``Underflow in reduce: cap, reducedCap: 0, 65533``) for the gcells that the SRAM and the partitions block,
+  whose zero capacity the region adjustment wrapped round, and its resource table read M2 to M5 at ten times
+  their resources (-929% on M2). That run and its scratch twin without resistance-aware layers were stopped in
+  their 27th overflow iteration.
+- With the fence areas 4.5 um clear of the SRAM and the partitions (``GRT_FENCE_INSET``), a trial session read
+  M2 to M5 derated by 22.8, 24.2, 22.1 and 21.4% against 18.1, 18.9, 17.0 and 17.2% without the fences, and no
+  GRT-0114.
+
+TR18 (``make LEVEL=nfhd_top global_route``, seven threads) then ran the stage on TC21. Its first route was still
+removing overflow at its 36th extra iteration after 95 minutes, each iteration taking two to four minutes, where
+TR17's first route on TC19 ended after 22 in 10 minutes. A scratch twin without resistance-aware layers (TR18b)
+kept pace with it iteration for iteration and was stopped, since the two differ only after the overflow is gone.
+A scratch run without the fence adjustments (TR18c, seven threads) started 50 minutes later on the same tree and
+was at its 43rd extra iteration after 40 minutes, so TC21's placement needs more overflow iterations than TC19's
+with or without the fences, and the fences slow each iteration.
+
+Open at the end of the pass
+===========================
+
+- TR18 and TR18c were still in their first routes when the pass landed, so the top has no repaired global route
+  and no detailed route on the eleventh pass's RTL, and no sign-off run or flat timing on a new top layout. The
+  top's figures remain TS2 on TR8 (fifth pass) and TS1.
+- Whether the fence adjustments bring the detailed router's markers in port 2's and port 1's fences down is
+  therefore not known. The next run judges TR18 against TR18c at the router's first iterations (DR17: 79,906 and
+  52,385).
+- TC21's tree reads 44 ps worse setup than TC19's on the same scripts, with 1,101 hold buffers against 631, and
+  the paths from the ``clk`` reset synchronizer to port 3's rx FIFO carry 148 ps of hold buffers.
