@@ -148,7 +148,10 @@ with or without the fences, and the fences slow each iteration.
 Open at the end of the pass
 ===========================
 
-- TR18 and TR18c were still in their first routes when the pass landed, so the top has no repaired global route
+- Both runs were stopped in their first routes, TR18 at its 45th extra iteration after 2 h 15 min and TR18c at
+  its 64th after 80 minutes, neither converging. The next run starts from the cause of TC21's added congestion
+  (its 1,101 hold buffers and the placement against TC19's), read from a congestion map, before routing again.
+- So the top has no repaired global route
   and no detailed route on the eleventh pass's RTL, and no sign-off run or flat timing on a new top layout. The
   top's figures remain TS2 on TR8 (fifth pass) and TS1.
 - Whether the fence adjustments bring the detailed router's markers in port 2's and port 1's fences down is
