@@ -16,7 +16,7 @@ classes), and its latest partial run is TS2 on layout TR8 of the fifth pass (set
 skew 113.8 ps against 44.45 ps); flat timing F3 on S5 and TS2 misses two boundary groups. In the eleventh pass the
 top was placed and its tree built again on S6's views (placement T13, tree TC21); its global routing with part of
 M2 to M5 kept free over port 1's and port 2's fences (TR18) and without it (TR18c) did not converge in
-its first route and was stopped (`runs/eleventh_pass.rst`). The passes before are recorded in
+the first route, and both were stopped (`runs/eleventh_pass.rst`). The passes before are recorded in
 `runs/second_pass.rst` to `runs/tenth_pass.rst`: the top's port fences and SRAM pin bands, its tree stage, and
 why its global routes after repair lost timing and its detailed routing did not converge (TR17 and DR17: 80% of
 the router's markers in port 2's fence). Every figure below names the run that made it. Every open item stands in
