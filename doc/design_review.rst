@@ -461,6 +461,19 @@ listed with what was seen and what has been done since.
        reach is not yet shown to help after global routing; its hold repair began at -143.5 ps on 5,482
        endpoints against TC19's -71.5 ps on 2,421.
      - tree runs TC19 and TC20; scratch run TR12h (``runs/eighth_pass.rst``)
+   * - OW-27
+     - The strip of 101.52 um left 8.8 um above and below the 84 um alignment SRAMs. The read data of the outer
+       ports (0 and 3) cross their pair over the SRAMs and then the inner ports' fences (2 and 1), whose own SRAM
+       pins and slot registers fill M2 to M5 there. Detailed routing of TR17 left 80% of its markers in port 2's
+       fence and 11% in port 1's (DR17, 52,385 after two iterations), and the first global routes of tree TC21
+       did not converge in 45 and 64 overflow iterations (TR18 with part of M2 to M5 kept free over those
+       fences, TR18c without).
+     - high
+     - Changed in the floorplan (twelfth pass, ``STRIP_HEIGHT`` in ``flow/nfhd_top/config.mk``). The strip is
+       120.96 um, with about 18.5 um above and below the SRAMs, and the die 366.336 x 334.80 um; the port fences
+       grow with it (36 to 41% used by the synthesized cells, from 43 to 49%). A deviation from the plan's strip
+       of about 100 um. Open until a routed layout is signed off.
+     - runs DR17, TR18 and TR18c; placement T14, tree TC22 and global routing TR19 (``runs/twelfth_pass.rst``)
 
 Revised entry rule
 ==================

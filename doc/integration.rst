@@ -53,39 +53,39 @@ Orientations at the top     R0 and MX only, which keep bit 0 of every bus at the
 Top
 ---
 
-The top is 366.336 x 315.36 um, with the core on the die edge. The four instances lie as listed below, with the
-origin at the south-west corner of the die, as placed in the routed top of run TR1.
+The top is 366.336 x 334.80 um, with the core on the die edge. The four instances lie as listed below, with the
+origin at the south-west corner of the die, as placed in run T14.
 
 ===========  ===========  ==================  ================  =============================
 Instance     Orientation  x (um)              y (um)            Pin edge in the top
 ===========  ===========  ==================  ================  =============================
-``u_part0``  R0           0.0 to 177.984      208.44 to 315.36  south, y = 208.44, strip side
-``u_part1``  R0           188.352 to 366.336  208.44 to 315.36  south, y = 208.44, strip side
+``u_part0``  R0           0.0 to 177.984      227.88 to 334.80  south, y = 227.88, strip side
+``u_part1``  R0           188.352 to 366.336  227.88 to 334.80  south, y = 227.88, strip side
 ``u_part2``  MX           0.0 to 177.984      0.0 to 106.92     north, y = 106.92, strip side
 ``u_part3``  MX           188.352 to 366.336  0.0 to 106.92     north, y = 106.92, strip side
 ===========  ===========  ==================  ================  =============================
 
-The strip between the rows is 101.52 um high (y 106.92 to 208.44 um) and holds the FIFOs, the four alignment SRAMs
+The strip between the rows is 120.96 um high (y 106.92 to 227.88 um) and holds the FIFOs, the four alignment SRAMs
 and the shared logic. The column channel is 10.368 um wide (x 177.984 to 188.352 um) and holds no cells. The
 alignment SRAMs are placed as the Narbonne-FHD specification, section "Floorplan", lists them.
 
 The top's signal pins lie on M4 on the strip's west and east edges, each bus with bit 0 at its south end. Their
-zones in run TR1 are listed below from south to north.
+zones in run T14 are listed below from south to north.
 
 =====  ==================  ======================================================================
 Edge   y (um)              Pins
 =====  ==================  ======================================================================
-west   107.92 to 132.80    ``rx2_*``
-west   132.80 to 153.68    ``rx3_*``
-west   153.68 to 157.38    ``mac_clk``, ``mac_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
-west   157.692             ``clk``
-west   157.98 to 161.68    ``rst_n``, ``scan_out``
-west   161.68 to 182.56    ``rx1_*``
-west   182.56 to 207.44    ``rx0_*``
-east   107.92 to 189.44    ``eq_data``
-east   189.44 to 198.44    ``eq_valid``, ``eq_ready``, ``eq_port``, ``eq_missing``, ``eq_symbol``,
+west   107.92 to 137.66    ``rx2_*``
+west   137.66 to 163.40    ``rx3_*``
+west   163.40 to 167.10    ``mac_clk``, ``mac_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+west   167.388             ``clk``
+west   167.70 to 171.40    ``rst_n``, ``scan_out``
+west   171.40 to 197.14    ``rx1_*``
+west   197.14 to 226.88    ``rx0_*``
+east   107.92 to 208.88    ``eq_data``
+east   208.88 to 217.88    ``eq_valid``, ``eq_ready``, ``eq_port``, ``eq_missing``, ``eq_symbol``,
                            ``eq_subcarrier``
-east   198.44 to 207.44    ``stat_port``, ``stat_sel``, ``stat_count``
+east   217.88 to 226.88    ``stat_port``, ``stat_sel``, ``stat_count``
 =====  ==================  ======================================================================
 
 Partition pin edge
@@ -119,10 +119,10 @@ Clocks
 Clock entry
 -----------
 
-``clk`` enters the top at the middle of the west edge (y = 157.692 um in run TR1) and runs along the strip's centre
-line. ``mac_clk`` enters 3.9 um below it (y = 153.756 um) and serves only the MAC input registers and the FIFO write
+``clk`` enters the top at the middle of the west edge (y = 167.388 um in run T14) and runs along the strip's centre
+line. ``mac_clk`` enters 3.9 um below it (y = 163.5 um) and serves only the MAC input registers and the FIFO write
 sides. The partition's ``clk`` pin sits at the middle of its pin edge, x = 89.004 um in the view of S1's layout,
-which is x = 89.004 and 277.356 um in the top, at y = 208.44 um for the north row and 106.92 um for the south row.
+which is x = 89.004 and 277.356 um in the top, at y = 227.88 um for the north row and 106.92 um for the south row.
 The partitions have no other clock.
 
 In the first pass the top's tree took the partition clock pins as leaves balanced against the early view (runs TC1

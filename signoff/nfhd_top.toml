@@ -125,101 +125,101 @@ reason = "asynchronous reset pins, each into its own two-flop nfhd_reset_sync"
 # ------------------------------------------------------------------------------
 
 # Bump array of the specification's top grid, bump (i, j) at x = 25.668 + 35 i
-# and y = 17.68 + 35 j um, VDD where i + j is even: four points per bump on its
+# and y = 27.40 + 35 j um, VDD where i + j is even: four points per bump on its
 # own rail's M9 strap, 2.8 um west (VDD) or east (VSS) of the bump's centre
 # and 6 and 2 um either side of it, one bump a line
 [power.sources]
 VDD = [
-    ["M9", 22.868, 11.68], ["M9", 22.868, 15.68], ["M9", 22.868, 19.68], ["M9", 22.868, 23.68],
-    ["M9", 22.868, 81.68], ["M9", 22.868, 85.68], ["M9", 22.868, 89.68], ["M9", 22.868, 93.68],
-    ["M9", 22.868, 151.68], ["M9", 22.868, 155.68], ["M9", 22.868, 159.68], ["M9", 22.868, 163.68],
-    ["M9", 22.868, 221.68], ["M9", 22.868, 225.68], ["M9", 22.868, 229.68], ["M9", 22.868, 233.68],
-    ["M9", 22.868, 291.68], ["M9", 22.868, 295.68], ["M9", 22.868, 299.68], ["M9", 22.868, 303.68],
-    ["M9", 57.868, 46.68], ["M9", 57.868, 50.68], ["M9", 57.868, 54.68], ["M9", 57.868, 58.68],
-    ["M9", 57.868, 116.68], ["M9", 57.868, 120.68], ["M9", 57.868, 124.68], ["M9", 57.868, 128.68],
-    ["M9", 57.868, 186.68], ["M9", 57.868, 190.68], ["M9", 57.868, 194.68], ["M9", 57.868, 198.68],
-    ["M9", 57.868, 256.68], ["M9", 57.868, 260.68], ["M9", 57.868, 264.68], ["M9", 57.868, 268.68],
-    ["M9", 92.868, 11.68], ["M9", 92.868, 15.68], ["M9", 92.868, 19.68], ["M9", 92.868, 23.68],
-    ["M9", 92.868, 81.68], ["M9", 92.868, 85.68], ["M9", 92.868, 89.68], ["M9", 92.868, 93.68],
-    ["M9", 92.868, 151.68], ["M9", 92.868, 155.68], ["M9", 92.868, 159.68], ["M9", 92.868, 163.68],
-    ["M9", 92.868, 221.68], ["M9", 92.868, 225.68], ["M9", 92.868, 229.68], ["M9", 92.868, 233.68],
-    ["M9", 92.868, 291.68], ["M9", 92.868, 295.68], ["M9", 92.868, 299.68], ["M9", 92.868, 303.68],
-    ["M9", 127.868, 46.68], ["M9", 127.868, 50.68], ["M9", 127.868, 54.68], ["M9", 127.868, 58.68],
-    ["M9", 127.868, 116.68], ["M9", 127.868, 120.68], ["M9", 127.868, 124.68], ["M9", 127.868, 128.68],
-    ["M9", 127.868, 186.68], ["M9", 127.868, 190.68], ["M9", 127.868, 194.68], ["M9", 127.868, 198.68],
-    ["M9", 127.868, 256.68], ["M9", 127.868, 260.68], ["M9", 127.868, 264.68], ["M9", 127.868, 268.68],
-    ["M9", 162.868, 11.68], ["M9", 162.868, 15.68], ["M9", 162.868, 19.68], ["M9", 162.868, 23.68],
-    ["M9", 162.868, 81.68], ["M9", 162.868, 85.68], ["M9", 162.868, 89.68], ["M9", 162.868, 93.68],
-    ["M9", 162.868, 151.68], ["M9", 162.868, 155.68], ["M9", 162.868, 159.68], ["M9", 162.868, 163.68],
-    ["M9", 162.868, 221.68], ["M9", 162.868, 225.68], ["M9", 162.868, 229.68], ["M9", 162.868, 233.68],
-    ["M9", 162.868, 291.68], ["M9", 162.868, 295.68], ["M9", 162.868, 299.68], ["M9", 162.868, 303.68],
-    ["M9", 197.868, 46.68], ["M9", 197.868, 50.68], ["M9", 197.868, 54.68], ["M9", 197.868, 58.68],
-    ["M9", 197.868, 116.68], ["M9", 197.868, 120.68], ["M9", 197.868, 124.68], ["M9", 197.868, 128.68],
-    ["M9", 197.868, 186.68], ["M9", 197.868, 190.68], ["M9", 197.868, 194.68], ["M9", 197.868, 198.68],
-    ["M9", 197.868, 256.68], ["M9", 197.868, 260.68], ["M9", 197.868, 264.68], ["M9", 197.868, 268.68],
-    ["M9", 232.868, 11.68], ["M9", 232.868, 15.68], ["M9", 232.868, 19.68], ["M9", 232.868, 23.68],
-    ["M9", 232.868, 81.68], ["M9", 232.868, 85.68], ["M9", 232.868, 89.68], ["M9", 232.868, 93.68],
-    ["M9", 232.868, 151.68], ["M9", 232.868, 155.68], ["M9", 232.868, 159.68], ["M9", 232.868, 163.68],
-    ["M9", 232.868, 221.68], ["M9", 232.868, 225.68], ["M9", 232.868, 229.68], ["M9", 232.868, 233.68],
-    ["M9", 232.868, 291.68], ["M9", 232.868, 295.68], ["M9", 232.868, 299.68], ["M9", 232.868, 303.68],
-    ["M9", 267.868, 46.68], ["M9", 267.868, 50.68], ["M9", 267.868, 54.68], ["M9", 267.868, 58.68],
-    ["M9", 267.868, 116.68], ["M9", 267.868, 120.68], ["M9", 267.868, 124.68], ["M9", 267.868, 128.68],
-    ["M9", 267.868, 186.68], ["M9", 267.868, 190.68], ["M9", 267.868, 194.68], ["M9", 267.868, 198.68],
-    ["M9", 267.868, 256.68], ["M9", 267.868, 260.68], ["M9", 267.868, 264.68], ["M9", 267.868, 268.68],
-    ["M9", 302.868, 11.68], ["M9", 302.868, 15.68], ["M9", 302.868, 19.68], ["M9", 302.868, 23.68],
-    ["M9", 302.868, 81.68], ["M9", 302.868, 85.68], ["M9", 302.868, 89.68], ["M9", 302.868, 93.68],
-    ["M9", 302.868, 151.68], ["M9", 302.868, 155.68], ["M9", 302.868, 159.68], ["M9", 302.868, 163.68],
-    ["M9", 302.868, 221.68], ["M9", 302.868, 225.68], ["M9", 302.868, 229.68], ["M9", 302.868, 233.68],
-    ["M9", 302.868, 291.68], ["M9", 302.868, 295.68], ["M9", 302.868, 299.68], ["M9", 302.868, 303.68],
-    ["M9", 337.868, 46.68], ["M9", 337.868, 50.68], ["M9", 337.868, 54.68], ["M9", 337.868, 58.68],
-    ["M9", 337.868, 116.68], ["M9", 337.868, 120.68], ["M9", 337.868, 124.68], ["M9", 337.868, 128.68],
-    ["M9", 337.868, 186.68], ["M9", 337.868, 190.68], ["M9", 337.868, 194.68], ["M9", 337.868, 198.68],
-    ["M9", 337.868, 256.68], ["M9", 337.868, 260.68], ["M9", 337.868, 264.68], ["M9", 337.868, 268.68],
+    ["M9", 22.868, 21.40], ["M9", 22.868, 25.40], ["M9", 22.868, 29.40], ["M9", 22.868, 33.40],
+    ["M9", 22.868, 91.40], ["M9", 22.868, 95.40], ["M9", 22.868, 99.40], ["M9", 22.868, 103.40],
+    ["M9", 22.868, 161.40], ["M9", 22.868, 165.40], ["M9", 22.868, 169.40], ["M9", 22.868, 173.40],
+    ["M9", 22.868, 231.40], ["M9", 22.868, 235.40], ["M9", 22.868, 239.40], ["M9", 22.868, 243.40],
+    ["M9", 22.868, 301.40], ["M9", 22.868, 305.40], ["M9", 22.868, 309.40], ["M9", 22.868, 313.40],
+    ["M9", 57.868, 56.40], ["M9", 57.868, 60.40], ["M9", 57.868, 64.40], ["M9", 57.868, 68.40],
+    ["M9", 57.868, 126.40], ["M9", 57.868, 130.40], ["M9", 57.868, 134.40], ["M9", 57.868, 138.40],
+    ["M9", 57.868, 196.40], ["M9", 57.868, 200.40], ["M9", 57.868, 204.40], ["M9", 57.868, 208.40],
+    ["M9", 57.868, 266.40], ["M9", 57.868, 270.40], ["M9", 57.868, 274.40], ["M9", 57.868, 278.40],
+    ["M9", 92.868, 21.40], ["M9", 92.868, 25.40], ["M9", 92.868, 29.40], ["M9", 92.868, 33.40],
+    ["M9", 92.868, 91.40], ["M9", 92.868, 95.40], ["M9", 92.868, 99.40], ["M9", 92.868, 103.40],
+    ["M9", 92.868, 161.40], ["M9", 92.868, 165.40], ["M9", 92.868, 169.40], ["M9", 92.868, 173.40],
+    ["M9", 92.868, 231.40], ["M9", 92.868, 235.40], ["M9", 92.868, 239.40], ["M9", 92.868, 243.40],
+    ["M9", 92.868, 301.40], ["M9", 92.868, 305.40], ["M9", 92.868, 309.40], ["M9", 92.868, 313.40],
+    ["M9", 127.868, 56.40], ["M9", 127.868, 60.40], ["M9", 127.868, 64.40], ["M9", 127.868, 68.40],
+    ["M9", 127.868, 126.40], ["M9", 127.868, 130.40], ["M9", 127.868, 134.40], ["M9", 127.868, 138.40],
+    ["M9", 127.868, 196.40], ["M9", 127.868, 200.40], ["M9", 127.868, 204.40], ["M9", 127.868, 208.40],
+    ["M9", 127.868, 266.40], ["M9", 127.868, 270.40], ["M9", 127.868, 274.40], ["M9", 127.868, 278.40],
+    ["M9", 162.868, 21.40], ["M9", 162.868, 25.40], ["M9", 162.868, 29.40], ["M9", 162.868, 33.40],
+    ["M9", 162.868, 91.40], ["M9", 162.868, 95.40], ["M9", 162.868, 99.40], ["M9", 162.868, 103.40],
+    ["M9", 162.868, 161.40], ["M9", 162.868, 165.40], ["M9", 162.868, 169.40], ["M9", 162.868, 173.40],
+    ["M9", 162.868, 231.40], ["M9", 162.868, 235.40], ["M9", 162.868, 239.40], ["M9", 162.868, 243.40],
+    ["M9", 162.868, 301.40], ["M9", 162.868, 305.40], ["M9", 162.868, 309.40], ["M9", 162.868, 313.40],
+    ["M9", 197.868, 56.40], ["M9", 197.868, 60.40], ["M9", 197.868, 64.40], ["M9", 197.868, 68.40],
+    ["M9", 197.868, 126.40], ["M9", 197.868, 130.40], ["M9", 197.868, 134.40], ["M9", 197.868, 138.40],
+    ["M9", 197.868, 196.40], ["M9", 197.868, 200.40], ["M9", 197.868, 204.40], ["M9", 197.868, 208.40],
+    ["M9", 197.868, 266.40], ["M9", 197.868, 270.40], ["M9", 197.868, 274.40], ["M9", 197.868, 278.40],
+    ["M9", 232.868, 21.40], ["M9", 232.868, 25.40], ["M9", 232.868, 29.40], ["M9", 232.868, 33.40],
+    ["M9", 232.868, 91.40], ["M9", 232.868, 95.40], ["M9", 232.868, 99.40], ["M9", 232.868, 103.40],
+    ["M9", 232.868, 161.40], ["M9", 232.868, 165.40], ["M9", 232.868, 169.40], ["M9", 232.868, 173.40],
+    ["M9", 232.868, 231.40], ["M9", 232.868, 235.40], ["M9", 232.868, 239.40], ["M9", 232.868, 243.40],
+    ["M9", 232.868, 301.40], ["M9", 232.868, 305.40], ["M9", 232.868, 309.40], ["M9", 232.868, 313.40],
+    ["M9", 267.868, 56.40], ["M9", 267.868, 60.40], ["M9", 267.868, 64.40], ["M9", 267.868, 68.40],
+    ["M9", 267.868, 126.40], ["M9", 267.868, 130.40], ["M9", 267.868, 134.40], ["M9", 267.868, 138.40],
+    ["M9", 267.868, 196.40], ["M9", 267.868, 200.40], ["M9", 267.868, 204.40], ["M9", 267.868, 208.40],
+    ["M9", 267.868, 266.40], ["M9", 267.868, 270.40], ["M9", 267.868, 274.40], ["M9", 267.868, 278.40],
+    ["M9", 302.868, 21.40], ["M9", 302.868, 25.40], ["M9", 302.868, 29.40], ["M9", 302.868, 33.40],
+    ["M9", 302.868, 91.40], ["M9", 302.868, 95.40], ["M9", 302.868, 99.40], ["M9", 302.868, 103.40],
+    ["M9", 302.868, 161.40], ["M9", 302.868, 165.40], ["M9", 302.868, 169.40], ["M9", 302.868, 173.40],
+    ["M9", 302.868, 231.40], ["M9", 302.868, 235.40], ["M9", 302.868, 239.40], ["M9", 302.868, 243.40],
+    ["M9", 302.868, 301.40], ["M9", 302.868, 305.40], ["M9", 302.868, 309.40], ["M9", 302.868, 313.40],
+    ["M9", 337.868, 56.40], ["M9", 337.868, 60.40], ["M9", 337.868, 64.40], ["M9", 337.868, 68.40],
+    ["M9", 337.868, 126.40], ["M9", 337.868, 130.40], ["M9", 337.868, 134.40], ["M9", 337.868, 138.40],
+    ["M9", 337.868, 196.40], ["M9", 337.868, 200.40], ["M9", 337.868, 204.40], ["M9", 337.868, 208.40],
+    ["M9", 337.868, 266.40], ["M9", 337.868, 270.40], ["M9", 337.868, 274.40], ["M9", 337.868, 278.40],
 ]
 VSS = [
-    ["M9", 28.468, 46.68], ["M9", 28.468, 50.68], ["M9", 28.468, 54.68], ["M9", 28.468, 58.68],
-    ["M9", 28.468, 116.68], ["M9", 28.468, 120.68], ["M9", 28.468, 124.68], ["M9", 28.468, 128.68],
-    ["M9", 28.468, 186.68], ["M9", 28.468, 190.68], ["M9", 28.468, 194.68], ["M9", 28.468, 198.68],
-    ["M9", 28.468, 256.68], ["M9", 28.468, 260.68], ["M9", 28.468, 264.68], ["M9", 28.468, 268.68],
-    ["M9", 63.468, 11.68], ["M9", 63.468, 15.68], ["M9", 63.468, 19.68], ["M9", 63.468, 23.68],
-    ["M9", 63.468, 81.68], ["M9", 63.468, 85.68], ["M9", 63.468, 89.68], ["M9", 63.468, 93.68],
-    ["M9", 63.468, 151.68], ["M9", 63.468, 155.68], ["M9", 63.468, 159.68], ["M9", 63.468, 163.68],
-    ["M9", 63.468, 221.68], ["M9", 63.468, 225.68], ["M9", 63.468, 229.68], ["M9", 63.468, 233.68],
-    ["M9", 63.468, 291.68], ["M9", 63.468, 295.68], ["M9", 63.468, 299.68], ["M9", 63.468, 303.68],
-    ["M9", 98.468, 46.68], ["M9", 98.468, 50.68], ["M9", 98.468, 54.68], ["M9", 98.468, 58.68],
-    ["M9", 98.468, 116.68], ["M9", 98.468, 120.68], ["M9", 98.468, 124.68], ["M9", 98.468, 128.68],
-    ["M9", 98.468, 186.68], ["M9", 98.468, 190.68], ["M9", 98.468, 194.68], ["M9", 98.468, 198.68],
-    ["M9", 98.468, 256.68], ["M9", 98.468, 260.68], ["M9", 98.468, 264.68], ["M9", 98.468, 268.68],
-    ["M9", 133.468, 11.68], ["M9", 133.468, 15.68], ["M9", 133.468, 19.68], ["M9", 133.468, 23.68],
-    ["M9", 133.468, 81.68], ["M9", 133.468, 85.68], ["M9", 133.468, 89.68], ["M9", 133.468, 93.68],
-    ["M9", 133.468, 151.68], ["M9", 133.468, 155.68], ["M9", 133.468, 159.68], ["M9", 133.468, 163.68],
-    ["M9", 133.468, 221.68], ["M9", 133.468, 225.68], ["M9", 133.468, 229.68], ["M9", 133.468, 233.68],
-    ["M9", 133.468, 291.68], ["M9", 133.468, 295.68], ["M9", 133.468, 299.68], ["M9", 133.468, 303.68],
-    ["M9", 168.468, 46.68], ["M9", 168.468, 50.68], ["M9", 168.468, 54.68], ["M9", 168.468, 58.68],
-    ["M9", 168.468, 116.68], ["M9", 168.468, 120.68], ["M9", 168.468, 124.68], ["M9", 168.468, 128.68],
-    ["M9", 168.468, 186.68], ["M9", 168.468, 190.68], ["M9", 168.468, 194.68], ["M9", 168.468, 198.68],
-    ["M9", 168.468, 256.68], ["M9", 168.468, 260.68], ["M9", 168.468, 264.68], ["M9", 168.468, 268.68],
-    ["M9", 203.468, 11.68], ["M9", 203.468, 15.68], ["M9", 203.468, 19.68], ["M9", 203.468, 23.68],
-    ["M9", 203.468, 81.68], ["M9", 203.468, 85.68], ["M9", 203.468, 89.68], ["M9", 203.468, 93.68],
-    ["M9", 203.468, 151.68], ["M9", 203.468, 155.68], ["M9", 203.468, 159.68], ["M9", 203.468, 163.68],
-    ["M9", 203.468, 221.68], ["M9", 203.468, 225.68], ["M9", 203.468, 229.68], ["M9", 203.468, 233.68],
-    ["M9", 203.468, 291.68], ["M9", 203.468, 295.68], ["M9", 203.468, 299.68], ["M9", 203.468, 303.68],
-    ["M9", 238.468, 46.68], ["M9", 238.468, 50.68], ["M9", 238.468, 54.68], ["M9", 238.468, 58.68],
-    ["M9", 238.468, 116.68], ["M9", 238.468, 120.68], ["M9", 238.468, 124.68], ["M9", 238.468, 128.68],
-    ["M9", 238.468, 186.68], ["M9", 238.468, 190.68], ["M9", 238.468, 194.68], ["M9", 238.468, 198.68],
-    ["M9", 238.468, 256.68], ["M9", 238.468, 260.68], ["M9", 238.468, 264.68], ["M9", 238.468, 268.68],
-    ["M9", 273.468, 11.68], ["M9", 273.468, 15.68], ["M9", 273.468, 19.68], ["M9", 273.468, 23.68],
-    ["M9", 273.468, 81.68], ["M9", 273.468, 85.68], ["M9", 273.468, 89.68], ["M9", 273.468, 93.68],
-    ["M9", 273.468, 151.68], ["M9", 273.468, 155.68], ["M9", 273.468, 159.68], ["M9", 273.468, 163.68],
-    ["M9", 273.468, 221.68], ["M9", 273.468, 225.68], ["M9", 273.468, 229.68], ["M9", 273.468, 233.68],
-    ["M9", 273.468, 291.68], ["M9", 273.468, 295.68], ["M9", 273.468, 299.68], ["M9", 273.468, 303.68],
-    ["M9", 308.468, 46.68], ["M9", 308.468, 50.68], ["M9", 308.468, 54.68], ["M9", 308.468, 58.68],
-    ["M9", 308.468, 116.68], ["M9", 308.468, 120.68], ["M9", 308.468, 124.68], ["M9", 308.468, 128.68],
-    ["M9", 308.468, 186.68], ["M9", 308.468, 190.68], ["M9", 308.468, 194.68], ["M9", 308.468, 198.68],
-    ["M9", 308.468, 256.68], ["M9", 308.468, 260.68], ["M9", 308.468, 264.68], ["M9", 308.468, 268.68],
-    ["M9", 343.468, 11.68], ["M9", 343.468, 15.68], ["M9", 343.468, 19.68], ["M9", 343.468, 23.68],
-    ["M9", 343.468, 81.68], ["M9", 343.468, 85.68], ["M9", 343.468, 89.68], ["M9", 343.468, 93.68],
-    ["M9", 343.468, 151.68], ["M9", 343.468, 155.68], ["M9", 343.468, 159.68], ["M9", 343.468, 163.68],
-    ["M9", 343.468, 221.68], ["M9", 343.468, 225.68], ["M9", 343.468, 229.68], ["M9", 343.468, 233.68],
-    ["M9", 343.468, 291.68], ["M9", 343.468, 295.68], ["M9", 343.468, 299.68], ["M9", 343.468, 303.68],
+    ["M9", 28.468, 56.40], ["M9", 28.468, 60.40], ["M9", 28.468, 64.40], ["M9", 28.468, 68.40],
+    ["M9", 28.468, 126.40], ["M9", 28.468, 130.40], ["M9", 28.468, 134.40], ["M9", 28.468, 138.40],
+    ["M9", 28.468, 196.40], ["M9", 28.468, 200.40], ["M9", 28.468, 204.40], ["M9", 28.468, 208.40],
+    ["M9", 28.468, 266.40], ["M9", 28.468, 270.40], ["M9", 28.468, 274.40], ["M9", 28.468, 278.40],
+    ["M9", 63.468, 21.40], ["M9", 63.468, 25.40], ["M9", 63.468, 29.40], ["M9", 63.468, 33.40],
+    ["M9", 63.468, 91.40], ["M9", 63.468, 95.40], ["M9", 63.468, 99.40], ["M9", 63.468, 103.40],
+    ["M9", 63.468, 161.40], ["M9", 63.468, 165.40], ["M9", 63.468, 169.40], ["M9", 63.468, 173.40],
+    ["M9", 63.468, 231.40], ["M9", 63.468, 235.40], ["M9", 63.468, 239.40], ["M9", 63.468, 243.40],
+    ["M9", 63.468, 301.40], ["M9", 63.468, 305.40], ["M9", 63.468, 309.40], ["M9", 63.468, 313.40],
+    ["M9", 98.468, 56.40], ["M9", 98.468, 60.40], ["M9", 98.468, 64.40], ["M9", 98.468, 68.40],
+    ["M9", 98.468, 126.40], ["M9", 98.468, 130.40], ["M9", 98.468, 134.40], ["M9", 98.468, 138.40],
+    ["M9", 98.468, 196.40], ["M9", 98.468, 200.40], ["M9", 98.468, 204.40], ["M9", 98.468, 208.40],
+    ["M9", 98.468, 266.40], ["M9", 98.468, 270.40], ["M9", 98.468, 274.40], ["M9", 98.468, 278.40],
+    ["M9", 133.468, 21.40], ["M9", 133.468, 25.40], ["M9", 133.468, 29.40], ["M9", 133.468, 33.40],
+    ["M9", 133.468, 91.40], ["M9", 133.468, 95.40], ["M9", 133.468, 99.40], ["M9", 133.468, 103.40],
+    ["M9", 133.468, 161.40], ["M9", 133.468, 165.40], ["M9", 133.468, 169.40], ["M9", 133.468, 173.40],
+    ["M9", 133.468, 231.40], ["M9", 133.468, 235.40], ["M9", 133.468, 239.40], ["M9", 133.468, 243.40],
+    ["M9", 133.468, 301.40], ["M9", 133.468, 305.40], ["M9", 133.468, 309.40], ["M9", 133.468, 313.40],
+    ["M9", 168.468, 56.40], ["M9", 168.468, 60.40], ["M9", 168.468, 64.40], ["M9", 168.468, 68.40],
+    ["M9", 168.468, 126.40], ["M9", 168.468, 130.40], ["M9", 168.468, 134.40], ["M9", 168.468, 138.40],
+    ["M9", 168.468, 196.40], ["M9", 168.468, 200.40], ["M9", 168.468, 204.40], ["M9", 168.468, 208.40],
+    ["M9", 168.468, 266.40], ["M9", 168.468, 270.40], ["M9", 168.468, 274.40], ["M9", 168.468, 278.40],
+    ["M9", 203.468, 21.40], ["M9", 203.468, 25.40], ["M9", 203.468, 29.40], ["M9", 203.468, 33.40],
+    ["M9", 203.468, 91.40], ["M9", 203.468, 95.40], ["M9", 203.468, 99.40], ["M9", 203.468, 103.40],
+    ["M9", 203.468, 161.40], ["M9", 203.468, 165.40], ["M9", 203.468, 169.40], ["M9", 203.468, 173.40],
+    ["M9", 203.468, 231.40], ["M9", 203.468, 235.40], ["M9", 203.468, 239.40], ["M9", 203.468, 243.40],
+    ["M9", 203.468, 301.40], ["M9", 203.468, 305.40], ["M9", 203.468, 309.40], ["M9", 203.468, 313.40],
+    ["M9", 238.468, 56.40], ["M9", 238.468, 60.40], ["M9", 238.468, 64.40], ["M9", 238.468, 68.40],
+    ["M9", 238.468, 126.40], ["M9", 238.468, 130.40], ["M9", 238.468, 134.40], ["M9", 238.468, 138.40],
+    ["M9", 238.468, 196.40], ["M9", 238.468, 200.40], ["M9", 238.468, 204.40], ["M9", 238.468, 208.40],
+    ["M9", 238.468, 266.40], ["M9", 238.468, 270.40], ["M9", 238.468, 274.40], ["M9", 238.468, 278.40],
+    ["M9", 273.468, 21.40], ["M9", 273.468, 25.40], ["M9", 273.468, 29.40], ["M9", 273.468, 33.40],
+    ["M9", 273.468, 91.40], ["M9", 273.468, 95.40], ["M9", 273.468, 99.40], ["M9", 273.468, 103.40],
+    ["M9", 273.468, 161.40], ["M9", 273.468, 165.40], ["M9", 273.468, 169.40], ["M9", 273.468, 173.40],
+    ["M9", 273.468, 231.40], ["M9", 273.468, 235.40], ["M9", 273.468, 239.40], ["M9", 273.468, 243.40],
+    ["M9", 273.468, 301.40], ["M9", 273.468, 305.40], ["M9", 273.468, 309.40], ["M9", 273.468, 313.40],
+    ["M9", 308.468, 56.40], ["M9", 308.468, 60.40], ["M9", 308.468, 64.40], ["M9", 308.468, 68.40],
+    ["M9", 308.468, 126.40], ["M9", 308.468, 130.40], ["M9", 308.468, 134.40], ["M9", 308.468, 138.40],
+    ["M9", 308.468, 196.40], ["M9", 308.468, 200.40], ["M9", 308.468, 204.40], ["M9", 308.468, 208.40],
+    ["M9", 308.468, 266.40], ["M9", 308.468, 270.40], ["M9", 308.468, 274.40], ["M9", 308.468, 278.40],
+    ["M9", 343.468, 21.40], ["M9", 343.468, 25.40], ["M9", 343.468, 29.40], ["M9", 343.468, 33.40],
+    ["M9", 343.468, 91.40], ["M9", 343.468, 95.40], ["M9", 343.468, 99.40], ["M9", 343.468, 103.40],
+    ["M9", 343.468, 161.40], ["M9", 343.468, 165.40], ["M9", 343.468, 169.40], ["M9", 343.468, 173.40],
+    ["M9", 343.468, 231.40], ["M9", 343.468, 235.40], ["M9", 343.468, 239.40], ["M9", 343.468, 243.40],
+    ["M9", 343.468, 301.40], ["M9", 343.468, 305.40], ["M9", 343.468, 309.40], ["M9", 343.468, 313.40],
 ]

@@ -37,8 +37,14 @@ export ADDITIONAL_LIBS        = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
 # Views of the routed partition, from floorplan to sign-off
 export BLOCK_VIEWS            = build/flow/nfhd_part/nfhd_part
 
-# Two partition rows with a 100 um strip between them, two columns 10 um apart
-export STRIP_HEIGHT           = 100.0
+# Two partition rows with a 120 um strip between them, two columns 10 um apart.
+# With a strip of 101.52 um the 84 um SRAMs left 8.8 um above and below them,
+# and the beats that cross port 2's and port 1's fences to the aligner met
+# those fences' own SRAM pins and slot registers on M2 to M5: detailed routing
+# of TR17 left 80% of its markers in port 2's fence (DR17), and the first
+# global routes of tree TC21 did not converge in 45 and 64 overflow
+# iterations (TR18, TR18c).
+export STRIP_HEIGHT           = 120.0
 export COLUMN_CHANNEL         = 10.0
 # Alignment SRAM pairs back to back, pins facing out, centred between the
 # FIFO fences and the column's east edge (srams.tcl): the gap between the two
