@@ -21,8 +21,11 @@ export GRT_REROUTE_ITERATIONS = 30
 # -15.4 ps on the route after repair, against -179.9 ps and -58.5 ps)
 export GRT_RESISTANCE_AWARE   = 1
 # Ports whose fences keep part of their layers free in the global route
-# (grt_stage.tcl), the fence's width from its SRAM's pin edge, and the layers
-export GRT_FENCES             = 1 2
+# (grt_stage.tcl), the fence's width from its SRAM's pin edge, and the layers.
+# None: on tree TC22 (strip of 120.96 um) the first route with ports 1 and 2
+# listed was still removing overflow at its 13th extra iteration after
+# 15 minutes, and without them it ended after two (runs TR19 and TR19b).
+export GRT_FENCES             =
 export GRT_FENCE_WIDTH        = 26.5
 export GRT_FENCE_INSET        = 4.5
 export GRT_FENCE_LAYERS       = M2 M3 M4 M5
