@@ -107,6 +107,10 @@ TR17   nfhd_top   5_2 (stop)     \-        \-        \-      \-        \-   \-  
 S6     nfhd_part  sign-off       +18.1     0.0       +10.2   \-        0    34,323  5,102
 T13    nfhd_top   3_place        -75.7     -2.00     \-      \-        \-   49,027  \-
 TC21   nfhd_top   4_cts          -73.3     -2.75     -75.1   \-        \-   \-      \-
+T14    nfhd_top   3_place        -70.3     -1.79     \-      \-        \-   49,198  \-
+TC22   nfhd_top   4_cts          -0.9      -0.001    +12.6   \-        \-   \-      \-
+TR19   nfhd_top   5_1 (stop)     \-        \-        \-      \-        \-   \-      \-
+TR19b  nfhd_top   5_1 (GRT)      +6.5      0.0       +9.4    0         \-   \-      \-
 =====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run TR2 on, the overflow column gives global routing's total overflow, in parentheses where it comes from a short
@@ -178,6 +182,10 @@ The records of these runs are:
 - ``eleventh_pass.rst``: the data-path and timing set-up mends and their tests, the partition built again from an
   empty build folder and signed off (S6, S6r), and the top placed (T13), treed (TC21) and routed globally again
   on S6's views. TC21's hold figure comes from the reset synchronizer's SE pins, which no sign-off mode times.
+- ``twelfth_pass.rst``: why TC21's first routes did not converge (the router took the tree's rule off one SRAM
+  clock net after each round of overflow iterations), the strip made taller (120.96 um), and the top placed (T14),
+  treed (TC22) and routed globally with the fence adjustments (TR19, stopped) and without them (TR19b, scratch,
+  taken into the build folder), then routed in detail.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.
