@@ -13,11 +13,12 @@ The design is **not signed off**. The partition, built again from an empty build
 seven survivors no stimulus reaches (setup +18.1 ps at SS, hold +10.2 ps at FF). The top has not been routed in
 detail on the current RTL and scripts. Its latest full sign-off run is TS1 (first pass, SIGNOFF FAIL in ten
 classes), and its latest partial run is TS2 on layout TR8 of the fifth pass (setup -41.4 ps, hold -4.5 ps, port
-skew 113.8 ps against 44.45 ps); flat timing F3 on S5 and TS2 misses two boundary groups. In the eleventh pass the
-top was placed and its tree built again on S6's views (placement T13, tree TC21); its global routing with part of
-M2 to M5 kept free over port 1's and port 2's fences (TR18) and without it (TR18c) did not converge in
-the first route, and both were stopped (`runs/eleventh_pass.rst`). The passes before are recorded in
-`runs/second_pass.rst` to `runs/tenth_pass.rst`: the top's port fences and SRAM pin bands, its tree stage, and
+skew 113.8 ps against 44.45 ps); flat timing F3 on S5 and TS2 misses two boundary groups. In the twelfth pass the
+strip between the partition rows was made taller (120.96 um, die 366.336 x 334.80 um, design review OW-27), after
+the eleventh pass's global routes on the old strip (TR18, TR18c) had not converged; the top was placed, treed and
+routed globally again on S6's views (T14, TC22, TR19b: setup +6.5 ps and hold +9.4 ps on global-route
+parasitics, no overflow) and is in detailed routing (`runs/twelfth_pass.rst`). The passes before are recorded in
+`runs/second_pass.rst` to `runs/eleventh_pass.rst`: the top's port fences and SRAM pin bands, its tree stage, and
 why its global routes after repair lost timing and its detailed routing did not converge (TR17 and DR17: 80% of
 the router's markers in port 2's fence). Every figure below names the run that made it. Every open item stands in
 `signoff/pending`, and the weaknesses found so far are listed in the design review (`doc/design_review.rst`,
@@ -81,15 +82,17 @@ parasitics), not from sign-off.
 | Setup on the route after repair, after a second repair on it, top (flow figures, SS and FF together) | >= 0 | +7.3 ps on that route (-179.9 ps before it), -149.7 ps and hold -53.5 ps after legalization and the incremental route of the changed nets; its hold repair (2,484 endpoints) did not end (open) | scratch runs TR14b and TR14c, 02a2f3d |
 | Global routing after repair, top, resistance-aware routes, every net routed again after repair (flow figures, SS and FF together) | no overflow, slack >= 0 | 0 overflow; setup -110.6 ps, TNS -3.03 ns (`eq_data`, port 0's and port 3's request loops); hold +6.8 ps; repair itself reached +15.0 ps for both (open) | run TR16, 9434741 |
 | Global routing after repair, top, resistance-aware routes, incremental route of the changed nets (flow figures, SS and FF together) | slack >= 0 | setup -26.9 ps, TNS -81 ps; hold -12.9 ps, TNS -69.6 ps; 14 slew violators (open) | run TR17 (scratch, taken into the build folder), 07b4d65 |
+| Setup and hold after the tree, top, strip of 120.96 um (flow figures, SS and FF together) | >= 0 | setup -0.9 ps, TNS -0.001 ns; hold +12.6 ps after 8,139 hold buffers | run TC22, 1e99819 |
+| Global routing after repair, top, strip of 120.96 um, no fence adjustments (flow figures, SS and FF together) | no overflow, slack >= 0 | 0 overflow (first route: 2 extra iterations, 810,150 um); setup +6.5 ps, hold +9.4 ps on the incremental route after repair | run TR19b (scratch, taken into the build folder), f6ea3fa |
 | Setup and hold after detailed routing, top (flow figures on RCX parasitics, SS and FF together) | >= 0 | setup -41.4 ps, TNS -0.48 ns (port 2's SRAM write data); hold -4.5 ps; 3 slew violators up to 339.9 ps | run TR8, 56df45b |
 | Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | clock-pin slew passes; port skew 113.8 ps at SS, 435 of 603 port registers (open) | partial sign-off run TS2 on layout TR8, 56df45b |
-| Routing overflow before detailed routing | 0 | partition 0 (R3, again in the fifth pass's rebuild); top 0 at a derating of 0.15 (TR8, after 11 extra iterations) | runs R3, TR8 |
+| Routing overflow before detailed routing | 0 | partition 0 (R3, again in the fifth pass's rebuild); top 0 at a derating of 0.15 (TR19b, after 2 extra iterations; TR8 after 11) | runs R3, TR8, TR19b |
 | Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S6, 3f6e248 |
 | Router markers, DRC, LVS, top | 0 | 51,898 router violations after the third iteration of TR17's detailed routing (stopped; run TR17, 07b4d65); 0 router markers (TR8); DRC and LVS last run on TS1: LVS clean, DRC 245 markers in the grid's via stacks (open) | run TR8, 56df45b; sign-off run TS1, a5f0b62 |
 | Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, d7f83c9 |
 | Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port, also across a tile edge | `make check-latency`, d7f83c9 |
 | Partition outline | about 5:3, 53% start | 175.824 x 104.76 um core (1.678:1), 52.97% | `make check-physical`, 8f473b0 |
-| Top outline | 2x2, strip between the rows | 366.336 x 315.36 um, strip 101.52 um | flow, 8f473b0 |
+| Top outline | 2x2, strip between the rows | 366.336 x 334.80 um, strip 120.96 um | flow (run T14), 1e99819 |
 | SLVT share | <= 25% | partition 19.1%, top 18.0%, both routed | `make check-physical`, a5f0b62 |
 | Top column channel | <= 12 um | 10.368 um | `make check-physical`, 8f473b0 |
 | Partition cells | planned 50,000, size bar 1.5 times | 34,532 after synthesis | sign-off run S4, 95bfdd4 |
