@@ -101,3 +101,23 @@ stage figures on the incremental route        setup -26.9 ps (TNS -81 ps),      
 database was taken into the build folder with the stage's stamp, and detailed routing (``make LEVEL=nfhd_top
 route``, fourteen threads) started from it. The picture ``nfhd_top_tr19b_place.png`` is drawn from TR19b's
 database by ``make LEVEL=nfhd_top image IMAGE_STAGE=5_1_global_route``.
+
+Detailed routing of TR19b
+=========================
+
+``make LEVEL=nfhd_top route`` (fourteen threads, ``flow/scripts/route.tcl``; a CI run from a clean clone shared
+the machine during the first iteration) read TR19b's global route. Its first iteration took 22 min 47 s and left
+708,061 um of wire and 831,771 vias:
+
+=========  ====================  ====================  ====================
+Iteration  TR8 (fifth pass)      TR17 (tenth pass)     TR19b
+=========  ====================  ====================  ====================
+0          34,031                79,906                33,283
+1          6,268                 52,385                9,033
+=========  ====================  ====================  ====================
+
+After the first iteration most violations were end-of-line keep-outs on M2 (6,564) and M4 (2,744), rechecks on M2
+and M3 (3,550 and 2,686), shorts on M2, M4 and M6 (1,861, 1,047 and 907) and metal spacing on M3 (1,444).
+
+The run was in its third iteration (2nd optimization) at the landing of the pass and stops with the session, so the
+top has no routed database, sign-off run or flat timing from this pass.

@@ -17,7 +17,7 @@ skew 113.8 ps against 44.45 ps); flat timing F3 on S5 and TS2 misses two boundar
 strip between the partition rows was made taller (120.96 um, die 366.336 x 334.80 um, design review OW-27), after
 the eleventh pass's global routes on the old strip (TR18, TR18c) had not converged; the top was placed, treed and
 routed globally again on S6's views (T14, TC22, TR19b: setup +6.5 ps and hold +9.4 ps on global-route
-parasitics, no overflow) and is in detailed routing (`runs/twelfth_pass.rst`). The passes before are recorded in
+parasitics, no overflow) and was in detailed routing at landing, 9,033 router violations after two iterations, not finished (`runs/twelfth_pass.rst`). The passes before are recorded in
 `runs/second_pass.rst` to `runs/eleventh_pass.rst`: the top's port fences and SRAM pin bands, its tree stage, and
 why its global routes after repair lost timing and its detailed routing did not converge (TR17 and DR17: 80% of
 the router's markers in port 2's fence). Every figure below names the run that made it. Every open item stands in
