@@ -111,7 +111,7 @@ T14    nfhd_top   3_place        -70.3     -1.79     \-      \-        \-   49,1
 TC22   nfhd_top   4_cts          -0.9      -0.001    +12.6   \-        \-   \-      \-
 TR19   nfhd_top   5_1 (stop)     \-        \-        \-      \-        \-   \-      \-
 TR19b  nfhd_top   5_1 (GRT)      +6.5      0.0       +9.4    0         \-   \-      \-
-TR19b  nfhd_top   5_2 (stop)     \-        \-        \-      \-        \-   \-      \-
+TR19b  nfhd_top   5_2 (DRT)      \-        \-        \-      \-        0    \-      \-
 =====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run TR2 on, the overflow column gives global routing's total overflow, in parentheses where it comes from a short
@@ -187,8 +187,9 @@ The records of these runs are:
   clock net after each round of overflow iterations), the strip made taller (120.96 um), and the top placed (T14),
   treed (TC22) and routed globally with the fence adjustments (TR19, stopped) and without them (TR19b, scratch,
   taken into the build folder), then routed in detail.
-- ``thirteenth_pass.rst``: TR19b's detailed routing run again, which had not ended at landing; its ``5_2 (stop)``
-  row has no figures, and its router violations after each iteration are tabled there.
+- ``thirteenth_pass.rst``: TR19b's detailed routing run again, which ended without router violations after 35
+  iterations; its ``5_2 (DRT)`` row gives the router's count, and its violations after each iteration are tabled
+  there with the routed picture ``nfhd_top_tr19b_route.png``.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.

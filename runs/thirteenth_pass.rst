@@ -55,6 +55,13 @@ Iteration  Violations  Elapsed  CPU time   TR8 (fifth pass)
 24 (a)     11          0:29     0:00:30
 25         11          4:15     0:04:41
 26 (a)     11          0:33     0:00:33
+27 (b)     7           2:51     0:34:59
+28 (a)     7           0:10     0:00:11
+29 (b)     18          1:59     0:23:51
+30-31 (a)  18          2:24     0:02:26
+32 (b)     1           3:41     0:40:12
+33-34      1           0:46     0:00:48
+35 (b)     0           1:55     0:10:11
 =========  ==========  =======  =========  ====================
 
 (a) a guides-tiles iteration and (b) a stubborn-tiles iteration, as the router names them.
@@ -68,14 +75,16 @@ markers stand only at its end (``logs/route_drc.rpt``), so where those clips lie
 candidates are the 43 SRAM clock nets that keep the tree's double spacing and the beats across port 2's fence,
 where DR17 found most of TR17's markers.
 
-The first stubborn-tiles iteration (22) took the count from 70 to 11 at full use of the threads. The 11 left after
-iterations 22 to 26 are on M2 to M4: three M4 end-of-line keep-outs, two spacing markers each on M3 and M4, one M4
-short, one M4 end-of-line, one V3 cut spacing and one M2 recheck. At landing (23:15 UTC) the run was in its 27th
-iteration, a stubborn-tiles one, with 11 violations. It stops with the session unless it ends before, so the top
-still has no routed database, GDS, sign-off run or flat timing from this pass. Should it end, the stage's
-database ``5_2_route.odb`` and its marker report stay in the build folder for the next pass, whose steps are then
-final, extraction and GDS (``make LEVEL=nfhd_top gds``), a partial sign-off run without drc, flat timing, and the
-top's ECO stage where the sign-off slack asks for it.
+The first stubborn-tiles iteration (22) took the count from 70 to 11 at full use of the threads. The run then
+went on by stubborn-tiles and guides-tiles iterations: 7 after iteration 27, 18 after 29 to 31, 1 after 32 to 34
+and 0 after iteration 35, in 5 h 37 min (30 h 36 min of processor time), with 707,417 um of wire and 827,212 vias.
+Final and GDS (``make LEVEL=nfhd_top gds``) followed in under a minute, and the picture
+``nfhd_top_tr19b_route.png`` is drawn by ``make LEVEL=nfhd_top image`` from that final database.
+
+At landing (23:35 UTC) the partial sign-off run on this layout (``signoff run signoff/nfhd_top.toml --only
+parasitics,slack,clocks,electrical,corners``, twelve threads) had started and not ended, so the top still has no
+sign-off figures or flat timing from this pass; they are the next pass's first steps, with the top's ECO stage
+where the sign-off slack asks for it.
 
 Continuous integration
 ======================

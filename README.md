@@ -17,8 +17,8 @@ skew 113.8 ps against 44.45 ps); flat timing F3 on S5 and TS2 misses two boundar
 strip between the partition rows was made taller (120.96 um, die 366.336 x 334.80 um, design review OW-27), after
 the eleventh pass's global routes on the old strip (TR18, TR18c) had not converged; the top was placed, treed and
 routed globally again on S6's views (T14, TC22, TR19b: setup +6.5 ps and hold +9.4 ps on global-route
-parasitics, no overflow). Its detailed routing, run again in the thirteenth pass, came down to 11 router violations after
-26 iterations and had not ended at landing (`runs/twelfth_pass.rst`, `runs/thirteenth_pass.rst`). The passes before are recorded in
+parasitics, no overflow). Its detailed routing, run again in the thirteenth pass, ended without router violations after 35
+iterations (5 h 37 min) and was taken to GDS; its sign-off run had not ended at landing (`runs/twelfth_pass.rst`, `runs/thirteenth_pass.rst`). The passes before are recorded in
 `runs/second_pass.rst` to `runs/eleventh_pass.rst`: the top's port fences and SRAM pin bands, its tree stage, and
 why its global routes after repair lost timing and its detailed routing did not converge (TR17 and DR17: 80% of
 the router's markers in port 2's fence). Every figure below names the run that made it. Every open item stands in
@@ -89,7 +89,7 @@ parasitics), not from sign-off.
 | Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | clock-pin slew passes; port skew 113.8 ps at SS, 435 of 603 port registers (open) | partial sign-off run TS2 on layout TR8, 56df45b |
 | Routing overflow before detailed routing | 0 | partition 0 (R3, again in the fifth pass's rebuild); top 0 at a derating of 0.15 (TR19b, after 2 extra iterations; TR8 after 11) | runs R3, TR8, TR19b |
 | Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S6, 3f6e248 |
-| Router markers, DRC, LVS, top | 0 | 11 router violations after the 26th iteration of TR19b's detailed routing (not ended at landing; run TR19b, f6ea3fa); 0 router markers (TR8); DRC and LVS last run on TS1: LVS clean, DRC 245 markers in the grid's via stacks (open) | run TR8, 56df45b; sign-off run TS1, a5f0b62 |
+| Router markers, DRC, LVS, top | 0 | 0 router violations after 35 iterations of TR19b's detailed routing (run TR19b, f6ea3fa); 0 router markers (TR8); DRC and LVS last run on TS1: LVS clean, DRC 245 markers in the grid's via stacks (open) | run TR8, 56df45b; sign-off run TS1, a5f0b62 |
 | Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, d7f83c9 |
 | Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port, also across a tile edge | `make check-latency`, d7f83c9 |
 | Partition outline | about 5:3, 53% start | 175.824 x 104.76 um core (1.678:1), 52.97% | `make check-physical`, 8f473b0 |
