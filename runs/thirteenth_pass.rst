@@ -81,10 +81,22 @@ and 0 after iteration 35, in 5 h 37 min (30 h 36 min of processor time), with 70
 Final and GDS (``make LEVEL=nfhd_top gds``) followed in under a minute, and the picture
 ``nfhd_top_tr19b_route.png`` is drawn by ``make LEVEL=nfhd_top image`` from that final database.
 
-At landing (23:35 UTC) the partial sign-off run on this layout (``signoff run signoff/nfhd_top.toml --only
-parasitics,slack,clocks,electrical,corners``, twelve threads) had started and not ended, so the top still has no
-sign-off figures or flat timing from this pass; they are the next pass's first steps, with the top's ECO stage
-where the sign-off slack asks for it.
+Partial sign-off run TS3
+========================
+
+``signoff run signoff/nfhd_top.toml --only parasitics,slack,clocks,electrical,corners`` (twelve threads, about 9
+minutes) on TR19b's final database: SIGNOFF FAIL for this partial run (parasitics and corners pass; slack fails;
+clocks and electrical open).
+
+- Setup, func, SS: -37.0 ps, 15 of 16,848 endpoints, 0.217 ns in all (port 1's alignment buffer,
+  ``head_next_index[0]`` to ``head_missing[4]``); TS2 on TR8: -41.4 ps on 49. The output budgets pass (TS2:
+  -35.2 ps on 5 ``eq_data``), so that pending row is removed.
+- Hold: -2.7 ps at SS and -1.7 ps at FF, in both modes, on up to two endpoints (``u_part0/out_data[204]`` to port
+  0's slot 3 beat register).
+- Port skew at SS: 69.7 ps against 44.45 ps, 2 of 610 port registers over (TS2: 113.8 ps, 435 of 603).
+- Slew: 3 pins up to 333.6 ps against 320 ps (two output buffers).
+
+Flat timing on TS3, the top's ECO stage and the rest of the top's sign-off checks were not run in this pass.
 
 Continuous integration
 ======================

@@ -18,7 +18,8 @@ strip between the partition rows was made taller (120.96 um, die 366.336 x 334.8
 the eleventh pass's global routes on the old strip (TR18, TR18c) had not converged; the top was placed, treed and
 routed globally again on S6's views (T14, TC22, TR19b: setup +6.5 ps and hold +9.4 ps on global-route
 parasitics, no overflow). Its detailed routing, run again in the thirteenth pass, ended without router violations after 35
-iterations (5 h 37 min) and was taken to GDS; its sign-off run had not ended at landing (`runs/twelfth_pass.rst`, `runs/thirteenth_pass.rst`). The passes before are recorded in
+iterations (5 h 37 min) and was taken to GDS; partial sign-off run TS3 on it
+reads setup -37.0 ps (15 endpoints), hold -2.7 ps (2), port skew 69.7 ps (2 registers) and 3 slew pins up to 333.6 ps (`runs/twelfth_pass.rst`, `runs/thirteenth_pass.rst`). The passes before are recorded in
 `runs/second_pass.rst` to `runs/eleventh_pass.rst`: the top's port fences and SRAM pin bands, its tree stage, and
 why its global routes after repair lost timing and its detailed routing did not converge (TR17 and DR17: 80% of
 the router's markers in port 2's fence). Every figure below names the run that made it. Every open item stands in
