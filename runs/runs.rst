@@ -112,6 +112,11 @@ TC22   nfhd_top   4_cts          -0.9      -0.001    +12.6   \-        \-   \-  
 TR19   nfhd_top   5_1 (stop)     \-        \-        \-      \-        \-   \-      \-
 TR19b  nfhd_top   5_1 (GRT)      +6.5      0.0       +9.4    0         \-   \-      \-
 TR19b  nfhd_top   5_2 (DRT)      \-        \-        \-      \-        0    \-      \-
+TS3    nfhd_top   sign-off (p.)  -37.0     -0.22     -2.7    \-        \-   \-      \-
+TS4    nfhd_top   sign-off       -37.0     -0.22     -2.7    \-        0    44,811  10,689
+F4     flat       sign-off both  -31.5     \-        -11.6   \-        \-   \-      \-
+TE2    nfhd_top   5_3_eco (st.)  +6.0      0.0       +3.9    \-        \-   \-      \-
+TE3    nfhd_top   5_3_eco (st.)  +6.0      0.0       +3.9    \-        \-   \-      \-
 =====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run TR2 on, the overflow column gives global routing's total overflow, in parentheses where it comes from a short
@@ -190,6 +195,10 @@ The records of these runs are:
 - ``thirteenth_pass.rst``: TR19b's detailed routing run again, which ended without router violations after 35
   iterations; its ``5_2 (DRT)`` row gives the router's count, and its violations after each iteration are tabled
   there with the routed picture ``nfhd_top_tr19b_route.png``.
+- ``fourteenth_pass.rst``: the full sign-off run TS4 on TR19b (its DRC column counts judged markers on the deck's
+  draw of windows, its cells the logic cells and its area the cell area that sign-off reads), flat timing F4 on
+  TS3 (recorded in ``flat_timing.rst``) and the top's ECO trials. The rows of TE2 and TE3 give the figures that
+  their repair reached before routing; both stopped in their first routing iteration (``st.``).
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.

@@ -6,25 +6,23 @@ carrier in eCPRI packets, decompresses block floating point, mu-law or plain 16-
 tiles, turns them in an eight-bank buffer and hands the equalizer each subcarrier of all 32 streams as 16-bit I/Q.
 The partition `nfhd_part` serves one port and is hardened once and placed four times in the top `nfhd_top`.
 
-![Routed top: four partitions around the strip of FIFOs, alignment SRAMs, port fences and aligner (run TR8)](runs/nfhd_top_route.png)
+![Routed top: four partitions around the strip of FIFOs, alignment SRAMs, port fences and aligner (run TR19b)](runs/nfhd_top_tr19b_route.png)
 
-The design is **not signed off**. The partition, built again from an empty build folder in the eleventh pass
-(`runs/eleventh_pass.rst`), ends sign-off run S6 with SIGNOFF OPEN: every check passes but its mutant draw, whose
-seven survivors no stimulus reaches (setup +18.1 ps at SS, hold +10.2 ps at FF). The top has not been routed in
-detail on the current RTL and scripts. Its latest full sign-off run is TS1 (first pass, SIGNOFF FAIL in ten
-classes), and its latest partial run is TS2 on layout TR8 of the fifth pass (setup -41.4 ps, hold -4.5 ps, port
-skew 113.8 ps against 44.45 ps); flat timing F3 on S5 and TS2 misses two boundary groups. In the twelfth pass the
-strip between the partition rows was made taller (120.96 um, die 366.336 x 334.80 um, design review OW-27), after
-the eleventh pass's global routes on the old strip (TR18, TR18c) had not converged; the top was placed, treed and
-routed globally again on S6's views (T14, TC22, TR19b: setup +6.5 ps and hold +9.4 ps on global-route
-parasitics, no overflow). Its detailed routing, run again in the thirteenth pass, ended without router violations after 35
-iterations (5 h 37 min) and was taken to GDS; partial sign-off run TS3 on it
-reads setup -37.0 ps (15 endpoints), hold -2.7 ps (2), port skew 69.7 ps (2 registers) and 3 slew pins up to 333.6 ps (`runs/twelfth_pass.rst`, `runs/thirteenth_pass.rst`). The passes before are recorded in
-`runs/second_pass.rst` to `runs/eleventh_pass.rst`: the top's port fences and SRAM pin bands, its tree stage, and
-why its global routes after repair lost timing and its detailed routing did not converge (TR17 and DR17: 80% of
-the router's markers in port 2's fence). Every figure below names the run that made it. Every open item stands in
-`signoff/pending`, and the weaknesses found so far are listed in the design review (`doc/design_review.rst`,
-section 2). The runs are tabled in `runs/runs.rst`.
+The design is **not signed off**.
+
+- The partition ends sign-off run S6r with SIGNOFF OPEN: every check passes but its mutant draw, whose seven
+  survivors no stimulus reaches (setup +18.1 ps at SS, hold +10.2 ps at FF).
+- The top, routed without router violations (layout TR19b), ends full sign-off run TS4 with DRC, LVS, power, IR,
+  gate-level simulation and the bench passing, and with four items open: setup -37.0 ps at SS on 15 endpoints,
+  hold -2.7 ps on 2, port skew 69.7 ps against 44.45 ps on 2 of 610 port registers, and 3 pins up to 333.6 ps of
+  slew against 320 ps. TS4 failed besides on pending rows that nothing fails under any more (removed since) and
+  on `levels`, which needs the partition's run under `build/signoff`.
+- Flat timing F4 on the two layouts misses `status_select` setup at `u_part2` (-31.5 ps) and `beat_data` hold
+  at `u_part0` (-11.6 ps), and boundary skew at SS in the func mode (-81.1 ps against 44.45 ps).
+
+Every open item stands in `signoff/pending`, the weaknesses found so far in the design review
+(`doc/design_review.rst`, section 2), every run in `runs/runs.rst`, and this pass in `runs/fourteenth_pass.rst`.
+Every figure below names the run that made it.
 
 RTL freeze: commit 89d1adc. Later RTL changes, each with its reason:
 
@@ -61,51 +59,41 @@ RTL freeze: commit 89d1adc. Later RTL changes, each with its reason:
 ## Targets and results
 
 The table gives each target of the requirements against the latest measured figure, with the run and the commit
-that produced it. Flow figures before sign-off come from the flow's own reports (estimated or global-route
-parasitics), not from sign-off.
+that produced it. Flow figures (after the tree and global routing) come from the flow's own reports on estimated
+or global-route parasitics, not from sign-off. Earlier runs' figures are in `runs/runs.rst` and the run records.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, `func`, partition | WNS >= 0 at 889 ps | +18.1 ps (TT +100.0, FF +137.1), SRAM checks derated | sign-off run S6, 3f6e248 (S4 and S5: +34.3 ps) |
+| Setup at SS, `func`, partition | WNS >= 0 at 889 ps | +18.1 ps (TT +100.0, FF +137.1), SRAM checks derated | sign-off run S6, 3f6e248 |
 | Hold at SS, TT and FF, both modes, partition | >= 0 | +27.0, +15.3, +10.2 ps | sign-off run S6, 3f6e248 |
 | Clock-pin slew and port skew, partition | <= 60 ps at TT, 5% of the period | 58.1 ps; 21.0 ps at SS | sign-off run S6, 3f6e248 |
 | Max slew, partition | <= 320 ps at every corner | 268.2 ps at FF | sign-off run S6, 3f6e248 |
-| Flat boundary slack, SS and FF, both modes | >= 0 | setup -20.1 ps (`scan_data_out`, `u_part3`, SS func), hold -6.5 ps (`beat_data`, `u_part3`, SS); every other group passes (open) | run F3 on sign-off runs S5 and TS2, 9f1db3b |
-| Setup at SS, `func`, top | WNS >= 0 at 889 ps | -41.4 ps, 49 of 16,841 endpoints (port 2's SRAM write data); outputs -35.2 ps on 5 `eq_data` (open) | partial sign-off run TS2 on layout TR8, 56df45b |
-| Hold at SS, TT and FF, top | >= 0 | func -1.1 ps at FF on one endpoint; shift -0.6 ps at TT and -4.5 ps at FF on up to 3 SI pins (open) | partial sign-off run TS2 on layout TR8, 56df45b |
-| Setup and hold after the tree, top (flow figures, SS and FF together) | >= 0 | setup -62.9 ps, TNS -0.55 ns (28 endpoints, `stat_count[15]` worst); hold +14.2 ps after 4,486 hold buffers | run TC15, 56df45b |
-| Setup and hold after the tree, top, sixth pass (flow figures, SS and FF together) | >= 0 | setup -80.2 ps (`scan_out[18]`), TNS -0.12 ns; hold +14.0 ps after 2,019 hold buffers | run TC17, 17bf42a |
-| Setup and hold after global routing, top (flow figures, SS and FF together) | >= 0 | setup -29.6 ps, TNS -0.15 ns (`eq_valid`); hold -0.6 ps on one endpoint | run TR8, 56df45b |
-| Setup and hold in the repair on global-route parasitics, top, sixth pass | >= 0 | setup -25.6 ps on `scan_out[18]` alone; hold -23.1 ps on a few slot SI pins (before the incremental route) | run TR9, 17bf42a |
-| Setup and hold in the repair on global-route parasitics, top, seventh pass (SRAM clock nets at the default rule) | >= 0 | setup -8.1 ps (`scan_out[4]`, 2 endpoints); hold -0.08 ps; the route after it: 147 overflow, setup -688.8 ps (open) | run TR10, 9ef2ca3 |
-| Setup and hold after the tree, top, scan chains ending at their pins (flow figures, SS and FF together) | >= 0 | setup -21.5 ps (`scan_out[12]` from `u_part3`), TNS -0.04 ns; hold +13.7 ps | scratch run TC18, 9fb4ff9 with `SCAN_SPLIT=y SCAN_ORDER=branch_return` |
-| Setup and hold after the tree, top, with the SRAM pin bands (flow figures, SS and FF together) | >= 0 | setup -29.3 ps, TNS -0.10 ns; hold +12.9 ps, 631 hold buffers | run TC19, 863557a |
-| Global routing after repair, top, with the SRAM pin bands | no overflow, slack >= 0 | 0 overflow; setup -269.1 ps, hold -62.6 ps on that route (repair itself reached -33.7 and -24.3 ps) (open) | run TR12, 863557a |
-| Setup on the route after repair, after a second repair on it, top (flow figures, SS and FF together) | >= 0 | +7.3 ps on that route (-179.9 ps before it), -149.7 ps and hold -53.5 ps after legalization and the incremental route of the changed nets; its hold repair (2,484 endpoints) did not end (open) | scratch runs TR14b and TR14c, 02a2f3d |
-| Global routing after repair, top, resistance-aware routes, every net routed again after repair (flow figures, SS and FF together) | no overflow, slack >= 0 | 0 overflow; setup -110.6 ps, TNS -3.03 ns (`eq_data`, port 0's and port 3's request loops); hold +6.8 ps; repair itself reached +15.0 ps for both (open) | run TR16, 9434741 |
-| Global routing after repair, top, resistance-aware routes, incremental route of the changed nets (flow figures, SS and FF together) | slack >= 0 | setup -26.9 ps, TNS -81 ps; hold -12.9 ps, TNS -69.6 ps; 14 slew violators (open) | run TR17 (scratch, taken into the build folder), 07b4d65 |
-| Setup and hold after the tree, top, strip of 120.96 um (flow figures, SS and FF together) | >= 0 | setup -0.9 ps, TNS -0.001 ns; hold +12.6 ps after 8,139 hold buffers | run TC22, 1e99819 |
-| Global routing after repair, top, strip of 120.96 um, no fence adjustments (flow figures, SS and FF together) | no overflow, slack >= 0 | 0 overflow (first route: 2 extra iterations, 810,150 um); setup +6.5 ps, hold +9.4 ps on the incremental route after repair | run TR19b (scratch, taken into the build folder), f6ea3fa |
-| Setup and hold after detailed routing, top (flow figures on RCX parasitics, SS and FF together) | >= 0 | setup -41.4 ps, TNS -0.48 ns (port 2's SRAM write data); hold -4.5 ps; 3 slew violators up to 339.9 ps | run TR8, 56df45b |
-| Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | clock-pin slew passes; port skew 113.8 ps at SS, 435 of 603 port registers (open) | partial sign-off run TS2 on layout TR8, 56df45b |
-| Routing overflow before detailed routing | 0 | partition 0 (R3, again in the fifth pass's rebuild); top 0 at a derating of 0.15 (TR19b, after 2 extra iterations; TR8 after 11) | runs R3, TR8, TR19b |
+| Setup at SS, `func`, top | WNS >= 0 at 889 ps | -37.0 ps, 15 of 16,848 endpoints, TNS -0.217 ns (port 1's alignment buffer); outputs pass (open) | sign-off run TS4 on layout TR19b, 371cc64 |
+| Hold at SS, TT and FF, both modes, top | >= 0 | -2.7 ps at SS, +2.6 ps at TT, -1.7 ps at FF, on up to 2 endpoints (`u_part0/out_data[204]`) (open) | sign-off run TS4 on layout TR19b, 371cc64 |
+| Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | clock-pin slew 29.9 ps; port skew 69.7 ps at SS, 2 of 610 port registers over 44.45 ps (open) | sign-off run TS4 on layout TR19b, 371cc64 |
+| Max slew, top | <= 320 ps at every corner | 3 pins up to 333.6 ps at SS (`output568/A`) (open) | sign-off run TS4 on layout TR19b, 371cc64 |
+| Flat boundary slack, SS and FF, both modes | >= 0 | setup -31.5 ps (`status_select`, `u_part2`, SS func), hold -11.6 ps (`beat_data`, `u_part0`, SS); every other group passes (open) | run F4 on sign-off runs S6 and TS3 (layout TR19b), 371cc64 |
+| Boundary skew, top against partition | 5% of the period | -81.1 ps at `u_part0` at SS in the func mode; FF func and both shift tables pass (open) | run F4, 371cc64 |
+| Setup and hold after the tree, top (flow figures, SS and FF together) | >= 0 | setup -0.9 ps, TNS -0.001 ns; hold +12.6 ps after 8,139 hold buffers | run TC22, 1e99819 |
+| Global routing after repair, top (flow figures, SS and FF together) | no overflow, slack >= 0 | 0 overflow; setup +6.5 ps, hold +9.4 ps on the incremental route after repair | run TR19b, f6ea3fa |
+| Routing overflow before detailed routing | 0 | partition 0 (R3, again in the eleventh pass's rebuild); top 0 at a derating of 0.15 after 2 extra iterations | runs R3, TR19b |
 | Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S6, 3f6e248 |
-| Router markers, DRC, LVS, top | 0 | 0 router violations after 35 iterations of TR19b's detailed routing (run TR19b, f6ea3fa); 0 router markers (TR8); DRC and LVS last run on TS1: LVS clean, DRC 245 markers in the grid's via stacks (open) | run TR8, 56df45b; sign-off run TS1, a5f0b62 |
-| Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, d7f83c9 |
-| Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port, also across a tile edge | `make check-latency`, d7f83c9 |
-| Partition outline | about 5:3, 53% start | 175.824 x 104.76 um core (1.678:1), 52.97% | `make check-physical`, 8f473b0 |
+| Router markers, DRC, LVS, top | 0 | 0 router violations after 35 iterations; DRC 0 judged markers on the deck's 252 windows, LVS clean | run TR19b; sign-off run TS4, 371cc64 |
+| Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, sign-off run TS4 |
+| Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port, also across a tile edge | bench, sign-off run TS4; `make check-latency`, d7f83c9 |
+| Partition outline | about 5:3, 53% start | 175.824 x 104.76 um core (1.678:1), 52.90% | `make check-physical` on S6's layout, 371cc64 |
 | Top outline | 2x2, strip between the rows | 366.336 x 334.80 um, strip 120.96 um | flow (run T14), 1e99819 |
-| SLVT share | <= 25% | partition 19.1%, top 18.0%, both routed | `make check-physical`, a5f0b62 |
-| Top column channel | <= 12 um | 10.368 um | `make check-physical`, 8f473b0 |
-| Partition cells | planned 50,000, size bar 1.5 times | 34,532 after synthesis | sign-off run S4, 95bfdd4 |
-| Top own cells | planned 33,000, size bar 1.5 times | 48,518 after synthesis (five capture slots a port, registered slot select, output register on data enables) | top synthesis of the third pass, 736020a |
-| Coverage, lines and branches | >= 90% each | partition 100% / 99.3% (S6); top 99.6% / 99.0% | sign-off run S6 (3f6e248); top `make ci` at 51659fc |
-| Mutants, top | 85% of 30, 70% of 20 control | 90% (27 of 30), control 90% (18 of 20); survivors 14, 19 and 27 unreachable | `make ci`, d7f83c9 and 51659fc |
+| SLVT share | <= 25% | partition 19.1%, top 8.8%, both routed | `make check-physical`, 371cc64 |
+| Top column channel | <= 12 um | 10.368 um | `make check-physical`, 371cc64 |
+| Partition cells | planned 50,000, size bar 1.5 times | 34,323 after synthesis | sign-off run S6, 3f6e248 |
+| Top own cells | planned 33,000, size bar 1.5 times | 48,234 after synthesis (five capture slots a port, registered slot select, output register on data enables) | sign-off run TS4, 371cc64 |
+| Coverage, lines and branches | >= 90% each | partition 100% / 99.3% (S6); top 99.6% / 99.0% (TS4) | sign-off runs S6 (3f6e248) and TS4 (371cc64) |
+| Mutants, top | 85% of 30, 70% of 20 control | 90% (27 of 30), control 90%; survivors 14, 19 and 27 unreachable | sign-off run TS4, 371cc64 |
 | Mutants, partition | 85% of 30, 70% of 20 control | 77% (23 of 30), control 95%; the seven survivors are unreachable (open) | sign-off runs S4 (95bfdd4) and S6 (3f6e248) |
 | Four-state outputs after reset | no X or Z on a control output | 0 unknown at both levels | `make check-fourstate`, 4dab6c8 (RTL of d7f83c9) |
-| Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | partition 0.39% VDD, 0.40% VSS (S6); top not measured yet: its first run stopped on OW-12 and its bumps missed the grid (open) | sign-off runs S6 (3f6e248), TS1 |
+| Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | partition 0.39% VDD, 0.40% VSS (S6); top 1.25% VDD, 1.33% VSS (TS4); both together 1.65% and 1.73% | sign-off runs S6 (3f6e248) and TS4 (371cc64); `make check-ir` |
 | Scan chains | every flop on a chain, flush intact | partition 4 chains, top 16 partition and 4 own chains, every flop on a chain; flush passes on both routed netlists | `make scan-flush`, a5f0b62; top again on TR8's netlist (own chains in clock-branch order), 56df45b |
-| Power, partition workload | (no limit) | 61.1 mW at TT | sign-off run S6, 3f6e248 |
+| Power | (no limit) | partition 61.1 mW at TT (S6); top 68.0 mW at TT on its workload, 49.1 mW of it in the SRAMs' and partitions' views (TS4) | sign-off runs S6 (3f6e248) and TS4 (371cc64) |
 | Signal layers | M1 to M6 (partition), M1 to M7 (top) | flow settings | flow/*/config.mk |
 
 ## Layout
