@@ -92,7 +92,7 @@ or global-route parasitics, not from sign-off. Earlier runs' figures are in `run
 | Mutants, partition | 85% of 30, 70% of 20 control | 77% (23 of 30), control 95%; the seven survivors are unreachable (open) | sign-off runs S4 (95bfdd4) and S6 (3f6e248) |
 | Four-state outputs after reset | no X or Z on a control output | 0 unknown at both levels | `make check-fourstate`, 4dab6c8 (RTL of d7f83c9) |
 | Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | partition 0.39% VDD, 0.40% VSS (S6); top 1.25% VDD, 1.33% VSS (TS4); both together 1.65% and 1.73% | sign-off runs S6 (3f6e248) and TS4 (371cc64); `make check-ir` |
-| Scan chains | every flop on a chain, flush intact | partition 4 chains, top 16 partition and 4 own chains, every flop on a chain; flush passes on both routed netlists | `make scan-flush`, a5f0b62; top again on TR8's netlist (own chains in clock-branch order), 56df45b |
+| Scan chains | every flop on a chain, flush intact | partition 4 chains, top 16 partition and 4 own chains, every flop on a chain (4,958 a partition, 15,301 own); flush passes on both routed netlists | `make scan-flush` on S6's and TR19b's final netlists, 882f00f |
 | Power | (no limit) | partition 61.1 mW at TT (S6); top 68.0 mW at TT on its workload, 49.1 mW of it in the SRAMs' and partitions' views (TS4) | sign-off runs S6 (3f6e248) and TS4 (371cc64) |
 | Signal layers | M1 to M6 (partition), M1 to M7 (top) | flow settings | flow/*/config.mk |
 
