@@ -65,22 +65,31 @@ setup and hold on that extraction, legalizes the new and resized cells with the 
 the changed nets and routes the top again in detail. Its own extraction of TR19b read exactly TS3's figures:
 setup -37.0 ps (TNS -216.9 ps), hold -2.7 ps at SS and -1.7 ps at FF, and the same three slew pins.
 
-TE2 and TE3
------------
+TE2 to TE4
+----------
 
 TE2 (slew and capacitance margins 5%, setup margin 5 ps, hold margin 3 ps, six threads) repaired 25 slew nets
 with 34 buffers, resized 12 cells for setup (11 of them to a faster threshold voltage) and inserted 6 hold buffers:
 51 new or resized cells and 104 changed nets, whose repair estimates read setup +6.0 ps and hold +3.9 ps. Its
-detailed routing stopped 30% into the first iteration (986 violations so far) with DRT-1231 on the scan-enable pin
-of ``g_port[0].u_align_buffer/g_slot[4].beat[170]``, an unchanged flop on a scan-enable net of 68 pins.
-``eco.tcl``'s retry looks for net names in the error's text, which holds only the message code, so it stopped.
-TE3 ran the same repair at twelve threads with a wrapper (``flow/nfhd_top/eco_stage.tcl``) that kept a free
-site on either side of each new cell; it stopped on the same pin at the same point, so abutment was not the
-cause. The wrapper now keeps each routing round's log, reads the pins named in DRT-1231 back from it, removes
-the wires of the signal nets of every cell within 1 um of them and routes again.
+detailed routing stopped 30% into the first iteration (978 violations so far) with DRT-1231 on the scan-enable pin
+of ``g_port[0].u_align_buffer/g_slot[4].beat[170]``, an unchanged flop. ``eco.tcl``'s retry looks for net names in
+the error's text, which holds only the message code, so the stage stopped.
 
-TE4
+TE3 ran the same repair at twelve threads through a wrapper (``flow/nfhd_top/eco_stage.tcl``) that kept a free
+site on either side of each new or resized cell, and stopped on the same pin at the same point (986 violations).
+TE4 took the slew and capacitance margins to 0, so that repair split 12 nets with 21 buffers (38 new or resized
+cells, 78 changed nets, the same setup and hold figures before routing), and stopped on the same pin again (885
+violations). A database written as routing began (scratch, same settings) held no new, resized or moved cell
+within 2 um of that flop, and the scan-enable net (68 pins) kept its wires, so the cause is not an ECO cell
+beside the pin; why the router finds the pin without access on the routed database has not been read further.
+
+TE4's wrapper then removed the wires of the 87 signal nets within 1 um of the flop and routed again in the same
+session. That second round passed the pin, but it began with the first round's 885 violations, ended its first
+iteration at 3,630 and its second at 2,829, with 1,208 M1 and about 1,370 M2 spacing violations unchanged
+through both; TE4 was stopped. The wrapper now removes those 87 nets' wires before a single routing round
+(``ECO_CLEAR_CELLS``) and stops, naming the cells, should DRT-1231 come again.
+
+TE5
 ---
 
-TE4 takes the slew and capacitance margins to 0: repair then split 12 nets with 21 buffers, and with the same
-setup and hold repair 38 cells and 78 changed nets.
+TE5 runs the stage as committed at f4723a6 (``make LEVEL=nfhd_top eco NUM_CORES=12``).
