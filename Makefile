@@ -329,11 +329,8 @@ endif
 $(eval $(call stage,global_route,5_1_global_route.odb,4_cts.odb))
 $(eval $(call stage,route,5_2_route.odb,5_1_global_route.odb))
 # The ECO's database goes on to fill once the level is listed here. The top's
-# ECO stage (flow/nfhd_top/eco.mk) is run on its own: on layout TR8 its
-# detailed routing went over the whole top at 30 minutes an iteration, with
-# 2,420 violations left in the second (trial TE1), so the top's fill reads the
-# routed database.
-FINAL_AFTER_ECO := nfhd_part
+# ECO stage (flow/nfhd_top/eco.mk) swaps threshold voltages and changes no wire.
+FINAL_AFTER_ECO := nfhd_part nfhd_top
 ifneq ($(ECO_CONFIG),)
 $(eval $(call stage,eco,5_3_eco.odb,5_2_route.odb))
 $(FLOW_DIR)/eco.sha256: $(ECO_CONFIG)
