@@ -92,4 +92,72 @@ through both; TE4 was stopped. The wrapper now removes those 87 nets' wires befo
 TE5
 ---
 
-TE5 runs the stage as committed at f4723a6 (``make LEVEL=nfhd_top eco NUM_CORES=12``).
+TE5 ran the stage as committed at f4723a6: the wires of the 87 nets within 1 um of the flop were removed before
+routing, and the router passed the pin. Its first iteration ended with 2,745 violations (19 min 37 s at twelve
+threads), 856 of them M1 and 989 M2 metal spacing; the second with 1,944, of which 856 M1 and 973 M2 spacing,
+the same M1 count. In TR19b's own routing the first iteration had left 13 M1 spacing violations. TE5 was
+stopped in its third iteration: a router that keeps 1,800 spacing violations through its repair iterations does
+not converge in the time a pass has, and TE1 on TR8 had shown the same (3,074 violations after the first
+iteration, mostly M1 and M2 spacing). Which shapes those markers lie between has not been read (the router writes
+its marker report at its end). The stage's scripts stay in the tree as committed at f4723a6.
+
+TE6: threshold-voltage swaps alone
+----------------------------------
+
+Every ASAP7 cell at R, L and SL has the same LEF but for its VT implant layers (all 212 cells compared), so a
+swap between them changes no wire and leaves the extraction of the routed top valid. The top's ECO stage is now
+``flow/nfhd_top/eco_vt.tcl``: on the extraction of TR19b it swaps to SL the combinational cells of every path
+under the setup margin of 5 ps (clock-network and sequential cells keep their VT, and a swap that takes the func
+mode's hold below its value before is taken back), then the capture flops of the hold misses to R where that
+helps hold without costing setup, then the drivers of the slew violators to SL. A scratch trial of the setup
+step on TR19b swapped 115 cells and took setup from -36.99 to +6.14 ps with hold unchanged at -2.65 ps.
+
+TE6 (``make LEVEL=nfhd_top eco NUM_CORES=8``, the stage as committed at 924f1a3) read -36.99 ps of setup and -2.65
+ps of hold on its extraction, swapped 115 combinational cells of the 19 paths under the margin to SL (among them
+``_08817_`` to ``_08824_`` of port 1's ``head_missing`` path, the aligner's ``load_slew`` buffers and the output
+buffer ``output512``), the capture flops ``g_slot[3].beat[204]`` and ``g_slot[0].beat[102]`` of port 0 from L to
+R, and ``u_aligner/_14174_`` and ``_14339_``, the drivers of ``output568/A`` and ``output370/A``, from R to SL: 119
+cells. It then read setup +6.14 ps, hold +1.73 ps and no slew violator. Two faults of the first versions were
+found and mended on the way: names read from the timer without their escapes found no cell in the database (so
+only the aligner's cells were swapped), and reports taken with ``with_output_to_variable`` came back without the
+report's text (a hold figure of -2,860.97 ps, and no slew violator found). The final stage, GDS and picture
+followed in under five minutes; the picture is byte for byte TR19b's (``runs/nfhd_top_tr19b_route.png``).
+
+Full sign-off TS5 on TE6
+========================
+
+``signoff run signoff/nfhd_top.toml -j 12 --record`` with the rows of setup, hold and slew removed from
+``signoff/pending`` (a first start with them had shown those checks passing, and was stopped) and with the
+partition's run S6r linked under ``build/signoff``. Verdict SIGNOFF FAIL, on ``ir`` alone; ``clocks`` and
+``levels`` open; every other check passes:
+
+==============  ======  ====================================================================================
+Check           Result  Figure or reason
+==============  ======  ====================================================================================
+slack           pass    setup +6.1 ps at SS (port 1's source select into its alignment SRAM's write data),
+                        +115.3 ps at TT, +160.3 ps at FF; outputs +16.5 ps; hold +2.0 ps at SS, +5.6 ps at
+                        TT, +1.7 ps at FF, both modes
+electrical      pass    slew at most 319.5 ps at SS (``output540/A``), 318 ps at FF; capacitance 17.0 fF
+drc             pass    0 judged markers, 258 rules run; GDS and database agree
+lvs             pass    as TS4
+power           pass    312.5 mW at TT on the workload: each partition now counts with the 61.14 mW of its
+                        own run, which TS4, finding no partition run, left out
+ir              fail    4.17% on VSS at ``u_part2`` and 4.13% on VDD at ``u_part0`` (29.2 and 28.9 mV) against
+                        2.2%: the same grid as TS4 (1.33%), now carrying the partitions' current
+clocks          open    port skew 69.7 ps against 44.45 ps, 2 of 610 port registers, as TS4 (the ECO changed
+                        no clock cell)
+levels          open    the partition's run S6r says OPEN (its mutant row)
+mutants         pass    90% (27 of 30), control 90%
+==============  ======  ====================================================================================
+
+The IR miss is a finding of this pass: the top's grid (M8 and M9 pairs on the bump rows and columns, M7 straps on
+the partitions' pins) was drawn and checked while sign-off counted no current in the partitions. Where along the
+grid the 29 mV build up has not been read. ``signoff/pending`` gains the row ``nfhd_top:ir:drop/*`` and
+``check_ir`` (0.39% plus 4.13% on VDD, 0.40% plus 4.17% on VSS, against 3%), and loses the rows of setup, hold
+and slew. Run TS6 is TS5 again with those rows, without ``--record``.
+
+Flat timing F5
+==============
+
+Recorded in ``runs/flat_timing.rst`` (run F5): as F4 but ``beat_data`` hold at ``u_part0``, -7.1 ps at SS and
+-3.1 ps at FF (F4: -11.6 and -6.6 ps).

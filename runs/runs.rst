@@ -118,6 +118,10 @@ F4     flat       sign-off both  -31.5     \-        -11.6   \-        \-   \-  
 TE2    nfhd_top   5_3_eco (st.)  +6.0      0.0       +3.9    \-        \-   \-      \-
 TE3    nfhd_top   5_3_eco (st.)  +6.0      0.0       +3.9    \-        \-   \-      \-
 TE4    nfhd_top   5_3_eco (st.)  +6.0      0.0       +3.9    \-        \-   \-      \-
+TE5    nfhd_top   5_3_eco (st.)  +6.0      0.0       +3.9    \-        \-   \-      \-
+TE6    nfhd_top   5_3_eco (VT)   +6.1      0.0       +1.7    \-        \-   \-      \-
+TS5    nfhd_top   sign-off       +6.1      0.0       +1.7    \-        0    44,811  10,689
+F5     flat       sign-off both  -31.5     \-        -7.1    \-        \-   \-      \-
 =====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 
 From run TR2 on, the overflow column gives global routing's total overflow, in parentheses where it comes from a short
@@ -198,8 +202,9 @@ The records of these runs are:
   there with the routed picture ``nfhd_top_tr19b_route.png``.
 - ``fourteenth_pass.rst``: the full sign-off run TS4 on TR19b (its DRC column counts judged markers on the deck's
   draw of windows, its cells the logic cells and its area the cell area that sign-off reads), flat timing F4 on
-  TS3 (recorded in ``flat_timing.rst``) and the top's ECO trials. The rows of TE2 to TE4 give the figures that
-  their repair reached before routing; all three stopped in routing (``st.``).
+  TS3 (recorded in ``flat_timing.rst``) and the top's ECO trials. The rows of TE2 to TE5 give the figures that
+  their repair reached before routing; all four stopped in routing (``st.``). TE6, the ECO of threshold-voltage
+  swaps alone, gives the figures on its own extraction (the wires are TR19b's), and TS5 the full sign-off run on it.
 
 The pictures ``nfhd_part_place.png`` and ``nfhd_top_place.png`` are written by ``make part-image`` and
 ``make top-image`` (``flow/scripts/image.tcl`` and ``image.py``) from the placed databases of runs P3 and T2.

@@ -38,11 +38,11 @@ nfhd_top,core_area_um2,122649
 nfhd_top,die_area_um2,122649
 nfhd_top,excepted_endpoints,20031
 nfhd_top,exceptions,14
-nfhd_top,hold_slack_ns,-0.002651
+nfhd_top,hold_slack_ns,0.001734
 nfhd_top,max_delays_ns,3.449
 nfhd_top,period_ns,0.889
-nfhd_top,power_mw,67.9908
-nfhd_top,setup_slack_ns,-0.036993
+nfhd_top,power_mw,312.544
+nfhd_top,setup_slack_ns,0.006138
 nfhd_top,synth_cells,48234
 nfhd_top,timed_endpoints,49665
 nfhd_top,wire_length_um,707417

@@ -12,13 +12,12 @@ The design is **not signed off**.
 
 - The partition ends sign-off run S6r with SIGNOFF OPEN: every check passes but its mutant draw, whose seven
   survivors no stimulus reaches (setup +18.1 ps at SS, hold +10.2 ps at FF).
-- The top, routed without router violations (layout TR19b), ends full sign-off run TS4 with DRC, LVS, power, IR,
-  gate-level simulation and the bench passing, and with four items open: setup -37.0 ps at SS on 15 endpoints,
-  hold -2.7 ps on 2, port skew 69.7 ps against 44.45 ps on 2 of 610 port registers, and 3 pins up to 333.6 ps of
-  slew against 320 ps. TS4 failed besides on pending rows that nothing fails under any more (removed since) and
-  on `levels`, which needs the partition's run under `build/signoff`.
-- Flat timing F4 on the two layouts misses `status_select` setup at `u_part2` (-31.5 ps) and `beat_data` hold
-  at `u_part0` (-11.6 ps), and boundary skew at SS in the func mode (-81.1 ps against 44.45 ps).
+- The top, routed without router violations (layout TR19b) and mended by an ECO of threshold-voltage swaps alone
+  (TE6), passes DRC, LVS, timing (setup +6.1 ps at SS, hold +1.7 ps at FF), slew, power and gate-level simulation
+  in full sign-off run TS5. It misses static IR drop (4.17% against 2.2%, now that each partition's 61.1 mW is
+  counted through the top's grid) and port skew (69.7 ps against 44.45 ps on 2 of 610 port registers), and its
+  `levels` check carries the partition's open mutant row.
+- Flat timing F5 on the two layouts and boundary skew are given below and in `runs/flat_timing.rst`.
 
 Every open item stands in `signoff/pending`, the weaknesses found so far in the design review
 (`doc/design_review.rst`, section 2), every run in `runs/runs.rst`, and this pass in `runs/fourteenth_pass.rst`.
@@ -68,22 +67,23 @@ or global-route parasitics, not from sign-off. Earlier runs' figures are in `run
 | Hold at SS, TT and FF, both modes, partition | >= 0 | +27.0, +15.3, +10.2 ps | sign-off run S6, 3f6e248 |
 | Clock-pin slew and port skew, partition | <= 60 ps at TT, 5% of the period | 58.1 ps; 21.0 ps at SS | sign-off run S6, 3f6e248 |
 | Max slew, partition | <= 320 ps at every corner | 268.2 ps at FF | sign-off run S6, 3f6e248 |
-| Setup at SS, `func`, top | WNS >= 0 at 889 ps | -37.0 ps, 15 of 16,848 endpoints, TNS -0.217 ns (port 1's alignment buffer); outputs pass (open) | sign-off run TS4 on layout TR19b, 371cc64 |
-| Hold at SS, TT and FF, both modes, top | >= 0 | -2.7 ps at SS, +2.6 ps at TT, -1.7 ps at FF, on up to 2 endpoints (`u_part0/out_data[204]`) (open) | sign-off run TS4 on layout TR19b, 371cc64 |
-| Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | clock-pin slew 29.9 ps; port skew 69.7 ps at SS, 2 of 610 port registers over 44.45 ps (open) | sign-off run TS4 on layout TR19b, 371cc64 |
-| Max slew, top | <= 320 ps at every corner | 3 pins up to 333.6 ps at SS (`output568/A`) (open) | sign-off run TS4 on layout TR19b, 371cc64 |
-| Flat boundary slack, SS and FF, both modes | >= 0 | setup -31.5 ps (`status_select`, `u_part2`, SS func), hold -11.6 ps (`beat_data`, `u_part0`, SS); every other group passes (open) | run F4 on sign-off runs S6 and TS3 (layout TR19b), 371cc64 |
-| Boundary skew, top against partition | 5% of the period | -81.1 ps at `u_part0` at SS in the func mode; FF func and both shift tables pass (open) | run F4, 371cc64 |
+| Setup at SS, `func`, top | WNS >= 0 at 889 ps | +6.1 ps (TT +115.3, FF +160.3); outputs +16.5 ps | sign-off run TS5 on layout TR19b with ECO TE6, 924f1a3 |
+| Hold at SS, TT and FF, both modes, top | >= 0 | +2.0, +5.6, +1.7 ps | sign-off run TS5, 924f1a3 |
+| Clock-pin slew and port skew, top | <= 60 ps at TT, 5% of the period | clock-pin slew 29.9 ps; port skew 69.7 ps at SS, 2 of 610 port registers over 44.45 ps (open) | sign-off run TS5, 924f1a3 |
+| Max slew, top | <= 320 ps at every corner | 319.5 ps at SS (`output540/A`) | sign-off run TS5, 924f1a3 |
+| Flat boundary slack, SS and FF, both modes | >= 0 | setup -31.5 ps (`status_select`, `u_part2`, SS func), hold -7.1 ps (`beat_data`, `u_part0`, SS); every other group passes (open) | run F5 on sign-off runs S6r and TS5, 924f1a3 |
+| Boundary skew, top against partition | 5% of the period | -81.1 ps at `u_part0` at SS in the func mode; FF func and both shift tables pass (open) | runs F4 and F5, 924f1a3 |
+| Top ECO, threshold-voltage swaps alone (flow figures on its own extraction, SS and FF together) | slack >= 0, no wire changed | 119 cells swapped; setup -37.0 -> +6.1 ps, hold -2.7 -> +1.7 ps, no slew violator | run TE6, 924f1a3 |
 | Setup and hold after the tree, top (flow figures, SS and FF together) | >= 0 | setup -0.9 ps, TNS -0.001 ns; hold +12.6 ps after 8,139 hold buffers | run TC22, 1e99819 |
 | Global routing after repair, top (flow figures, SS and FF together) | no overflow, slack >= 0 | 0 overflow; setup +6.5 ps, hold +9.4 ps on the incremental route after repair | run TR19b, f6ea3fa |
 | Routing overflow before detailed routing | 0 | partition 0 (R3, again in the eleventh pass's rebuild); top 0 at a derating of 0.15 after 2 extra iterations | runs R3, TR19b |
 | Router markers, DRC, LVS, partition | 0 | 0, DRC clean (stock-rule markers aside), LVS clean | sign-off run S6, 3f6e248 |
-| Router markers, DRC, LVS, top | 0 | 0 router violations after 35 iterations; DRC 0 judged markers on the deck's 252 windows, LVS clean | run TR19b; sign-off run TS4, 371cc64 |
+| Router markers, DRC, LVS, top | 0 | 0 router violations after 35 iterations of TR19b; DRC 0 judged markers, LVS clean | run TR19b; sign-off run TS5, 924f1a3 |
 | Throughput | >= 2.6 samples per cycle | 4.264 | bench `test=workload`, sign-off run TS4 |
 | Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port, also across a tile edge | bench, sign-off run TS4; `make check-latency`, d7f83c9 |
 | Partition outline | about 5:3, 53% start | 175.824 x 104.76 um core (1.678:1), 52.90% | `make check-physical` on S6's layout, 371cc64 |
 | Top outline | 2x2, strip between the rows | 366.336 x 334.80 um, strip 120.96 um | flow (run T14), 1e99819 |
-| SLVT share | <= 25% | partition 19.1%, top 8.8%, both routed | `make check-physical`, 371cc64 |
+| SLVT share | <= 25% | partition 19.1%, top 8.8% before its ECO (TR19b), both routed | `make check-physical`, 371cc64 |
 | Top column channel | <= 12 um | 10.368 um | `make check-physical`, 371cc64 |
 | Partition cells | planned 50,000, size bar 1.5 times | 34,323 after synthesis | sign-off run S6, 3f6e248 |
 | Top own cells | planned 33,000, size bar 1.5 times | 48,234 after synthesis (five capture slots a port, registered slot select, output register on data enables) | sign-off run TS4, 371cc64 |
@@ -91,9 +91,9 @@ or global-route parasitics, not from sign-off. Earlier runs' figures are in `run
 | Mutants, top | 85% of 30, 70% of 20 control | 90% (27 of 30), control 90%; survivors 14, 19 and 27 unreachable | sign-off run TS4, 371cc64 |
 | Mutants, partition | 85% of 30, 70% of 20 control | 77% (23 of 30), control 95%; the seven survivors are unreachable (open) | sign-off runs S4 (95bfdd4) and S6 (3f6e248) |
 | Four-state outputs after reset | no X or Z on a control output | 0 unknown at both levels | `make check-fourstate`, 4dab6c8 (RTL of d7f83c9) |
-| Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | partition 0.39% VDD, 0.40% VSS (S6); top 1.25% VDD, 1.33% VSS (TS4); both together 1.65% and 1.73% | sign-off runs S6 (3f6e248) and TS4 (371cc64); `make check-ir` |
+| Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | partition 0.39% VDD, 0.40% VSS (S6); top 4.13% VDD, 4.17% VSS with the partitions' 61.1 mW each counted (TS5; TS4 without them: 1.25% and 1.33%); both together 4.52% and 4.57% (open) | sign-off runs S6 (3f6e248) and TS5 (924f1a3); `make check-ir` |
 | Scan chains | every flop on a chain, flush intact | partition 4 chains, top 16 partition and 4 own chains, every flop on a chain (4,958 a partition, 15,301 own); flush passes on both routed netlists | `make scan-flush` on S6's and TR19b's final netlists, 882f00f |
-| Power | (no limit) | partition 61.1 mW at TT (S6); top 68.0 mW at TT on its workload, 49.1 mW of it in the SRAMs' and partitions' views (TS4) | sign-off runs S6 (3f6e248) and TS4 (371cc64) |
+| Power | (no limit) | partition 61.1 mW at TT (S6); top 312.5 mW at TT on its workload, the four partitions' 244.6 mW among it | sign-off runs S6 (3f6e248) and TS5 (924f1a3) |
 | Signal layers | M1 to M6 (partition), M1 to M7 (top) | flow settings | flow/*/config.mk |
 
 ## Layout
@@ -112,6 +112,11 @@ The repository holds one design and what builds it:
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface specification, design review, budget history, integration notes, partition pin order |
 | `runs/` | the run table, run records and layout pictures |
+
+The top's ECO stage swaps threshold voltages alone (`flow/nfhd_top/eco_vt.tcl`). The wrapper
+`flow/nfhd_top/eco_stage.tcl`, which runs the ECO with new cells and detailed routing (`flow/scripts/eco.tcl`)
+on the top, stays in the tree outside the build and CI: it runs at commit f4723a6, where `flow/nfhd_top/eco.mk`
+names it, and did not converge there (trials TE2 to TE5, `runs/fourteenth_pass.rst`).
 
 ## Tools
 
