@@ -472,8 +472,28 @@ listed with what was seen and what has been done since.
      - Changed in the floorplan (twelfth pass, ``STRIP_HEIGHT`` in ``flow/nfhd_top/config.mk``). The strip is
        120.96 um, with about 18.5 um above and below the SRAMs, and the die 366.336 x 334.80 um; the port fences
        grow with it (36 to 41% used by the synthesized cells, from 43 to 49%). A deviation from the plan's strip
-       of about 100 um. Open until a routed layout is signed off.
-     - runs DR17, TR18 and TR18c; placement T14, tree TC22 and global routing TR19 (``runs/twelfth_pass.rst``)
+       of about 100 um. On that strip TR19b was routed without router violations (35 iterations), and with
+       the ECO TE6 the top passes DRC, LVS, timing and slew in sign-off run TS5.
+     - runs DR17, TR18 and TR18c; placement T14, tree TC22 and global routing TR19 (``runs/twelfth_pass.rst``);
+       TR19b, TE6 and TS5 (``runs/thirteenth_pass.rst``, ``runs/fourteenth_pass.rst``)
+   * - OW-28
+     - With the partition's sign-off run found, the top's sign-off counts each partition's 61.1 mW through the
+       top's grid, and the static IR drop reads 4.17% on VSS and 4.13% on VDD against the top's 2.2% (TS5),
+       where it read 1.33% with the partitions drawing nothing (TS4). The grid (M8 and M9 pairs on the bump rows
+       and columns, M7 straps continuing the partitions' pins) was drawn while no check counted that current.
+     - high
+     - Open. Where along the grid the drop builds up has not been read; the grid change that answers it takes
+       the top through placement and routing again.
+     - sign-off runs TS4 and TS5 (``runs/fourteenth_pass.rst``)
+   * - OW-29
+     - An ECO that adds cells on the routed top does not converge in the detailed router: it stopped with
+       DRT-1231 on an unchanged flop's pin with no new cell near it (TE2 to TE4), and where it ran it kept
+       856 M1 and about 980 M2 spacing violations through its iterations (TE5; TE1 on TR8 alike).
+     - medium
+     - Worked round for this layout: the top's ECO swaps threshold voltages alone, which changes no wire (TE6:
+       setup -37.0 to +6.1 ps, hold -2.7 to +1.7 ps, the three slew pins mended). A miss that needs a new cell
+       still has no ECO at the top; the markers of TE5 have not been read.
+     - ECO trials TE2 to TE6 (``runs/fourteenth_pass.rst``)
 
 Revised entry rule
 ==================
