@@ -83,7 +83,7 @@ or global-route parasitics, not from sign-off. Earlier runs' figures are in `run
 | Latency, last input beat to first `eq_*` beat | <= 20 cycles | 20 on every port, also across a tile edge | bench, sign-off run TS4; `make check-latency`, d7f83c9 |
 | Partition outline | about 5:3, 53% start | 175.824 x 104.76 um core (1.678:1), 52.90% | `make check-physical` on S6's layout, 371cc64 |
 | Top outline | 2x2, strip between the rows | 366.336 x 334.80 um, strip 120.96 um | flow (run T14), 1e99819 |
-| SLVT share | <= 25% | partition 19.1%, top 8.8% before its ECO (TR19b), both routed | `make check-physical`, 371cc64 |
+| SLVT share | <= 25% | partition 19.1%, top 9.0% after its ECO (TE6), both routed | `make check-physical`, 924f1a3 |
 | Top column channel | <= 12 um | 10.368 um | `make check-physical`, 371cc64 |
 | Partition cells | planned 50,000, size bar 1.5 times | 34,323 after synthesis | sign-off run S6, 3f6e248 |
 | Top own cells | planned 33,000, size bar 1.5 times | 48,234 after synthesis (five capture slots a port, registered slot select, output register on data enables) | sign-off run TS4, 371cc64 |
@@ -92,7 +92,7 @@ or global-route parasitics, not from sign-off. Earlier runs' figures are in `run
 | Mutants, partition | 85% of 30, 70% of 20 control | 77% (23 of 30), control 95%; the seven survivors are unreachable (open) | sign-off runs S4 (95bfdd4) and S6 (3f6e248) |
 | Four-state outputs after reset | no X or Z on a control output | 0 unknown at both levels | `make check-fourstate`, 4dab6c8 (RTL of d7f83c9) |
 | Static IR drop | <= 3% per rail (0.8% partition, 2.2% top) | partition 0.39% VDD, 0.40% VSS (S6); top 4.13% VDD, 4.17% VSS with the partitions' 61.1 mW each counted (TS5; TS4 without them: 1.25% and 1.33%); both together 4.52% and 4.57% (open) | sign-off runs S6 (3f6e248) and TS5 (924f1a3); `make check-ir` |
-| Scan chains | every flop on a chain, flush intact | partition 4 chains, top 16 partition and 4 own chains, every flop on a chain (4,958 a partition, 15,301 own); flush passes on both routed netlists | `make scan-flush` on S6's and TR19b's final netlists, 882f00f |
+| Scan chains | every flop on a chain, flush intact | partition 4 chains, top 16 partition and 4 own chains, every flop on a chain (4,958 a partition, 15,301 own); flush passes on both routed netlists | `make scan-flush` on S6's final netlist and the top's after its ECO TE6, 924f1a3 |
 | Power | (no limit) | partition 61.1 mW at TT (S6); top 312.5 mW at TT on its workload, the four partitions' 244.6 mW among it | sign-off runs S6 (3f6e248) and TS5 (924f1a3) |
 | Signal layers | M1 to M6 (partition), M1 to M7 (top) | flow settings | flow/*/config.mk |
 
