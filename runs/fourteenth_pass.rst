@@ -154,7 +154,16 @@ The IR miss is a finding of this pass: the top's grid (M8 and M9 pairs on the bu
 the partitions' pins) was drawn and checked while sign-off counted no current in the partitions. Where along the
 grid the 29 mV build up has not been read. ``signoff/pending`` gains the row ``nfhd_top:ir:drop/*`` and
 ``check_ir`` (0.39% plus 4.13% on VDD, 0.40% plus 4.17% on VSS, against 3%), and loses the rows of setup, hold
-and slew. Run TS6 is TS5 again with those rows, without ``--record``.
+and slew. Run TS6 (TS5 again with those rows, ``--out build/so_top16``, without ``--record``) ended SIGNOFF OPEN:
+27 checks passed, ``ir``, ``clocks`` and ``levels`` open.
+
+Own checks after TE6
+====================
+
+``make check-ir`` on S6r and TS5: 4.527% on VDD and 4.574% on VSS against 3% (fails, listed).
+``make check-physical``: the top's SLVT share 9.0% (5,812 of 64,531 logic cells; TR19b 8.8%), channels and the
+partition unchanged, 0 failures. ``make scan-flush`` on the top's netlist after the ECO: 0 failures at both
+levels.
 
 Flat timing F5
 ==============

@@ -121,6 +121,7 @@ TE4    nfhd_top   5_3_eco (st.)  +6.0      0.0       +3.9    \-        \-   \-  
 TE5    nfhd_top   5_3_eco (st.)  +6.0      0.0       +3.9    \-        \-   \-      \-
 TE6    nfhd_top   5_3_eco (VT)   +6.1      0.0       +1.7    \-        \-   \-      \-
 TS5    nfhd_top   sign-off       +6.1      0.0       +1.7    \-        0    44,811  10,689
+TS6    nfhd_top   sign-off       +6.1      0.0       +1.7    \-        0    44,811  10,689
 F5     flat       sign-off both  -31.5     \-        -7.1    \-        \-   \-      \-
 =====  =========  =============  ========  ========  ======  ========  ===  ======  ========
 

@@ -16,7 +16,8 @@ The design is **not signed off**.
   (TE6), passes DRC, LVS, timing (setup +6.1 ps at SS, hold +1.7 ps at FF), slew, power and gate-level simulation
   in full sign-off run TS5. It misses static IR drop (4.17% against 2.2%, now that each partition's 61.1 mW is
   counted through the top's grid) and port skew (69.7 ps against 44.45 ps on 2 of 610 port registers), and its
-  `levels` check carries the partition's open mutant row.
+  `levels` check carries the partition's open mutant row. With those rows in `signoff/pending`, run TS6 on the
+  same layout ends SIGNOFF OPEN (27 checks passed; open: ir, clocks, levels).
 - Flat timing F5 on the two layouts and boundary skew are given below and in `runs/flat_timing.rst`.
 
 Every open item stands in `signoff/pending`, the weaknesses found so far in the design review
