@@ -18,7 +18,8 @@ The design is **not signed off**.
   counted through the top's grid) and port skew (69.7 ps against 44.45 ps on 2 of 610 port registers), and its
   `levels` check carries the partition's open mutant row. With those rows in `signoff/pending`, run TS6 on the
   same layout ends SIGNOFF OPEN (27 checks passed; open: ir, clocks, levels).
-- Flat timing F5 on the two layouts and boundary skew are given below and in `runs/flat_timing.rst`.
+- Flat timing F5 on the two layouts misses `status_select` setup at `u_part2` (-31.5 ps) and `beat_data` hold at
+  `u_part0` (-7.1 ps), and boundary skew at SS in the func mode (-81.1 ps against 44.45 ps).
 
 Every open item stands in `signoff/pending`, the weaknesses found so far in the design review
 (`doc/design_review.rst`, section 2), every run in `runs/runs.rst`, and this pass in `runs/fourteenth_pass.rst`.
